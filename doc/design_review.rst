@@ -1,0 +1,135 @@
+Plan review
+===========
+
+The first plan was checked against the specification and the locked limits
+by working concrete cases through it, at limits and in mode changes, and by
+recomputing its budgets from the kit's views. Each finding is a case that
+the first plan got wrong. The plan in doc/plan.rst and doc/interface.rst
+carries every fix below. The last column names the bench run or flow run that
+covers it, and says so where that run has not been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Periods started from each chip word last 2047 to 2049 cycles, because
+       words reach the core 31 to 33 cycles apart, so a finger-chip is lost or
+       two reads meet on the window's read port.
+     - serious
+     - One free-running 2048-cycle period counter, aligned on a frame-marked
+       word. The radio clock is frequency-locked to a quarter of the core
+       clock. Reads stay at least 60 chips behind writes. A distance outside
+       two chips sets the slip bit and realigns at the next frame marker.
+     - bench runs ``phase_a`` and ``phase_b`` (radio phase against the core
+       clock) and ``slip`` (drifting radio clock, status and realignment)
+   * - R2
+     - Swapping the whole finger table at once despreads a user's last block
+       of a slot against the next slot's entry, and a user whose slot starts
+       late holds its group for two slots.
+     - serious
+     - Active and shadow entry per group, swapped at that group's fetch for
+       the first block of the incoming user's slot. The scheduler writes only
+       shadow entries, four blocks ahead.
+     - bench run ``swap`` (16 users, staggered slots, one slot each)
+   * - R3
+     - A code state advanced by one 64-chip jump per period never restarts at
+       the 38,400-chip frame, and groups fetched before and after the sweep get
+       states one block apart.
+     - serious
+     - 60-bit code state with its block number. The sweep runs in a window
+       between the engines' fetches, writes the frame's initial state after
+       block 599, and the engine despreads only with a state whose block
+       matches.
+     - bench run ``frame`` (two wraps, one at a nonzero frame offset)
+   * - R4
+     - est_ready held low for 100 cycles loses estimates with no defined
+       outcome, because the bus is fed at a fixed rate.
+     - serious
+     - 16-word queue for an allowance of 96 low cycles followed by 32 high
+       cycles. Beyond it the newest word is dropped, a sticky bit is set and
+       a count advances, all reported in the status word.
+     - bench run ``holdoff`` (random est_ready within the allowance, then a
+       longer hold-off with the exact drop count)
+   * - R5
+     - The dump of a user's last pilot block moves by up to 1,584 cycles with
+       the engine and group, so the TPC time against the slot is not fixed.
+     - serious
+     - Latency held to 16 cycles from that dump. The interface gives the TPC
+       time against the received slot as a range.
+     - every bench run that sees a TPC command checks both
+   * - R6
+     - A reset of one domain alone makes the crossing deliver a cleared word
+       and slip the chip counter, and pairing after a radio reset can start on
+       an odd half-chip.
+     - serious
+     - 33-bit word with a frame bit, pairing from the frame marker, the radio
+       reset seen in the core through a path shorter than the toggle's, and
+       the writer disarmed until the next frame-marked word.
+     - bench run ``resets``
+   * - R7
+     - A path that moves by one chip changes which period processes a block,
+       so a period has no block due or two.
+     - serious
+     - Every group processes radio block ``R - 6`` in period R, whatever its
+       delays. Delays outside the 256-chip span are rejected and counted.
+     - bench run ``track`` (a path stepping across a block boundary and
+       back, and a report outside the span)
+   * - R8
+     - A controller write to a user's code state between the sweep's read and
+       its write-back is overwritten.
+     - serious
+     - The controller's state replaces the sweep's write-back, or follows the
+       sweep when the sweep has passed the user.
+     - bench run ``codewrite`` (a write in each cycle of the sweep access)
+   * - R9
+     - The locked ceiling of 64,000 cells lets a netlist three times the
+       planned size pass the size check.
+     - serious (as raised)
+     - The lock stays. The project's size report holds the count against
+       32,000 per unit and in all.
+     - size report of the synthesis stage (runs/)
+   * - R10
+     - The locked limits bind neither insertion delay nor skew over SRAM
+       clock pins, and give no bound for crossings and resets.
+     - serious (as raised)
+     - The crossings and both resets are bounded by one core period. A
+       script of the project measures insertion and skew over every sink.
+     - the clock script after the first clock tree (not run yet)
+   * - R11
+     - Each engine channel of 685 x 250 um is asked to hold two engines of
+       about 90,000 um2, while the middle stays nearly empty.
+     - serious
+     - The channels hold only the SRAM-facing registers. Each engine's
+       datapath is placed in the middle beside its channel's mouth.
+     - first placement, region densities in runs/
+   * - R12
+     - The clock budget left out the clock gate, the port driver and the
+       derate.
+     - minor
+     - Budget rebuilt to about 2.55 ns against 3.0 ns.
+     - first clock tree (not run yet)
+   * - R13
+     - The SRAM read margin is 0.63 ns, not 0.9 ns, once the clock slew, load
+       and scan-flop setup are counted.
+     - minor
+     - Budget of 0.6 ns, and each SRAM clocked about 0.3 ns early.
+     - placed timing at the slow corner, worst read paths in runs/
+   * - R14
+     - The SRAM inputs need 0.35 to 0.38 ns of hold at the fast corner, which
+       would take a delay cell on each of 745 inputs.
+     - minor
+     - Covered by the same early SRAM clock.
+     - fast-corner hold after the clock tree (not run yet)
+   * - R15
+     - Port registers must sit within 500 ps of their clock's mean arrival,
+       while the controller registers are at the root and the estimate
+       registers 3.2 mm away.
+     - minor
+     - Port registers get their own arrival budget of 0.5 ns in the tree.
+     - sign-off clocks check (not run yet)
