@@ -1,0 +1,83 @@
+# cpc_rx implementation flow. Each stage writes into build/cpc_rx/ and runs
+# again only when the content of one of its inputs has changed.
+
+TOP := cpc_rx
+BUILD := build/$(TOP)
+LOGS := $(BUILD)/logs
+RTL_FILES ?= rtl/cpc_pkg.sv $(filter-out rtl/cpc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+OPENROAD := openroad -exit -no_init -threads 8
+OPENROAD_PYTHON := openroad -python -exit -threads 8
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+PLATFORM := flow/settings/platform.tcl flow/open.tcl
+
+.PHONY: synth floorplan pdn place ci-flow FORCE
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+pdn: $(BUILD)/3_pdn.odb
+place: $(BUILD)/4_place.odb
+
+# A stage's stamp holds the digest of its inputs and is rewritten only when
+# that digest changes, so stage outputs follow content, not dates.
+define stamp
+	@mkdir -p $(@D) $(LOGS)
+	@{ echo "$(RTL_FILES)"; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Timed stage command: $(call run,LOG,COMMAND)
+define run
+	@echo "$(1): started"
+	@start=$$(date +%s); $(2) > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }; \
+	  echo "$(1): done in $$(( $$(date +%s) - start )) s"
+endef
+
+# Synthesis
+SYNTH_INPUTS := $(RTL_FILES) flow/synth.tcl flow/synth.abc flow/synth_units.py \
+  flow/settings/platform.tcl flow/settings/synth.tcl
+$(BUILD)/1_synth.stamp: FORCE
+	$(call stamp,$(SYNTH_INPUTS))
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp
+	$(call run,1_synth,env OUT_DIR=$(BUILD) RTL_FILES="$(RTL_FILES)" yosys -c flow/synth.tcl)
+	@cat $(BUILD)/reports/1_synth_units.txt
+
+# Floorplan: outline, scan flip-flops, macros and pins
+FLOORPLAN_INPUTS := $(BUILD)/1_synth.v $(PLATFORM) $(CONSTRAINTS) flow/floorplan.tcl flow/scan_replace.tcl \
+  flow/place_macros.py flow/place_pins.py flow/flow_settings.py flow/settings/floorplan.tcl flow/settings/scan.tcl
+$(BUILD)/2_floorplan.stamp: $(BUILD)/1_synth.v FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS))
+$(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.stamp
+	$(call run,2_1_floorplan,env NETLIST=$(BUILD)/1_synth.v OUT_DB=$(BUILD)/2_1_outline.odb $(OPENROAD) flow/floorplan.tcl)
+	$(call run,2_2_macros,env IN_DB=$(BUILD)/2_1_outline.odb OUT_DB=$(BUILD)/2_2_macros.odb $(OPENROAD_PYTHON) flow/place_macros.py)
+	$(call run,2_3_pins,env IN_DB=$(BUILD)/2_2_macros.odb OUT_DB=$@ $(OPENROAD_PYTHON) flow/place_pins.py)
+
+# Power grid
+PDN_INPUTS := $(BUILD)/2_floorplan.odb $(PLATFORM) flow/pdn.tcl flow/settings/pdn.tcl
+$(BUILD)/3_pdn.stamp: $(BUILD)/2_floorplan.odb FORCE
+	$(call stamp,$(PDN_INPUTS))
+$(BUILD)/3_pdn.odb: $(BUILD)/3_pdn.stamp
+	$(call run,3_pdn,env IN_DB=$(BUILD)/2_floorplan.odb OUT_DB=$@ $(OPENROAD) flow/pdn.tcl)
+
+# Global placement, then the scan chains by location
+GLOBAL_PLACE_INPUTS := $(BUILD)/3_pdn.odb $(PLATFORM) $(CONSTRAINTS) flow/global_place.tcl flow/scan_stitch.py \
+  flow/flow_settings.py flow/settings/place.tcl flow/settings/scan.tcl
+$(BUILD)/4_1_global_place.stamp: $(BUILD)/3_pdn.odb FORCE
+	$(call stamp,$(GLOBAL_PLACE_INPUTS))
+$(BUILD)/4_1_global_place.odb: $(BUILD)/4_1_global_place.stamp
+	$(call run,4_1_global_place,env IN_DB=$(BUILD)/3_pdn.odb OUT_DB=$(BUILD)/4_1_unstitched.odb $(OPENROAD) flow/global_place.tcl)
+	$(call run,4_2_scan_stitch,env IN_DB=$(BUILD)/4_1_unstitched.odb OUT_DB=$@ $(OPENROAD_PYTHON) flow/scan_stitch.py)
+
+# Repair and detailed placement
+PLACE_INPUTS := $(BUILD)/4_1_global_place.odb $(PLATFORM) $(CONSTRAINTS) flow/detail_place.tcl flow/settings/place.tcl
+$(BUILD)/4_place.stamp: $(BUILD)/4_1_global_place.odb FORCE
+	$(call stamp,$(PLACE_INPUTS))
+$(BUILD)/4_place.odb: $(BUILD)/4_place.stamp
+	$(call run,4_3_detail_place,env IN_DB=$(BUILD)/4_1_global_place.odb OUT_DB=$@ $(OPENROAD) flow/detail_place.tcl)
+	@grep -E "^(worst slack|tns|Design area)" $(LOGS)/4_3_detail_place.log
+
+# CI: synthesis through global placement, held to the constraints, macros,
+# supplies, floorplan and scan targets
+ci-flow: $(BUILD)/4_1_global_place.odb
+	$(call run,ci_checks,env IN_DB=$< $(OPENROAD) flow/ci_checks.tcl)
+	@cat $(LOGS)/ci_checks.log | grep "^ci:"
+	$(call run,check_floorplan,env IN_DB=$< $(OPENROAD_PYTHON) flow/check_floorplan.py)
+	@grep "^check_floorplan:" $(LOGS)/check_floorplan.log

@@ -1,0 +1,221 @@
+cpc_rx verification
+===================
+
+cpc_rx is checked by one self-checking top-level testbench, ``tb/cpc_rx_tb.sv``,
+against a reference model written from the interface specification. The model
+predicts every word on the estimate bus (finger, combined-symbol and status
+words) and every TPC word bit for bit. The testbench drives the samples, the
+controller link and the path reports from generated case files and compares
+what comes out of the ports. It never looks inside ``dut``.
+
+Reference model
+---------------
+
+The model is plain Python 3.11 with numpy, in ``model/``:
+
+==================== ==============================================================
+file                 contents
+==================== ==============================================================
+``cpc_model.py``     the block: radio pairing and word timing, arming, slip and
+                     the period counter, finger table and scheduler, code-state
+                     sweep, despreading, estimation and combining, tracker,
+                     SIR and TPC, the estimate queue
+``gen_cases.py``     the runs: stimulus, user signals, calls to the model, and
+                     the case files
+==================== ==============================================================
+
+Most of the model works per block and per group. It keeps cycle numbers only
+where the ports can see them. These are the capture edge of each radio word
+(the first core edge after the radio edge that completes it, plus three), the
+arming edge, the period phases of every fetch, sweep and block start, the dump
+edge of every finger, and the edge at which each word enters the estimate
+queue. The queue is replayed cycle by cycle against the ``est_ready`` pattern,
+so that drops under a hold-off are exact.
+
+Where the specification leaves a cycle-level order open, the model does not
+pick one. It raises the case instead and the generator refuses to write a run
+that meets it. The checked cases are listed below.
+
+* A scheduler decision in the same period as a group fetch that invalidates an
+  entry, when the outcome would depend on their order.
+* A controller or path-report write near the decision, fetch or end of pilot
+  of the same user, or near a period boundary (256 cycles of slack for
+  ``ctl_ready``).
+* A status request within eight cycles of a period boundary, in a period with
+  refusals, or next to a counted event.
+* A queue outcome that differs between a word leaving one or two cycles after
+  it enters, or between a leave and an entry in the same cycle.
+* A core reset close to a dump or a queue entry, a radio reset or a
+  realignment close to an engine's block start, and a frame word whose radio
+  edge is within 1/16 of a period of a core edge.
+* A group that reaches block 31 of a slot with a stale code state, or a block
+  of a slot whose first block was not processed.
+
+Readings of the specification
+-----------------------------
+
+A few points are read as follows, and the runs are built so that the other
+reading would give the same outputs.
+
+* The first slot of a user can start no earlier than 44 blocks after the
+  window becomes ready, although decisions are taken in every ready period.
+  Users are therefore enabled in blocks 37 to 39, so their first decision falls
+  at block 40 or later under either reading.
+* The period counter keeps running while the radio side is in reset. No run
+  depends on its value between a radio reset and the next realignment.
+* A group whose code state is not current produces no words at all, including
+  no combined-symbol word. No run lets such a group reach block 31.
+* The first radio edge after ``rst_radio_n`` rises ignores its sample, as
+  stated. The model also ignores the next edge, and no run places a frame
+  marker there.
+
+Testbench
+---------
+
+The testbench reads ``+test=NAME`` and ``+period_ns`` (default 8.138). The
+radio clock runs at exactly four core periods, with a phase of
+``phase/64`` of a core period and up to three drift windows, in which each
+radio period is shorter or longer by ``delta/64`` of a core period. Inputs
+are set up on falling edges, and outputs are sampled on falling edges, so the
+bench has no race with the design at rising edges.
+
+Every run starts with both resets asserted for exactly eight radio cycles,
+which is their minimum length. Nothing is judged until the core reset has been
+asserted for two cycles, because gate-level runs start from a random state.
+
+====================== ================================================================
+check                  rule
+====================== ================================================================
+estimate words         every finger and combined-symbol word equals the next expected
+                       word, in order
+status words           every status word equals the next expected status word
+TPC words              every word equals the next expected word
+TPC latency            1 to 16 cycles from the dump of finger 7 of block 31, where the
+                       dump edge is derived from the samples the bench drove
+TPC slot window        76,288 to 77,896 cycles after the slot's first chip is written
+reset                  ``est_valid`` and ``tpc_valid`` low in core reset,
+                       ``ctl_ready`` and ``srch_ready`` low in reset and for 256 cycles
+                       after it
+links                  no word waits more than 256 cycles for ready (outside a reset);
+                       strict controller words are taken at exactly their planned edge
+end of run             every expected word seen, every controller word and path
+                       report taken
+====================== ================================================================
+
+The testbench derives each arming edge itself. It records, for each sample,
+the first core edge after the radio edge that takes it, and adds three for the
+word that the sample completes. The model writes its own dump edge next to
+each TPC word, and the bench fails if the two differ.
+
+The workload run prints the throughput figures over its measured periods.
+``fingers_per_engine`` is the number of finger words that arrive in the
+measured periods divided by ENGINES and by the number of periods. Each
+period's count window starts 70 cycles after the period start, so that it
+holds exactly the words of one block. ``bursting_users`` is the smallest
+number of users seen in one such window. Every run with a TPC word prints
+``tpc_latency_cycles``, its worst latency.
+
+Runs
+----
+
+========== ================================================================ ==========
+run        what it covers                                                   finding
+========== ================================================================ ==========
+workload   16 users, four paths on two antennas each (all 128 fingers),     R5
+           four slot phases, two measured slots with every user bursting;
+           the run for power activity
+phase_early the workload's traffic for one slot, radio edges 6/64 of a      R1
+           period ahead of a core edge
+phase_late the same, radio edges 8/64 of a period behind a core edge        R1
+slip       the radio clock drifts by about 100 cycles over 12 periods, the  R1
+           status word shows the slip, an early frame marker realigns the
+           block, a status clear drops the sticky bit, and four users then
+           run through a drift of 48 cycles early and back, inside the band
+swap       two waves of eight users in four slot phases, one slot each;     R2
+           each second-wave user takes over its group in the block after
+           the first-wave user's last block
+frame      two users whose frames wrap at blocks 84 and 88 (frame offsets   R3
+           21 and 22) while they burst, every block compared; a user
+           continued by its detected burst after its pattern ends, and a
+           weak user that is not detected and stops
+holdoff    16 users, random ``est_ready`` within the allowance (no loss),   R4
+           then 448 cycles low: 16 words dropped, status word with the
+           count and the overflow bit, then a status clear
+resets     core and radio reset alone at each cycle of a word's crossing    R6
+           (one cycle before the first capture edge to the write edge), with
+           the toggle at 0 and 1; both resets together; an access in the
+           first cycle after each; period-boundary status words check each
+           new arming; a radio reset and a core reset in mid-traffic
+track      a path stepping from 126 to 128 half-chips and back to 127, one  R7
+           from 258 to 256, tracker steps past both ends of the span, a
+           report at 600 half-chips, and a user that returns after a gap
+           with its old estimates
+codewrite  a user config write that changes the code in 24 consecutive     R8
+           periods, its last word at each cycle from 12 before to 11 after
+           the sweep's read of that user
+overload   20 users in one slot phase for 16 groups: users 16 to 19         R5
+           refused, then user 16 takes the group that user 3 leaves; five
+           bad packets (unknown opcode, user 200, slot 15, register 4, path
+           report for user 200); a path removed by a report
+========== ================================================================ ==========
+
+Every run also ends with a status request, so the counters and the block
+number are compared at least once in each.
+
+Results
+-------
+
+Verilator 5.046 with ``--binary --timing``, against the kit's behavioural SRAM
+models and a small model of ``sg13g2_slgcp_1``, on this machine. The times
+vary with the load on the machine.
+
+=========== ======= ====== ======= ============================================
+run         cycles  time   result  figures
+=========== ======= ====== ======= ============================================
+workload    299,560 3.3 s  pass    fingers_per_engine 32, bursting_users 16,
+                                   tpc_latency_cycles 12
+phase_early 180,776 2.0 s  pass    tpc_latency_cycles 12
+phase_late  188,968 2.0 s  pass    tpc_latency_cycles 12
+slip        244,264 3.0 s  pass    tpc_latency_cycles 12
+swap        229,928 2.7 s  pass    tpc_latency_cycles 12
+frame       211,496 2.2 s  pass    tpc_latency_cycles 12
+holdoff     156,200 2.0 s  pass
+track       277,032 2.3 s  pass    tpc_latency_cycles 12
+codewrite   176,680 1.7 s  pass    tpc_latency_cycles 12
+overload    197,160 1.7 s  pass    tpc_latency_cycles 12
+resets      338,101 3.6 s  pass
+=========== ======= ====== ======= ============================================
+
+The set takes 18 to 27 seconds together. Every estimate, status and TPC word
+matches the model, and no deviation from the interface specification has been
+seen. The checks were each seen to fail on a corrupted copy of a case (one
+bit of an estimate, status or TPC word, a missing word, a TPC dump edge, a
+latency and a slot window).
+
+Not covered
+-----------
+
+* A frame wrap at frame offset 0 while users burst, which needs 606 periods
+  (1.24 million cycles) after the arming; the sweep's frame-start rule is
+  covered at offsets 21 and 22.
+* A radio frame marker that arrives 38,400 chips after the last one. Every
+  realignment uses an early marker, so the code states are rewritten after it.
+* Counter saturation at 65,535, status requests during a hold-off, and a
+  tracker update meeting a path report of the same user, which the
+  specification orders but the runs keep apart.
+* Scan shift, which a separate simulation covers.
+
+Regenerating the cases
+----------------------
+
+The case files are generated and committed with the generator. To write all
+runs, or some of them, from the repository root::
+
+    python3 model/gen_cases.py
+    python3 model/gen_cases.py slip swap
+
+``--check`` runs the model without writing. Each run folder holds
+``setup.hex`` (lengths, radio phase and drift), ``samples.hex``, ``ctl.hex``,
+``srch.hex``, ``resets.hex``, ``ready.hex``, and the expected ``est.hex``,
+``status.hex`` and ``tpc.hex``. The generator is seeded, so the files repeat
+exactly.

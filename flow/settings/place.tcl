@@ -1,0 +1,7 @@
+# Placement
+
+set place_density 0.60
+set cell_padding 1
+
+# Rows of flip-flops visited in turn when a chain is ordered
+set scan_stripe 50.0

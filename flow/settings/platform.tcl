@@ -1,0 +1,29 @@
+# IHP SG13G2 views, shared by every stage
+
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+set window_ram_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set table_ram_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set macro_masters [list $window_ram_master $table_ram_master]
+
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set macro_lefs [lmap master $macro_masters { string cat $sram_dir/lef/$master.lef }]
+
+set slow_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set fast_libs [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach master $macro_masters {
+  lappend slow_libs $sram_dir/lib/${master}_slow_1p08V_125C.lib
+  lappend fast_libs $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+}
+
+set site CoreSite
+set thread_count 8
+
+# Kept out of mapping and repair. The clock gate is instantiated by hand
+# inside clock_gate, and sighold and the _2 reset flop are the platform's own exclusions.
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}

@@ -1,0 +1,59 @@
+# cpc_rx, flat, one level
+include = "signoff/cpc_rx.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/cpc_rx/1_synth.v"
+odb = "build/cpc_rx/6_final.odb"
+gds = "build/cpc_rx/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cpc_rx_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cpc_rx_shift.sdc"]
+
+# Asynchronous inputs and the radio-to-core word
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_radio_n"]
+modes = ["func"]
+reason = "outside reset pins, released through reset_sync in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_radio_n"]
+to = ["u_window_writer.u_radio_reset_sync.*"]
+modes = ["func"]
+reason = "the core watches the radio reset through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_smp_capture.toggle*"]
+reason = "word toggle flag from the radio domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_smp_capture.held_word*"]
+reason = "held chip word, sampled once the synchronized toggle has arrived; stable for 28 core cycles"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_radio_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers in scan shift"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis"
