@@ -10,7 +10,7 @@ OPENROAD_PYTHON := openroad -python -exit -threads 8
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 PLATFORM := flow/settings/platform.tcl flow/open.tcl
 
-.PHONY: synth floorplan pdn place ci-flow FORCE
+.PHONY: synth floorplan pdn place ci-flow ci place-report cases FORCE
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
@@ -81,3 +81,17 @@ ci-flow: $(BUILD)/4_1_global_place.odb
 	@cat $(LOGS)/ci_checks.log | grep "^ci:"
 	$(call run,check_floorplan,env IN_DB=$< $(OPENROAD_PYTHON) flow/check_floorplan.py)
 	@grep "^check_floorplan:" $(LOGS)/check_floorplan.log
+
+# Placed timing in mode func, region densities and the layout picture
+place-report: $(BUILD)/4_place.odb
+	$(call run,4_4_report,env IN_DB=$< $(OPENROAD) flow/report_place.tcl)
+	@grep -E "^(worst slack|tns|region)" $(LOGS)/4_4_report.log
+	$(call run,4_5_picture,env IN_DB=$< OUT_PNG=$(BUILD)/4_place.png $(OPENROAD_PYTHON) flow/layout_png.py)
+
+# Test cases from the reference model
+cases:
+	python3 model/gen_cases.py
+
+# Continuous integration, the test command of the project
+ci:
+	flow/ci.sh

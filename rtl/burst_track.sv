@@ -39,8 +39,13 @@ module burst_track
   logic                  arrival_first;
   logic [14:0]           magnitude_i;
   logic [14:0]           magnitude_q;
+  logic [15:0]           magnitude;
+  logic [19:0]           energy_selected;
   logic [15:0]           weighted_i;
   logic [15:0]           weighted_q;
+
+  assign magnitude_i = result.ot_i[14] ? -result.ot_i : result.ot_i;
+  assign magnitude_q = result.ot_q[14] ? -result.ot_q : result.ot_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -58,8 +63,7 @@ module burst_track
     arrival_last <= (result.block_in_slot == 6'(PILOT_BLOCKS - 1)) && (result.finger == 3'd7);
     arrival_user <= result.user;
     arrival_first <= result.first;
-    magnitude_i <= result.ot_i[14] ? -result.ot_i : result.ot_i;
-    magnitude_q <= result.ot_q[14] ? -result.ot_q : result.ot_q;
+    magnitude <= {1'b0, magnitude_i} + {1'b0, magnitude_q};
     weighted_i <= result.ot_i[14] ? -16'($signed(result.eml_i)) : 16'($signed(result.eml_i));
     weighted_q <= result.ot_q[14] ? -16'($signed(result.eml_q)) : 16'($signed(result.eml_q));
   end
@@ -72,8 +76,13 @@ module burst_track
   logic [7:0]            final_user;
   logic [19:0]           final_energy;
 
-  assign energy_sum = (arrival_restart ? 20'd0 : energy[arrival_group])
-                    + (arrival_finger ? 20'(magnitude_i) + 20'(magnitude_q) : 20'd0);
+  // A group's results come 64 cycles apart, so its S can be picked a cycle
+  // ahead of the add
+  always_ff @(posedge clk) begin
+    energy_selected <= energy[result.group[GROUP_BITS-1:0]];
+  end
+
+  assign energy_sum = (arrival_restart ? 20'd0 : energy_selected) + (arrival_finger ? 20'(magnitude) : 20'd0);
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_energy
     always_ff @(posedge clk or negedge rst_n) begin
@@ -133,7 +142,10 @@ module burst_track
   logic [7:0]            track_user;
   logic                  track_first;
 
+  logic                  track_job;
+
   assign weighted_sum = 17'($signed(weighted_i)) + 17'($signed(weighted_q));
+  assign track_job = arrival_valid && (arrival_finger || arrival_restart || arrival_last);
 
   // Port of u_path_table
   logic        slot_valid;
@@ -190,6 +202,7 @@ module burst_track
   logic       report_bad;
   logic       report_reject;
   logic       report_valid;
+  logic       report_rejected;
   logic [7:0] report_user;
   logic [1:0] report_path;
   logic       report_present;
@@ -253,29 +266,37 @@ module burst_track
   // User row update
   logic [63:0] user_row;
   logic [2:0]  tracker_rejects;
+  logic [8:0]  step;
+  logic [3:0]  moves;
+  logic [3:0]  outside;
+  logic [8:0]  moved_delay [4];
+
+  assign step = tracker_first ? 9'd2 : 9'd1;
+
+  for (genvar p = 0; p < 4; p++) begin : g_move
+    logic [8:0] delay;
+    logic [9:0] later_delay;
+
+    assign delay = capture[9*p+:9];
+    assign later_delay = {1'b0, delay} + {1'b0, step};
+    assign moves[p] = capture[60+p] && (tracker_earlier[p] || tracker_later[p]);
+    assign outside[p] = tracker_earlier[p] ? (delay < step) : later_delay[9];
+    assign moved_delay[p] = tracker_earlier[p] ? delay - step : later_delay[8:0];
+  end
 
   always_comb begin
     user_row = capture;
     tracker_rejects = '0;
     if (user_tracker) begin
       for (int p = 0; p < 4; p++) begin
-        logic [8:0] delay;
-        logic [9:0] later_delay;
-        logic       moves;
-        logic       outside;
-
-        delay = capture[9*p+:9];
-        later_delay = {1'b0, delay} + (tracker_first ? 10'd2 : 10'd1);
-        moves = capture[60+p] && (tracker_earlier[p] || tracker_later[p]);
-        outside = tracker_earlier[p] ? (delay < (tracker_first ? 9'd2 : 9'd1)) : later_delay[9];
-        if (moves && outside) begin
+        if (moves[p] && outside[p]) begin
           tracker_rejects = tracker_rejects + 3'd1;
-        end else if (moves) begin
-          user_row[9*p+:9] = tracker_earlier[p] ? delay - (tracker_first ? 9'd2 : 9'd1) : later_delay[8:0];
+        end else if (moves[p]) begin
+          user_row[9*p+:9] = moved_delay[p];
         end
       end
     end else begin
-      user_row[60+report_path] = report_present;
+      user_row[6'd60 + 6'(report_path)] = report_present;
       if (report_present) begin
         user_row[9*report_path+:9] = report_delay;
       end
@@ -306,7 +327,7 @@ module burst_track
       end else if (track_writeback) begin
         slot_address <= 8'(TRACK_ROW_BASE) + 8'(track_group);
       end else if (user_writeback) begin
-        slot_address <= report_valid && !user_tracker ? report_user : tracker_user;
+        slot_address <= user_tracker ? tracker_user : report_user;
       end else if (path_accept) begin
         slot_write <= 1'b0;
         slot_path <= 1'b1;
@@ -349,10 +370,11 @@ module burst_track
       user_tracker <= 1'b0;
       report_valid <= 1'b0;
       bad_report <= 1'b0;
+      report_rejected <= 1'b0;
     end else begin
       path_busy <= path_accept || (path_busy && !path_valid);
 
-      if (arrival_valid && (arrival_finger || arrival_restart || arrival_last)) begin
+      if (track_job) begin
         track_valid <= 1'b1;
       end else if (track_writeback || (track_issue && track_restart)) begin
         track_valid <= 1'b0;
@@ -379,11 +401,12 @@ module burst_track
         report_valid <= 1'b0;
       end
       bad_report <= report_take && report_bad;
+      report_rejected <= report_take && report_reject;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (arrival_valid) begin
+    if (track_job) begin
       track_restart <= arrival_restart;
       track_last <= arrival_last;
       track_group <= arrival_group;
@@ -407,10 +430,19 @@ module burst_track
   end
 
   // Rejected delays, saturating
+  logic [2:0]  moves_rejected;
   logic [2:0]  rejects;
   logic [16:0] rejected_sum;
 
-  assign rejects = (user_writeback && user_tracker ? tracker_rejects : 3'd0) + 3'(report_take && report_reject);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      moves_rejected <= '0;
+    end else begin
+      moves_rejected <= (user_writeback && user_tracker) ? tracker_rejects : 3'd0;
+    end
+  end
+
+  assign rejects = moves_rejected + 3'(report_rejected);
   assign rejected_sum = {1'b0, rejected} + 17'(rejects);
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -45,7 +45,8 @@ module despread_engine
   assign starting_group = period.phase[10:9];
   assign fetch_group = starting_group + 2'd1;
 
-  // A realignment moves the phase to 0 from anywhere; work in flight is dropped
+  // A realignment moves the phase to 0 from anywhere, and the groups in flight
+  // are then dropped because their dump phases never come
   assign jump = period.running && period.phase == '0 && local_phase != LAST_LOCAL;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -442,7 +443,7 @@ module despread_engine
   assign tap_sum = {{2{delta_i[4]}}, delta_i} + {{2{delta_q[4]}}, delta_q};
   assign tap_difference = {{2{delta_i[4]}}, delta_i} - {{2{delta_q[4]}}, delta_q};
 
-  // Code bit 1 is -1: each operand is +-(I + Q) or +-(I - Q)
+  // Code bit 1 means -1, so each operand is +-(I + Q) or +-(I - Q)
   assign on_cross = code_capture[1] ^ code_capture[0];
   assign tap_cross = tap_code[1] ^ tap_code[0];
   assign on_i_select = on_cross ? on_difference : on_sum;
@@ -527,10 +528,12 @@ module despread_engine
     dump_result.eml_q = tap_q_sum;
   end
 
-  // Cleared after its cycle, because the engines' results are merged by OR
+  // Cleared after its cycle, because the engines' results are merged by OR.
+  // The gate also opens during reset, so a register that starts with its gate
+  // shut is still cleared by a simulator that sees no reset edge.
   clock_gate u_result_gate (
     .clk       (clk),
-    .enable    (dump | result.valid),
+    .enable    (dump | result.valid | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (result_clk)
   );

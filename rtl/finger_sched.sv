@@ -199,7 +199,8 @@ module finger_sched
   logic [7:0] eval_index;
   logic [7:0] eval_user;
 
-  // Evaluation of a user row
+  // Evaluation of a user row. The row also keeps tn mod 10 at [30:27],
+  // written with the configuration, so the walk does no division.
   logic              row_enable;
   logic [7:0]        row_tn;
   logic [7:0]        row_cycle;
@@ -213,7 +214,10 @@ module finger_sched
   logic              eval_group_pass;
   logic [USERS-1:0]  detected;
   logic [GROUPS-1:0] user_match;
-  logic              user_active;
+  logic              fetched_active;
+  logic              eval_active;
+  logic              eval_detected;
+  logic              detect_seen;
   logic              decided;
   logic              writes;
   logic              candidate;
@@ -229,18 +233,19 @@ module finger_sched
   assign position_wraps = position_step == row_cycle;
   assign position_next = position_wraps ? 8'd0 : position_step;
   assign pattern = position_wraps ? (row_burst != 8'd0) : (position_step < row_burst);
-  assign row_phase = mod10(row_tn);
+  assign row_phase = capture0[30:27];
   assign eval_group_pass = eval_index < 8'(GROUPS);
 
+  // Group membership and flag are looked up a stage early
   for (genvar g = 0; g < GROUPS; g++) begin : g_match
-    assign user_match[g] = active_valid[g] && (active_user[g] == eval_user);
+    assign user_match[g] = active_valid[g] && (active_user[g] == fetched_user);
   end
 
-  assign user_active = |user_match;
-  assign decided = eval_group_pass || ((row_phase == walk_target) && !user_active);
+  assign fetched_active = |user_match;
+  assign decided = eval_group_pass || ((row_phase == walk_target) && !eval_active);
   assign writes = decided && row_enable;
-  assign candidate = writes && (pattern || (eval_group_pass && detected[eval_user]));
-  assign written_row = {capture0[63:39], position_next, capture0[30:0]};
+  assign candidate = writes && (pattern || (eval_group_pass && eval_detected));
+  assign written_row = {capture0[63:39], position_next, capture0[30:27], 27'd0};
 
   assign eval_item.group_pass = eval_group_pass;
   assign eval_item.group = eval_index[GROUP_BITS-1:0];
@@ -264,41 +269,51 @@ module finger_sched
   // Port arbitration on u_table_0: fetch, shadow write, config write, then
   // the walk. A config write empties the walk's pipeline, so that a row read
   // before it is read again and its update never overwrites the new row.
-  logic        slot0_free;
-  logic        slot1_free;
-  logic        shadow_valid;
-  logic        shadow_table;
+  logic                  slot0_free;
+  logic                  slot1_free;
+  logic                  shadow_valid;
+  logic                  shadow_table;
   logic [GROUP_BITS-1:0] shadow_group;
-  logic        shadow_taken0;
-  logic        shadow_taken1;
-  logic        config_take;
-  logic        eval_done;
-  logic        flush;
-  logic        walk_write;
-  logic        walk_issue;
-  logic        walk_skip;
-  logic        eval_push;
-  logic [7:0]  rewind_index;
-  logic [7:0]  clear_row;
-  logic        clear_step;
+  logic                  shadow_to0;
+  logic                  shadow_taken0;
+  logic                  shadow_taken1;
+  logic                  aside_valid;
+  logic [7:0]            aside_address;
+  logic [63:0]           aside_data;
+  logic                  aside_taken;
+  logic                  config_take;
+  logic                  eval_done;
+  logic                  flush;
+  logic                  walk_write;
+  logic                  walk_issue;
+  logic                  walk_skip;
+  logic                  eval_push;
+  logic [7:0]            rewind_index;
+  logic [7:0]            clear_row;
+  logic                  clear_step;
 
   assign slot0_free = !slot0_valid || !fetch;
   assign slot1_free = !slot1_valid || !fetch;
   assign clear_step = !init_done && slot0_free;
-  assign shadow_taken0 = slot0_free && shadow_valid && !shadow_table;
+  assign shadow_to0 = shadow_valid && !shadow_table;
+  assign shadow_taken0 = slot0_free && shadow_to0;
   assign shadow_taken1 = slot1_free && shadow_valid && shadow_table;
-  assign config_ready = init_done && !(shadow_valid && !shadow_table) && (!slot0_valid || slot0_scan);
+  assign aside_taken = slot0_free && aside_valid && !shadow_to0;
+  assign config_ready = init_done && !shadow_to0 && !aside_valid && (!slot0_valid || slot0_scan);
   assign config_take = config_valid && config_ready;
 
+  // The walk's own write never waits on the fetch: if a fetch holds the slot
+  // it is set aside for one cycle, which keeps the fetch request off the
+  // evaluation's long paths.
   assign eval_done = eval_valid
-                  && (!writes || (slot0_free && !shadow_taken0 && !config_take))
+                  && (!writes || (!shadow_to0 && !aside_valid))
                   && (!candidate || item_ok)
-                  && !(decided && user_detect.valid)
+                  && !(decided && (user_detect.valid || detect_seen))
                   && !config_take;
   assign flush = (eval_valid && !eval_done) || config_take;
   assign walk_write = eval_done && writes;
   assign eval_push = eval_done && candidate;
-  assign walk_issue = walk_more && issue_read && slot0_free && !shadow_taken0 && !config_take && !walk_write && !flush;
+  assign walk_issue = walk_more && issue_read && slot0_free && !shadow_to0 && !aside_valid && !config_take && !walk_write && !flush;
   assign walk_skip = walk_more && !issue_read && !flush;
 
   always_comb begin
@@ -321,34 +336,48 @@ module finger_sched
       slot0_scan <= 1'b0;
       slot0_address <= '0;
       slot0_index <= '0;
-    end else if (clear_step) begin
-      slot0_valid <= 1'b1;
-      slot0_write <= 1'b1;
-      slot0_scan <= 1'b0;
-      slot0_address <= clear_row;
-    end else if (shadow_taken0) begin
-      slot0_valid <= 1'b1;
-      slot0_write <= 1'b1;
-      slot0_scan <= 1'b0;
-      slot0_address <= 8'(shadow_group);
-    end else if (config_take) begin
-      slot0_valid <= 1'b1;
-      slot0_write <= 1'b1;
-      slot0_scan <= 1'b0;
-      slot0_address <= 8'(USER_ROW_BASE) + sched_config.user;
-    end else if (walk_write) begin
-      slot0_valid <= 1'b1;
-      slot0_write <= 1'b1;
-      slot0_scan <= 1'b0;
-      slot0_address <= 8'(USER_ROW_BASE) + eval_user;
-    end else if (walk_issue) begin
-      slot0_valid <= 1'b1;
-      slot0_write <= 1'b0;
-      slot0_scan <= 1'b1;
-      slot0_address <= 8'(USER_ROW_BASE) + issue_user;
-      slot0_index <= walk_index;
-    end else if (slot0_free || (flush && slot0_scan)) begin
-      slot0_valid <= 1'b0;
+      aside_valid <= 1'b0;
+    end else begin
+      if (clear_step) begin
+        slot0_valid <= 1'b1;
+        slot0_write <= 1'b1;
+        slot0_scan <= 1'b0;
+        slot0_address <= clear_row;
+      end else if (shadow_taken0) begin
+        slot0_valid <= 1'b1;
+        slot0_write <= 1'b1;
+        slot0_scan <= 1'b0;
+        slot0_address <= 8'(shadow_group);
+      end else if (aside_taken) begin
+        slot0_valid <= 1'b1;
+        slot0_write <= 1'b1;
+        slot0_scan <= 1'b0;
+        slot0_address <= aside_address;
+      end else if (config_take) begin
+        slot0_valid <= 1'b1;
+        slot0_write <= 1'b1;
+        slot0_scan <= 1'b0;
+        slot0_address <= 8'(USER_ROW_BASE) + sched_config.user;
+      end else if (walk_write && slot0_free) begin
+        slot0_valid <= 1'b1;
+        slot0_write <= 1'b1;
+        slot0_scan <= 1'b0;
+        slot0_address <= 8'(USER_ROW_BASE) + eval_user;
+      end else if (walk_issue) begin
+        slot0_valid <= 1'b1;
+        slot0_write <= 1'b0;
+        slot0_scan <= 1'b1;
+        slot0_address <= 8'(USER_ROW_BASE) + issue_user;
+        slot0_index <= walk_index;
+      end else if (slot0_free || (flush && slot0_scan)) begin
+        slot0_valid <= 1'b0;
+      end
+
+      if (walk_write && !slot0_free) begin
+        aside_valid <= 1'b1;
+      end else if (aside_taken) begin
+        aside_valid <= 1'b0;
+      end
     end
   end
 
@@ -357,10 +386,16 @@ module finger_sched
       slot0_data <= '0;
     end else if (shadow_taken0) begin
       slot0_data <= shadow_row;
+    end else if (aside_taken) begin
+      slot0_data <= aside_data;
     end else if (config_take) begin
-      slot0_data <= {sched_config.enable, sched_config.tn, sched_config.cycle, sched_config.burst, sched_config.position, 31'd0};
-    end else if (walk_write) begin
+      slot0_data <= {sched_config.enable, sched_config.tn, sched_config.cycle, sched_config.burst, sched_config.position, mod10(sched_config.tn), 27'd0};
+    end else if (walk_write && slot0_free) begin
       slot0_data <= written_row;
+    end
+    if (walk_write) begin
+      aside_address <= 8'(USER_ROW_BASE) + eval_user;
+      aside_data <= written_row;
     end
   end
 
@@ -404,6 +439,9 @@ module finger_sched
       eval_valid <= 1'b0;
       eval_index <= '0;
       eval_user <= '0;
+      eval_active <= 1'b0;
+      eval_detected <= 1'b0;
+      detect_seen <= 1'b0;
     end else begin
       if (walk_start) begin
         walk_busy <= 1'b1;
@@ -426,6 +464,9 @@ module finger_sched
       eval_valid <= fetched_valid && !flush;
       eval_index <= fetched_index;
       eval_user <= fetched_user;
+      eval_active <= fetched_active;
+      eval_detected <= detected[fetched_user];
+      detect_seen <= user_detect.valid;
     end
   end
 
@@ -508,6 +549,7 @@ module finger_sched
       shadow_row.tn <= work.tn;
       shadow_row.first <= !work.group_pass;
       shadow_row.path_valid <= path_row[63:60];
+      shadow_row.spare <= '0;
       shadow_row.delays <= path_row[35:0];
     end else if (shadow_taken0 || shadow_taken1) begin
       shadow_valid <= 1'b0;

@@ -1,0 +1,76 @@
+# Picture of a placed database, cells coloured by unit and macros in grey,
+# run as: openroad -python -exit flow/layout_png.py (IN_DB, OUT_PNG)
+import os
+import struct
+import zlib
+
+import numpy
+import odb
+from openroad import Design, Tech
+
+units = {
+    "g_engine[0]": (230, 80, 60),
+    "g_engine[1]": (240, 150, 40),
+    "g_engine[2]": (200, 190, 30),
+    "g_engine[3]": (120, 180, 50),
+    "u_finger_sched": (40, 160, 160),
+    "u_burst_track": (50, 110, 210),
+    "u_chan_est": (130, 80, 200),
+    "u_sir_tpc": (200, 70, 170),
+    "u_ctl_decode": (90, 90, 90),
+    "u_window_writer": (0, 0, 0),
+    "u_smp_capture": (0, 0, 0),
+}
+other = (185, 185, 185)
+macro = (120, 120, 120)
+width = 900
+
+tech = Tech()
+design = Design(tech)
+design.readDb(os.environ["IN_DB"])
+block = design.getBlock()
+die = block.getDieArea()
+scale = width / die.dx()
+height = int(die.dy() * scale) + 1
+image = numpy.full((height, width, 3), 255, dtype=numpy.uint8)
+
+
+def paint(box, colour):
+    x0 = int((box.xMin() - die.xMin()) * scale)
+    x1 = max(x0 + 1, int((box.xMax() - die.xMin()) * scale))
+    y0 = int((die.yMax() - box.yMax()) * scale)
+    y1 = max(y0 + 1, int((die.yMax() - box.yMin()) * scale))
+    image[y0:y1, x0:x1] = colour
+
+
+for inst in block.getInsts():
+    master = inst.getMaster()
+    if master.isBlock():
+        paint(inst.getBBox(), macro)
+        continue
+    if master.isFiller():
+        continue
+    name = inst.getName().replace("\\", "")
+    colour = other
+    for prefix, unit_colour in units.items():
+        if name.startswith(prefix):
+            colour = unit_colour
+            break
+    paint(inst.getBBox(), colour)
+
+# Die outline
+image[0, :] = 0
+image[-1, :] = 0
+image[:, 0] = 0
+image[:, -1] = 0
+
+rows = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
+
+
+def chunk(kind, data):
+    return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
+
+
+header = struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)
+with open(os.environ["OUT_PNG"], "wb") as handle:
+    handle.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + chunk(b"IDAT", zlib.compress(rows, 9)) + chunk(b"IEND", b""))
