@@ -10,9 +10,11 @@ gds = "build/cpc_rx/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.v", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 [[mode]]
 name = "func"
