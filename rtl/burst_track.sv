@@ -258,9 +258,14 @@ module burst_track
 
   assign track_field = capture[16*track_path+:16] + track_term;
 
+  // Constant part-selects: some readers of this RTL mis-handle a variable one on the left
   always_comb begin
     track_row = capture;
-    track_row[16*track_path+:16] = track_field;
+    for (int path = 0; path < 4; path++) begin
+      if (track_path == 2'(path)) begin
+        track_row[16*path+:16] = track_field;
+      end
+    end
   end
 
   // User row update
@@ -296,9 +301,13 @@ module burst_track
         end
       end
     end else begin
-      user_row[6'd60 + 6'(report_path)] = report_present;
-      if (report_present) begin
-        user_row[9*report_path+:9] = report_delay;
+      for (int path = 0; path < 4; path++) begin
+        if (report_path == 2'(path)) begin
+          user_row[60+path] = report_present;
+          if (report_present) begin
+            user_row[9*path+:9] = report_delay;
+          end
+        end
       end
     end
   end

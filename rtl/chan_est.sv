@@ -139,9 +139,14 @@ module chan_est
   assign sum_address = SUM_ROW_BASE + 8'(r_group);
   assign arrival_sum_address = SUM_ROW_BASE + 8'(result.group);
 
+  // Constant part-selects: some readers of this RTL mis-handle a variable one on the left
   always_comb begin
     merged_row = row;
-    merged_row[16 * r_finger[1:0] +: 16] = {new_i, new_q};
+    for (int finger = 0; finger < 4; finger++) begin
+      if (r_finger[1:0] == 2'(finger)) begin
+        merged_row[16 * finger +: 16] = {new_i, new_q};
+      end
+    end
   end
 
   // Clear after reset, then per result: read both rows, write the finger's

@@ -55,7 +55,6 @@ module finger_sched
   logic [7:0]        active_user [GROUPS];
   logic [3:0]        active_phase [GROUPS];
   logic [GROUPS-1:0] shadow_pending;
-  logic [7:0]        shadow_user [GROUPS];
   logic [3:0]        shadow_phase [GROUPS];
   logic [GROUPS-1:0] select;
 
@@ -125,6 +124,8 @@ module finger_sched
   logic                  shadow_starts;
   logic                  active_ends;
   logic                  answer_select;
+  logic                  answer_swapped;
+  logic [GROUP_BITS-1:0] answer_group;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -150,11 +151,17 @@ module finger_sched
       table_valid <= 1'b0;
       table_active <= 1'b0;
       answer_select <= 1'b0;
+      answer_swapped <= 1'b0;
     end else begin
       table_valid <= swap_valid;
+      answer_swapped <= shadow_starts;
       table_active <= shadow_starts || (swap_valid && active_valid[swap_group] && !active_ends);
       answer_select <= select[swap_group] ^ shadow_starts;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    answer_group <= swap_group;
   end
 
   assign table_row = answer_select ? group_row_t'(capture1) : group_row_t'(capture0);
@@ -586,14 +593,16 @@ module finger_sched
       end
     end
 
-    // Read only behind active_valid or shadow_pending
+    // Read only behind active_valid or shadow_pending. The new active user
+    // is taken from the answered row, one cycle after the swap.
     always_ff @(posedge clk) begin
       if (swapped) begin
-        active_user[g] <= shadow_user[g];
         active_phase[g] <= shadow_phase[g];
       end
+      if (answer_swapped && (answer_group == GROUP_BITS'(g))) begin
+        active_user[g] <= table_row.user;
+      end
       if (claimed) begin
-        shadow_user[g] <= work.user;
         shadow_phase[g] <= work.phase;
       end
     end
