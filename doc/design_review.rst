@@ -93,7 +93,8 @@ covers it, and says so where that run has not been made yet.
      - serious (as raised)
      - The lock stays. The project's size report holds the count against
        32,000 per unit and in all.
-     - size report of the synthesis stage (runs/)
+     - size report of the synthesis stage, run 001 (runs/001_synthesis.rst):
+       36,073 logic cells with four engines
    * - R10
      - The locked limits bind neither insertion delay nor skew over SRAM
        clock pins, and give no bound for crossings and resets.
@@ -107,7 +108,8 @@ covers it, and says so where that run has not been made yet.
      - serious
      - The channels hold only the SRAM-facing registers. Each engine's
        datapath is placed in the middle beside its channel's mouth.
-     - first placement, region densities in runs/
+     - run 002 (runs/002_placement.rst): channel columns at 9.8%, middle
+       at 38.4%, east at 26.4%
    * - R12
      - The clock budget left out the clock gate, the port driver and the
        derate.
@@ -119,7 +121,8 @@ covers it, and says so where that run has not been made yet.
        and scan-flop setup are counted.
      - minor
      - Budget of 0.6 ns, and each SRAM clocked about 0.3 ns early.
-     - placed timing at the slow corner, worst read paths in runs/
+     - run 002 with ideal clocks: no window read path among the worst; the
+       early SRAM clock waits for the clock tree (not run yet)
    * - R14
      - The SRAM inputs need 0.35 to 0.38 ns of hold at the fast corner, which
        would take a delay cell on each of 745 inputs.
