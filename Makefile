@@ -10,7 +10,7 @@ OPENROAD_PYTHON := openroad -python -exit -threads 8
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 PLATFORM := flow/settings/platform.tcl flow/open.tcl
 
-.PHONY: synth floorplan pdn place ci-flow ci place-report cases FORCE
+.PHONY: synth floorplan pdn place ci-flow ci place-report cases check-floorplan-fault FORCE
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
@@ -95,3 +95,10 @@ cases:
 # Continuous integration, the test command of the project
 ci:
 	flow/ci.sh
+
+# The floorplan check must fail on a database with one window RAM mirrored
+check-floorplan-fault: $(BUILD)/4_1_global_place.odb
+	@env IN_DB=$< OUT_DB=$(BUILD)/fault_rotated.odb $(OPENROAD_PYTHON) tests/faults/rotate_window_ram.py > $(LOGS)/fault_rotated.log 2>&1
+	@if env IN_DB=$(BUILD)/fault_rotated.odb $(OPENROAD_PYTHON) flow/check_floorplan.py > $(LOGS)/check_floorplan_fault.log 2>&1; then \
+	  echo "check_floorplan passed a mirrored window RAM"; exit 1; fi
+	@grep "^check_floorplan" $(LOGS)/check_floorplan_fault.log

@@ -70,6 +70,20 @@ picture shows. That is the placement R11 asked for, reached here by the
 placer without fences. Some engine cells sit in the south-east channel next to
 the user-state RAMs, which serve the engines' code fetches.
 
+Floorplan check
+---------------
+
+``flow/check_floorplan.py`` passes on this database (utilization, macro
+orientation and keep-outs, pin sides and the clock corner, eight chains with
+the radio chain alone, signal layers). ``make check-floorplan-fault`` mirrors
+the second window RAM in a copy of the database, and the check then fails as
+it should (commit after 9346c44, globally placed database):
+
+::
+
+   check_floorplan: FAIL g_engine\[1\].u_engine/u_window_ram.u_macro faces its pins (north) to a placement blockage, not a logic channel
+   check_floorplan: 1 failures
+
 Not done in this run
 --------------------
 
