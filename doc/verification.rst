@@ -118,46 +118,52 @@ number of users seen in one such window. Every run with a TPC word prints
 Runs
 ----
 
-========== ================================================================ ==========
-run        what it covers                                                   finding
-========== ================================================================ ==========
-workload   16 users, four paths on two antennas each (all 128 fingers),     R5
-           four slot phases, two measured slots with every user bursting;
-           the run for power activity
-phase_early the workload's traffic for one slot, radio edges 6/64 of a      R1
-           period ahead of a core edge
-phase_late the same, radio edges 8/64 of a period behind a core edge        R1
-slip       the radio clock drifts by about 100 cycles over 12 periods, the  R1
-           status word shows the slip, an early frame marker realigns the
-           block, a status clear drops the sticky bit, and four users then
-           run through a drift of 48 cycles early and back, inside the band
-swap       two waves of eight users in four slot phases, one slot each;     R2
-           each second-wave user takes over its group in the block after
-           the first-wave user's last block
-frame      two users whose frames wrap at blocks 84 and 88 (frame offsets   R3
-           21 and 22) while they burst, every block compared; a user
-           continued by its detected burst after its pattern ends, and a
-           weak user that is not detected and stops
-holdoff    16 users, random ``est_ready`` within the allowance (no loss),   R4
-           then 448 cycles low: 16 words dropped, status word with the
-           count and the overflow bit, then a status clear
-resets     core and radio reset alone at each cycle of a word's crossing    R6
-           (one cycle before the first capture edge to the write edge), with
-           the toggle at 0 and 1; both resets together; an access in the
-           first cycle after each; period-boundary status words check each
-           new arming; a radio reset and a core reset in mid-traffic
-track      a path stepping from 126 to 128 half-chips and back to 127, one  R7
-           from 258 to 256, tracker steps past both ends of the span, a
-           report at 600 half-chips, and a user that returns after a gap
-           with its old estimates
-codewrite  a user config write that changes the code in 24 consecutive     R8
-           periods, its last word at each cycle from 12 before to 11 after
-           the sweep's read of that user
-overload   20 users in one slot phase for 16 groups: users 16 to 19         R5
-           refused, then user 16 takes the group that user 3 leaves; five
-           bad packets (unknown opcode, user 200, slot 15, register 4, path
-           report for user 200); a path removed by a report
-========== ================================================================ ==========
+=========== ================================================================ ==========
+run         what it covers                                                   finding
+=========== ================================================================ ==========
+workload    16 users, four paths on two antennas each (all 128 fingers),     R5
+            four slot phases, two measured slots with every user bursting;
+            the run for power activity
+phase_early the workload's traffic for one slot, radio edges 6/64 of a       R1
+            period ahead of a core edge
+phase_late  the same, radio edges 8/64 of a period behind a core edge        R1
+slip        the radio clock drifts by about 100 cycles over 12 periods, the  R1
+            status word shows the slip, an early frame marker realigns the
+            block, a status clear drops the sticky bit, and four users then
+            run through a drift of 63 cycles early and back, which reaches
+            the band's edge (+2 chips on a 32-cycle boundary)
+swap        two waves of eight users in four slot phases, one slot each;     R2
+            each second-wave user takes over its group in the block after
+            the first-wave user's last block
+frame       two users whose frames wrap at blocks 84 and 88 (frame offsets   R3
+            21 and 22) while they burst, every block compared; a user
+            continued by its detected burst after its pattern ends, and a
+            weak user that is not detected and stops
+holdoff     16 users, random ``est_ready`` within the allowance (no loss),   R4
+            then 448 cycles low: 16 words dropped, status word with the
+            count and the overflow bit, then a status clear
+resets      core and radio reset alone at each cycle of a word's crossing    R6
+            (one cycle before the first capture edge to the write edge),
+            with the toggle at 0 and 1; both resets together; an access in
+            the first cycle after each; period-boundary status words check
+            each new arming; a frame word captured inside a core reset,
+            which must not arm; a radio reset and a core reset in
+            mid-traffic
+track       a path stepping from 126 to 128 half-chips and back to 127, one  R7
+            from 258 to 256, tracker steps past both ends of the span, a
+            report at 600 half-chips, and a user that returns after a gap
+            with its old estimates
+codewrite   a user config write that changes the code in 24 consecutive      R8
+            periods, its last word at each cycle from 12 before to 11 after
+            the sweep's read of that user
+overload    20 users in one slot phase for 16 groups: users 16 to 19         R5
+            refused, then user 16 takes the group that user 3 leaves;
+            140 more users of that phase with a cycle of two slots, refused
+            in turn, so that the decisions run past the fetches at phase
+            1536; five bad packets (unknown opcode, user 200, slot 15,
+            register 4, path report for user 200); a path removed by a
+            report
+=========== ================================================================ ==========
 
 Every run also ends with a status request, so the counters and the block
 number are compared at least once in each.
@@ -183,7 +189,7 @@ holdoff     156,200 2.0 s  pass
 track       277,032 2.3 s  pass    tpc_latency_cycles 12
 codewrite   176,680 1.7 s  pass    tpc_latency_cycles 12
 overload    197,160 1.7 s  pass    tpc_latency_cycles 12
-resets      338,101 3.6 s  pass
+resets      344,133 3.1 s  pass
 =========== ======= ====== ======= ============================================
 
 The set takes 18 to 27 seconds together. Every estimate, status and TPC word
@@ -191,6 +197,61 @@ matches the model, and no deviation from the interface specification has been
 seen. The checks were each seen to fail on a corrupted copy of a case (one
 bit of an estimate, status or TPC word, a missing word, a TPC dump edge, a
 latency and a slot window).
+
+Mutants
+-------
+
+The sign-off mutant run left seven survivors. Three are now caught by a
+stronger run, and four cannot be seen at any port.
+
+===== ======================================================== ================
+no.   mutant                                                   verdict
+===== ======================================================== ================
+13    ``u_radio_sync.stage1`` of the writer never reset        caught by resets
+97    ``checked`` inverted as the load of ``expected_chip``    caught by slip
+99    ``walk_write`` stuck at 0 as the load of ``aside_data``  caught by overload
+11    ``result_slice`` never reset                             unobservable
+103   ``last_written`` never reset                             unobservable
+19    ``meta_group[1]`` of engine 1 inverted                   unobservable
+25    ``!sweep_offset[0]`` stuck at 1 in ``read_user_slot``    unobservable
+===== ======================================================== ================
+
+Mutant 13 lets the stage follow ``rst_radio_n`` during a core reset, so the
+writer's radio view opens one cycle early after the release. A toggle left at
+1 by a word completed inside the reset is then taken as a new word. The resets
+run now places a frame word there, with the next word after the release, and
+the status words at the next arming show the early start and a slip.
+
+Mutant 97 compares the chip with the counter two cycles before the capture
+instead of one. That changes the difference only for a capture on a 32-cycle
+boundary of the phase, which happens when the words are exactly 63 cycles
+early, where the difference is +2. The slip run now drifts that far, and its
+last status word shows the false slip.
+
+Mutant 99 loses a decision's position update when an engine fetch holds the
+table port in the same cycle. That needs a walk still running at phase 1536.
+The overload run's extra users keep the first decision walk busy until about
+phase 1680, one update is set aside at the fetch, and the refused count in the
+last status word differs.
+
+Mutants 11 and 103 drop the reset of a register whose next value is zero
+throughout a core reset (the engines' results and ``captured_track`` are reset
+asynchronously). A core reset lasts at least 32 cycles and the synchronizer
+holds it for two more edges, so the register is zero before the release.
+Only ``test_mode``, which is 0 in functional use, could shorten the reset.
+
+Mutant 19 swaps the group numbers 4 and 6, and 5 and 7, in engine 1's results.
+The group number is only a key into per-group state (pilot energy, noise sums,
+tracking rows and symbol sums), every entry starts cleared, no other engine
+produces those keys, and no word carries the number. Each key therefore still
+sees exactly one group's results in the same order.
+
+Mutant 25 also reads the user port in the odd cycles of the code-state sweep.
+Each extra read is of the user read in the cycle before and reloads the same
+target block before the sweep's write uses it. The other users of that port
+cannot fall in the sweep (phases 1117 to 1504). Controller writes are held off
+by the quiet window around it, and TPC reads follow finger 7 of block 31,
+dumped at phases 1028 + 16e (done by about phase 1090) and 1540 + 16e.
 
 Not covered
 -----------

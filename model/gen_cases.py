@@ -444,9 +444,12 @@ def gen_slip():
     group.report_paths(period_cycle(a1, 3, 0))
     group.configure(43)
     group.transmit((0, 100))
-    # drift within the band during traffic: early by 48 cycles, then back
+    # drift within the band during traffic: early by 63 cycles, then back.
+    # At 63 the words are captured on a 32-cycle boundary with a chip
+    # difference of +2, the last one inside the band.
     second = run.radio_edge_at(period_cycle(a1, 55, 0))
-    run.set_drift(drift + [(second, 3072, 1), (second + 3072, 3072, -1)])
+    run.set_drift(drift + [(second, 4064, 1), (second + 4064, 4064, -1)])
+    run.status_request(period_cycle(a1, 80, 900))
     return run
 
 
@@ -602,9 +605,24 @@ def gen_overload():
     tns = [(1 + 10 * i) % 150 for i in range(20)]
     group = Users(run, a, even, numbers, tns, seed=21)
     group.list[3]["burst"] = 1
+    # users 20 to 159 share the slot phase and keep the walk busy past the
+    # fetches at phase 1536. Users 20 to 99 burst in the first decision and
+    # are refused, and users 100 to 159 in the second.
+    crowd = Users(run, a, even, list(range(20, 160)), [(1 + 10 * i) % 150 for i in range(140)],
+                  seed=24, cycle_len=2, burst=1, path_count=1)
     c = group.report_paths(600)
     run.report(c, 200, 1, 40)
+    crowd.report_paths(c + 21)
     group.configure(43)
+    c = period_cycle(a, 36, 64)
+    for us in crowd.list:
+        k = user_block(us["first_p"], us["tn"])
+        position = 1 if us["user"] < 100 else 0
+        last = run.user_config(c, us["user"], 1, us["tn"], 2, 1, position, us["code"],
+                               state_for(us["code"], k))
+        c = last + 1
+        if (c - a) % cm.PERIOD > 900:
+            c = period_cycle(a, (c - a) // cm.PERIOD + 1, 64)
     for us in group.list:
         blocks = (44, 84) if us["user"] == 3 else (44, end_p + 8)
         if us["user"] < 16 or us["user"] == 16:
@@ -704,6 +722,16 @@ def gen_resets():
     for signal, toggle, offset in steps:
         even, a, release = mini_reset(run, plan, signal, toggle, offset, cycle)
         cycle = period_cycle(a, 2, 700)
+
+    # a frame word captured inside a core reset, with the toggle left at 1 and
+    # the next word after the release, must not arm the writer
+    w = plan.word_near(cycle, 1)
+    run.sync[w["even"]] = True
+    run.reset("core", w["E"] - 20, 32, 32)
+    even, a = run.frame_marker(w["E"] + 12 + 1200)
+    run.status_request(period_cycle(a, 2, -24))
+    run.status_request(period_cycle(a, 2, 8))
+    cycle = period_cycle(a, 2, 700)
 
     # traffic, then the radio reset alone in mid-traffic
     base_settings(run, cycle)

@@ -24,13 +24,13 @@ The block is **not signed off**. It is placed, not yet routed.
 | hold at the fast corner, 0.05 ns uncertainty | -0.69 ns before any hold repair | run 002, 4c96f59 |
 | radio clock 30.72 MHz asynchronous, scan shift 25 MHz | constrained in `func` and `shift`; shift slack not yet reported | constraints/ |
 | insertion delay <= 3.0 ns, skew <= 0.7 ns from the SW corner | not measured: no clock tree yet | - |
-| port budgets (samples 13 ns, controller 3.7, path reports 3.3, estimates 2.9, TPC 4.1) | in the SDC, at the mean clock arrival; `signoff --early` passes sdc, constrained and exceptions | CI, 9346c44 |
+| port budgets (samples 13 ns, controller 3.7, path reports 3.3, estimates 2.9, TPC 4.1) | in the SDC, at the mean clock arrival; `signoff --early` passes sdc, constrained and exceptions | CI run of 66489e5 |
 | pin edges (west, north, east, south), clock pin at the SW corner | `flow/check_floorplan.py` passes | run 002, 4c96f59 |
 | outline about 1.6:1 at 50% | core 2567.04 x 1602.72 um (1.60), 51% placed | run 002, 4c96f59 |
 | signals on Metal1 to Metal5, grid on Metal5 and TopMetal1 | signal layers held; Metal5 straps only over the SRAMs (open) | run 002, 4c96f59 |
 | static IR drop 3% per rail | not run | - |
-| power-control latency <= 16 cycles | 12 cycles in every run with a TPC command | bench, 9346c44 |
-| 32 fingers per engine in real time, 12 or more bursting users | 32 fingers per engine, 16 users | bench workload, 9346c44 |
+| power-control latency <= 16 cycles | 12 cycles in every run with a TPC command | bench in the CI run of 66489e5 |
+| 32 fingers per engine in real time, 12 or more bursting users | 32 fingers per engine, 16 users | bench workload in the CI run of 66489e5 |
 | about 32,000 cells | 36,073 logic cells (buffers and ties apart), 8,710 flops | run 001, 4c96f59 |
 | second routed database in the narrower outline | not started | - |
 
