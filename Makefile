@@ -10,11 +10,13 @@ OPENROAD_PYTHON := openroad -python -exit -threads 8
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 PLATFORM := flow/settings/platform.tcl flow/open.tcl
 
-.PHONY: synth floorplan pdn place ci-flow ci place-report cases check-floorplan-fault FORCE
+.PHONY: synth floorplan pdn place cts clock-report grt ci-flow ci place-report cases check-floorplan-fault FORCE
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_place.odb
+cts: $(BUILD)/5_cts.odb
+grt: $(BUILD)/6_grt.odb
 
 # A stage's stamp holds the digest of its inputs and is rewritten only when
 # that digest changes, so stage outputs follow content, not dates.
@@ -73,6 +75,29 @@ $(BUILD)/4_place.stamp: $(BUILD)/4_1_global_place.odb FORCE
 $(BUILD)/4_place.odb: $(BUILD)/4_place.stamp
 	$(call run,4_3_detail_place,env IN_DB=$(BUILD)/4_1_global_place.odb OUT_DB=$@ $(OPENROAD) flow/detail_place.tcl)
 	@grep -E "^(worst slack|tns|Design area)" $(LOGS)/4_3_detail_place.log
+
+# Clock tree, SRAM clock pins on it, setup and hold repair
+CTS_INPUTS := $(BUILD)/4_place.odb $(PLATFORM) $(CONSTRAINTS) flow/cts.tcl flow/sram_clock.tcl \
+  flow/settings/cts.tcl flow/settings/place.tcl
+$(BUILD)/5_cts.stamp: $(BUILD)/4_place.odb FORCE
+	$(call stamp,$(CTS_INPUTS))
+$(BUILD)/5_cts.odb: $(BUILD)/5_cts.stamp
+	$(call run,5_cts,env IN_DB=$(BUILD)/4_place.odb OUT_DB=$@ $(OPENROAD) flow/cts.tcl)
+	@grep -E "^(after|worst slack|tns|hold buffers)" $(LOGS)/5_cts.log
+
+# Insertion and skew over every sink at the slow corner; the limits can be
+# lowered with CLOCK_INSERTION_LIMIT and CLOCK_SKEW_LIMIT
+clock-report: $(BUILD)/5_cts.odb
+	$(call run,5_clock_report,env IN_DB=$< $(OPENROAD) flow/clock_report.tcl)
+	@grep "^clock" $(LOGS)/5_clock_report.log
+
+# Global route, antenna repair and routed timing
+GRT_INPUTS := $(BUILD)/5_cts.odb $(PLATFORM) $(CONSTRAINTS) flow/grt.tcl flow/settings/grt.tcl
+$(BUILD)/6_grt.stamp: $(BUILD)/5_cts.odb FORCE
+	$(call stamp,$(GRT_INPUTS))
+$(BUILD)/6_grt.odb: $(BUILD)/6_grt.stamp
+	$(call run,6_grt,env IN_DB=$(BUILD)/5_cts.odb OUT_DB=$@ REPORT_DIR=$(BUILD)/reports $(OPENROAD) flow/grt.tcl)
+	@grep -E "^(worst slack|tns)|Total|overflow" $(LOGS)/6_grt.log
 
 # CI: synthesis through global placement, held to the constraints, macros,
 # supplies, floorplan and scan targets

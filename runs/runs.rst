@@ -38,3 +38,23 @@ clocks before the clock tree. A dash means the stage was not reached.
      - \-
      - 852,000 (51% of the core with macros)
      - 002_placement.rst
+   * - 003
+     - 8b5cf01 (stages added after it)
+     - clock tree and repair
+     - -0.41
+     - -5.10
+     - -0.03 (1,696 hold buffers)
+     - \-
+     - \-
+     - \-
+     - 003_clock_tree.rst
+   * - 004
+     - 8b5cf01 (stages added after it)
+     - global route, stopped in antenna repair
+     - \-
+     - \-
+     - \-
+     - 260 (GRT_ALLOW_CONGESTION=1)
+     - \-
+     - \-
+     - 003_clock_tree.rst

@@ -1,0 +1,129 @@
+# Clock tree, then setup and hold repair against propagated clocks
+
+source flow/open.tcl
+source flow/settings/cts.tcl
+source flow/settings/place.tcl
+
+set ::flow_test_ports_free 1
+read_sdc constraints/cpc_rx_func.sdc
+set block [ord::get_db_block]
+
+# SRAM clock pins off the clock nets
+# The tree builder would give the SRAMs a macro tree of their own, balanced
+# apart from the registers, so their pins are left out and joined again below.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin_name $sram_clock_pins {
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    lappend sram_pins [list $iterm [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+}
+puts "sram clock pins set aside: [llength $sram_pins]"
+
+# Tree. The router drops wide clock rules one net at a time when it is
+# congested, which takes it many rounds here, so the tree gets none.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter \
+  -distance_between_buffers $clock_buffer_distance -repair_clock_nets -dont_use_dummy_load \
+  -apply_ndr none
+
+# Gated nets of 16 to 32 registers come out of the tree builder on a single
+# buffer, over the fanout limit, so their loads are split into groups of 8 by
+# position, each behind a buffer of its own. The buffers are made in OpenDB
+# because insert_buffer crashes on the engines' module hierarchy.
+proc load_x {iterm} {
+  lindex [$iterm getAvgXY] 1
+}
+proc by_x {a b} {
+  expr {[load_x $a] - [load_x $b]}
+}
+set split_master [[ord::get_db] findMaster $clock_split_buffer]
+set split_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {[llength $loads] <= $clock_cluster_size} continue
+  set loads [lsort -command by_x $loads]
+  for {set first 0} {$first < [llength $loads]} {incr first $clock_cluster_size} {
+    set group [lrange $loads $first [expr {$first + $clock_cluster_size - 1}]]
+    set x 0
+    set y 0
+    foreach iterm $group {
+      lassign [$iterm getAvgXY] ok load_x load_y
+      incr x $load_x
+      incr y $load_y
+    }
+    set name clksplit_${split_nets}_[expr {$first / $clock_cluster_size}]
+    set buffer [odb::dbInst_create $block $split_master $name]
+    set branch [odb::dbNet_create $block ${name}_net]
+    $branch setSigType CLOCK
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+  }
+  incr split_nets
+}
+puts "clock nets split: $split_nets"
+
+set_placement_padding -global -left $cell_padding -right $cell_padding
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+estimate_parasitics -placement
+
+# SRAM clock pins on the register tree
+source flow/sram_clock.tcl
+
+# Port budgets from the mean arrival of the built tree
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc constraints/cpc_rx_func.sdc
+estimate_parasitics -placement
+
+puts "after tree:"
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+
+# Setup at the slow corner, hold at the fast
+repair_timing -setup -setup_margin $setup_margin -max_passes $repair_passes
+set cells_before [llength [$block getInsts]]
+repair_timing -hold -hold_margin $hold_margin
+puts "hold buffers: [expr {[llength [$block getInsts]] - $cells_before}]"
+
+set_placement_padding -global -left $cell_padding -right $cell_padding
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+optimize_mirroring
+check_placement -verbose
+
+# Tree buffers and repair cells join the supplies
+global_connect
+
+estimate_parasitics -placement
+puts "after repair:"
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_clock_skew
+report_check_types -max_slew -max_capacitance -max_fanout
+report_checks -path_delay max -scenes slow -group_path_count 3 -format end
+report_checks -path_delay min -scenes fast -group_path_count 3 -format end
+report_checks -path_delay max -scenes slow
+report_checks -path_delay min -scenes fast
+report_design_area
+
+write_db $::env(OUT_DB)

@@ -1,0 +1,25 @@
+# Clock tree and its repair
+
+# Liberty's fanout limit of 8 holds on clock nets too, so leaves take 8 sinks at most
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_split_buffer sg13g2_buf_8
+
+# Every repeater on the 4 mm trunk costs about 0.12 ns of insertion, so they
+# stand 400 um apart (3.08 ns at 400 um, 3.79 ns at 100 um, placement parasitics)
+set clock_buffer_distance 400
+
+# SRAM clock pins hang on the register tree this far ahead of their own registers
+set sram_clock_pins {A_CLK B_CLK}
+set sram_clock_lead 0.30
+set sram_clock_fanout 8
+
+set setup_margin 0.0
+set hold_margin 0.05
+set repair_passes 6
+
+# Budget for every sink at the slow corner, late arrivals with the derate
+set clock_insertion_limit 3.0
+set clock_skew_limit 0.7

@@ -1,0 +1,131 @@
+# SRAM clock pins on the register tree, sourced by flow/cts.tcl after the tree
+# is legal. Each pin joins the ungated tree net above its own registers whose
+# arrival is nearest to their mean less sram_clock_lead.
+
+set_propagated_clock [all_clocks]
+
+proc sta_pin {iterm} {
+  get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc late_arrival {iterm} {
+  get_property [sta_pin $iterm] arrival_max_rise
+}
+
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return $iterm }
+  }
+  return NULL
+}
+
+# Tree nets from a clock pin up to the port, as {net driver} pairs. Nets
+# below a clock gate are gated and dropped.
+proc tree_nets {iterm} {
+  set found {}
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver $other }
+    }
+    if {$driver eq "NULL"} break
+    lappend found [list $net $driver]
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_*lgcp* $master]} {
+      set found {}
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return $found
+}
+
+proc is_register {inst} {
+  set master [[$inst getMaster] getName]
+  expr {[string match sg13g2_*df* $master] && ![[$inst getMaster] isBlock]}
+}
+
+# Tie cells hold the BIST and mask pins and reach many registers
+proc is_tied {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
+
+# Registers on the data pins of one SRAM port (A_ or B_ prefix)
+proc own_registers {sram port} {
+  set registers {}
+  foreach iterm [$sram getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {![string match ${port}_* $name] || [string match *CLK $name] || [string match *BIST* $name]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [is_tied $net]} continue
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      if {$inst ne $sram && [is_register $inst]} { dict set registers [$inst getName] $inst }
+    }
+  }
+  dict values $registers
+}
+
+set sram_report {}
+foreach entry $sram_pins {
+  lassign $entry sram_pin clock_net
+  set sram [$sram_pin getInst]
+  set port [lindex [split [[$sram_pin getMTerm] getName] _] 0]
+
+  # Registers behind a clock gate leave only early nets above the gate, so
+  # the nets above the registers of the SRAM's other port are candidates too.
+  set arrivals {}
+  set candidates {}
+  foreach other_port {A B} {
+    foreach register [own_registers $sram $other_port] {
+      set clock_pin [$register findITerm CLK]
+      if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+      if {$other_port eq $port} { lappend arrivals [late_arrival $clock_pin] }
+      foreach pair [tree_nets $clock_pin] { dict set candidates [[lindex $pair 0] getName] $pair }
+    }
+  }
+
+  # A port with no registers of its own goes back to the clock root
+  if {![llength $arrivals] || ![dict size $candidates]} {
+    $sram_pin connect [$block findNet $clock_net]
+    lappend sram_report [list [$sram getName]/[[$sram_pin getMTerm] getName] 0 - - root]
+    continue
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set target [expr {$mean - $sram_clock_lead}]
+
+  set best {}
+  dict for {name pair} $candidates {
+    lassign $pair net driver
+    if {[llength [$net getITerms]] - 1 >= $sram_clock_fanout} continue
+    set error [expr {abs([late_arrival $driver] - $target)}]
+    if {![llength $best] || $error < [lindex $best 0]} { set best [list $error $net] }
+  }
+  if {![llength $best]} {
+    $sram_pin connect [$block findNet $clock_net]
+    lappend sram_report [list [$sram getName]/[[$sram_pin getMTerm] getName] [llength $arrivals] $mean - root]
+    continue
+  }
+  $sram_pin connect [lindex $best 1]
+  lappend sram_report [list [$sram getName]/[[$sram_pin getMTerm] getName] [llength $arrivals] $mean $target [[lindex $best 1] getName]]
+}
+
+# Arrivals once joined
+estimate_parasitics -placement
+foreach row $sram_report {
+  lassign $row pin count mean target net
+  set arrival [get_property [get_pins $pin] arrival_max_rise]
+  if {$count} {
+    puts [format "sram clock %-55s registers %3d mean %.3f pin %.3f lead %.3f net %s" $pin $count $mean $arrival [expr {$mean - $arrival}] $net]
+  } else {
+    puts [format "sram clock %-55s no registers, pin %.3f on the clock root" $pin $arrival]
+  }
+}
