@@ -14,16 +14,16 @@ eleven SRAMs.
 *Placed on the designed floorplan (run 002): window RAMs in the west column,
 engine datapaths in the middle, table RAMs in the east column.*
 
-The block is **not signed off**. It is placed, not yet routed.
+The block is **not signed off**. It is placed and has a first clock tree; global routing does not finish yet (run 004).
 
 ## Targets
 
 | target (specification) | measured | run, commit |
 |---|---|---|
 | core clock 122.88 MHz (8.138 ns), slow corner, 5% OCV, 0.25 ns setup uncertainty | placed WNS -0.28 ns, TNS -4.02 ns, ideal clocks | run 002, 4c96f59 |
-| hold at the fast corner, 0.05 ns uncertainty | -0.69 ns before any hold repair | run 002, 4c96f59 |
+| hold at the fast corner, 0.05 ns uncertainty | -0.03 ns after the clock tree and hold repair (1,696 buffers); setup there -0.41 ns | run 003, stages of 3b45442 on the RTL of 8b5cf01 |
 | radio clock 30.72 MHz asynchronous, scan shift 25 MHz | constrained in `func` and `shift`; shift slack not yet reported | constraints/ |
-| insertion delay <= 3.0 ns, skew <= 0.7 ns from the SW corner | not measured: no clock tree yet | - |
+| insertion delay <= 3.0 ns, skew <= 0.7 ns from the SW corner | 3.168 ns and 0.919 ns over every sink (missed) | run 003, make clock-report |
 | port budgets (samples 13 ns, controller 3.7, path reports 3.3, estimates 2.9, TPC 4.1) | in the SDC, at the mean clock arrival; `signoff --early` passes sdc, constrained and exceptions | CI run of 66489e5 |
 | pin edges (west, north, east, south), clock pin at the SW corner | `flow/check_floorplan.py` passes | run 002, 4c96f59 |
 | outline about 1.6:1 at 50% | core 2567.04 x 1602.72 um (1.60), 51% placed | run 002, 4c96f59 |
@@ -43,7 +43,7 @@ estimate and TPC word compared bit for bit), the constraints of both modes,
 and the flow from synthesis through detailed placement on the designed
 floorplan.
 
-Open: hold repair, the clock tree, routing, GDS and the whole sign-off run;
+Open: closing the clock tree (insertion and skew), global and detailed routing (tie-cell fanout, antennas), GDS and the whole sign-off run;
 Metal5 straps over the standard cells; the clock insertion and skew script;
 the narrow revision. RTL freeze has not been declared. signoff/pending lists
 each check that fails today.
