@@ -57,7 +57,7 @@ Verilog, KLayout, Python 3 with numpy, and the IHP SG13G2 kit in
 
 | command | does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench and mutants; the flow through global placement with its checks; `signoff --early` on the placed database |
+| `make ci` | the test command: sign-off's lock, design, bench and mutants; the flow through global placement with its checks; the floorplan check on a mirrored window RAM, which must fail; `signoff --early` on the placed database |
 | `make place place-report` | synthesis to detailed placement, then timing, region densities and the picture |
 | `make cases` | regenerates tests/cases/ from the reference model |
 
