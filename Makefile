@@ -10,13 +10,14 @@ OPENROAD_PYTHON := openroad -python -exit -threads 8
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 PLATFORM := flow/settings/platform.tcl flow/open.tcl
 
-.PHONY: synth floorplan pdn place cts clock-report grt ci-flow ci place-report cases check-floorplan-fault FORCE
+.PHONY: synth floorplan pdn place cts clock-report grt route signoff power-sources check-power-sources ci-flow ci place-report cases check-floorplan-fault FORCE
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_place.odb
 cts: $(BUILD)/5_cts.odb
 grt: $(BUILD)/6_grt.odb
+route: $(BUILD)/6_2_route.odb
 
 # A stage's stamp holds the digest of its inputs and is rewritten only when
 # that digest changes, so stage outputs follow content, not dates.
@@ -92,12 +93,20 @@ clock-report: $(BUILD)/5_cts.odb
 	@grep "^clock" $(LOGS)/5_clock_report.log
 
 # Global route, antenna repair and routed timing
-GRT_INPUTS := $(BUILD)/5_cts.odb $(PLATFORM) $(CONSTRAINTS) flow/grt.tcl flow/settings/grt.tcl
+GRT_INPUTS := $(BUILD)/5_cts.odb $(PLATFORM) $(CONSTRAINTS) flow/grt.tcl flow/settings/grt.tcl flow/settings/place.tcl
 $(BUILD)/6_grt.stamp: $(BUILD)/5_cts.odb FORCE
 	$(call stamp,$(GRT_INPUTS))
 $(BUILD)/6_grt.odb: $(BUILD)/6_grt.stamp
 	$(call run,6_grt,env IN_DB=$(BUILD)/5_cts.odb OUT_DB=$@ REPORT_DIR=$(BUILD)/reports $(OPENROAD) flow/grt.tcl)
 	@grep -E "^(worst slack|tns)|Total|overflow" $(LOGS)/6_grt.log
+
+# Detailed route and antenna repair on the routed wires
+ROUTE_INPUTS := $(BUILD)/6_grt.odb $(PLATFORM) $(CONSTRAINTS) flow/drt.tcl flow/settings/grt.tcl flow/settings/drt.tcl
+$(BUILD)/6_2_route.stamp: $(BUILD)/6_grt.odb FORCE
+	$(call stamp,$(ROUTE_INPUTS))
+$(BUILD)/6_2_route.odb: $(BUILD)/6_2_route.stamp
+	$(call run,6_2_route,env IN_DB=$(BUILD)/6_grt.odb OUT_DB=$@ REPORT_DIR=$(BUILD)/reports $(OPENROAD) flow/drt.tcl)
+	@grep -E "^(worst slack|tns)|Total number of violations|ANT" $(LOGS)/6_2_route.log | tail -12
 
 # CI: synthesis through global placement, held to the constraints, macros,
 # supplies, floorplan and scan targets
@@ -113,6 +122,18 @@ place-report: $(BUILD)/4_place.odb
 	@grep -E "^(worst slack|tns|region)" $(LOGS)/4_4_report.log
 	$(call run,4_5_picture,env IN_DB=$< OUT_PNG=$(BUILD)/4_place.png $(OPENROAD_PYTHON) flow/layout_png.py)
 
+# Static drop feed points from the power grid, committed in signoff/
+power-sources: $(BUILD)/3_pdn.odb
+	env IN_DB=$< OUT_TOML=signoff/cpc_rx.power.toml $(OPENROAD_PYTHON) flow/power_sources.py
+
+check-power-sources: $(BUILD)/3_pdn.odb
+	@env IN_DB=$< OUT_TOML=$(BUILD)/power_sources.toml $(OPENROAD_PYTHON) flow/power_sources.py > $(LOGS)/power_sources.log 2>&1
+	@cmp $(BUILD)/power_sources.toml signoff/cpc_rx.power.toml || { echo "signoff/cpc_rx.power.toml is not the grid's: make power-sources"; exit 1; }
+
+# The whole sign-off from a clean build, and the project's own checks
+signoff:
+	flow/signoff.sh
+
 # Test cases from the reference model
 cases:
 	python3 model/gen_cases.py
@@ -127,3 +148,7 @@ check-floorplan-fault: $(BUILD)/4_1_global_place.odb
 	@if env IN_DB=$(BUILD)/fault_rotated.odb $(OPENROAD_PYTHON) flow/check_floorplan.py > $(LOGS)/check_floorplan_fault.log 2>&1; then \
 	  echo "check_floorplan passed a mirrored window RAM"; exit 1; fi
 	@grep "^check_floorplan" $(LOGS)/check_floorplan_fault.log
+
+# Fill, GDS and hand-off views; own checks
+-include flow/final.mk
+-include verify/verify.mk

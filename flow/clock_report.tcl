@@ -9,6 +9,7 @@ foreach lib $slow_libs {
   read_liberty $lib
 }
 source $platform_dir/setRC.tcl
+set_wire_rc -clock -layers {Metal4 Metal5}
 
 set ::flow_test_ports_free 1
 set ::clock_tree_built 1

@@ -82,7 +82,8 @@ detailed_placement
 set_placement_padding -global -left 0 -right 0
 estimate_parasitics -placement
 
-# SRAM clock pins on the register tree
+# Clock gates, then SRAM clock pins, on the register tree
+source flow/gate_clock.tcl
 source flow/sram_clock.tcl
 
 # Port budgets from the mean arrival of the built tree

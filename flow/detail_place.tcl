@@ -6,12 +6,25 @@ source flow/settings/place.tcl
 set ::flow_test_ports_free 1
 read_sdc constraints/cpc_rx_func.sdc
 
+# Each tie load gets a tie cell of its own beside it. One cell per polarity
+# would reach the SRAMs' mask and test pins all over the core.
+repair_tie_fanout -separation $tie_separation [join $tie_high /]
+repair_tie_fanout -separation $tie_separation [join $tie_low /]
+
 estimate_parasitics -placement
 repair_design
 
 # Setup repair at placement, so that the scan enable and reset trees are sized before the clock tree
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.0 -max_passes 4
+
+# The partial blockages of the east channels serve the global placer only;
+# the detailed placer would take them as full ones
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 
 set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement

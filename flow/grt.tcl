@@ -2,6 +2,7 @@
 
 source flow/open.tcl
 source flow/settings/grt.tcl
+source flow/settings/place.tcl
 
 estimate_parasitics -placement
 set ::flow_test_ports_free 1
@@ -23,6 +24,21 @@ if {[info exists ::env(GRT_ALLOW_CONGESTION)] && $::env(GRT_ALLOW_CONGESTION)} {
   lappend route_options -allow_congestion
 }
 global_route {*}$route_options
+
+# Repair on global-route parasitics, then legalize and route what moved
+estimate_parasitics -global_routing
+puts "before repair:"
+report_worst_slack -max
+report_worst_slack -min
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin -max_passes $route_repair_passes
+repair_timing -hold -hold_margin $route_hold_margin
+global_route -start_incremental
+set_placement_padding -global -left $cell_padding -right $cell_padding
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/6_congestion_repair.rpt
+global_connect
 
 # Antennas
 check_antennas -report_file $::env(REPORT_DIR)/6_antenna_before.rpt

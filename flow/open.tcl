@@ -27,4 +27,8 @@ if {![info exists ::env(IN_DB)]} {
 }
 
 source $platform_dir/setRC.tcl
+
+# Clock trunks run on Metal4 and Metal5, so the clock estimate uses those
+# layers, not the platform's mix of lower layers. Leaves may also use Metal3.
+set_wire_rc -clock -layers {Metal4 Metal5}
 set_dont_use $dont_use_cells

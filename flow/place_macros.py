@@ -126,6 +126,13 @@ def place_pair(patterns, bottom):
     lower, upper = find(patterns[0]), find(patterns[1])
     place(lower, east_x, bottom, "MX")
     place(upper, east_x, snap_y(microns(bottom) + table_height + east_channel, down=False), "R0")
+
+    # Both RAMs' pins face this channel and every net leaves it at the west
+    # end, so the placer may fill it only partly
+    channel_blockage = odb.dbBlockage_create(block, east_x, lower.getBBox().yMax(), east_x_high, upper.getBBox().yMin())
+    channel_blockage.setMaxDensity(settings.number("east_channel_density"))
+    print(f"place_macros: channel {patterns[0]} at {settings.number('east_channel_density'):.0f}% "
+          f"({microns(lower.getBBox().yMax()):.2f} to {microns(upper.getBBox().yMin()):.2f})")
     return upper.getBBox().yMax()
 
 

@@ -395,16 +395,19 @@ module ctl_decode
   end
 
   // Bad packets: own headers and path reports for unknown users
+  // The count is taken one cycle late, so that the header decode is not in
+  // series with the 16-bit add. A clear drops what was held back before it.
+  logic [1:0]  bad_held;
   logic [16:0] bad_sum;
 
-  // A bad packet on the clearing edge arrived after the clear, so it counts.
-  assign bad_sum = (status_clear ? 17'd0 : {1'b0, bad_packets}) + 17'(header && header_bad)
-                 + 17'(bad_report);
+  assign bad_sum = status_clear ? 17'd0 : {1'b0, bad_packets} + 17'(bad_held[0]) + 17'(bad_held[1]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      bad_held    <= '0;
       bad_packets <= '0;
     end else begin
+      bad_held    <= {bad_report, header && header_bad};
       bad_packets <= bad_sum[16] ? 16'hffff : bad_sum[15:0];
     end
   end

@@ -1,5 +1,5 @@
 # cpc_rx, flat, one level
-include = "signoff/cpc_rx.limits.toml"
+include = ["signoff/cpc_rx.limits.toml", "signoff/cpc_rx.power.toml"]
 design = "design.json"
 patience = 4
 
@@ -34,7 +34,7 @@ reason = "outside reset pins, released through reset_sync in each domain"
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_radio_n"]
-to = ["u_window_writer.u_radio_reset_sync.*"]
+to = ["u_window_writer.u_radio_sync.*"]
 modes = ["func"]
 reason = "the core watches the radio reset through its own two-stage synchronizer"
 

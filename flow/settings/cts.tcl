@@ -16,6 +16,15 @@ set sram_clock_pins {A_CLK B_CLK}
 set sram_clock_lead 0.30
 set sram_clock_fanout 8
 
+# Clock gates are moved onto the ungated tree of this port, to nets with
+# room for one more load within reach (um), at a cost of 0.5 ps per um of
+# wire; a gate whose registers are within the tolerance (ns) stays
+set gated_tree_port clk_core
+set gate_clock_fanout 8
+set gate_clock_reach 300
+set gate_clock_wire_cost 0.0005
+set gate_clock_tolerance 0.05
+
 set setup_margin 0.0
 set hold_margin 0.05
 set repair_passes 6

@@ -19,6 +19,8 @@ set window_channel 250.0
 # East column of table RAMs, placed from the east edge only
 set east_offset 40.0
 set east_channel 120.0
+# Highest placement density in the channels of the east pairs, percent
+set east_channel_density 40.0
 set east_pairs {
   user_state   {*u_sir_tpc*u_state_0*      *u_sir_tpc*u_state_1*}
   est_history  {*u_chan_est*u_history_0*   *u_chan_est*u_history_1*}

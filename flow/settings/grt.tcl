@@ -14,7 +14,12 @@ set layer_adjustments {
   Metal5 0.15
 }
 
-set congestion_iterations 10
+set congestion_iterations 30
+
+# Repair on global-route parasitics
+set route_setup_margin 0.05
+set route_hold_margin 0.05
+set route_repair_passes 6
 
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5

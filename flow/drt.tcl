@@ -1,0 +1,43 @@
+# Detailed route, antenna repair on the routed wires, and extracted timing
+
+source flow/open.tcl
+source flow/settings/grt.tcl
+source flow/settings/drt.tcl
+
+set ::flow_test_ports_free 1
+set ::clock_tree_built 1
+read_sdc constraints/cpc_rx_func.sdc
+
+if {![grt::have_routes]} {
+  error "no global route in $::env(IN_DB)"
+}
+
+set route_options [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+  -output_drc $::env(REPORT_DIR)/6_2_route_drc.rpt -verbose 1]
+detailed_route {*}$route_options
+
+# Antennas on the real wires. Each repair needs another pass of the router.
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
+  if {![check_antennas -report_file $::env(REPORT_DIR)/6_2_antenna_round$round.rpt]} break
+  repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+  global_connect
+  detailed_route {*}$route_options
+}
+check_antennas -report_file $::env(REPORT_DIR)/6_2_antenna.rpt
+check_placement -verbose
+
+# Extracted timing, one set of parasitics for both corners
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_check_types -max_slew -max_capacitance -max_fanout
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end
+report_checks -path_delay min -scenes fast -group_path_count 5 -format end
+report_checks -path_delay max -scenes slow
+report_checks -path_delay min -scenes fast
+report_design_area
+
+write_db $::env(OUT_DB)
