@@ -43,7 +43,8 @@
       "+test=resets",
       "+test=track",
       "+test=codewrite",
-      "+test=overload"
+      "+test=overload",
+      "+test=realign"
     ]
   },
   "spec": "doc/interface.rst",

@@ -136,3 +136,69 @@ covers it, and says so where that run has not been made yet.
      - minor
      - Port registers get their own arrival budget of 0.5 ns in the tree.
      - sign-off clocks check (not run yet)
+
+Second reading
+--------------
+
+A second reading of the plan raised four more cases. Each was checked by a
+bench run against the design as it stands, and every run passes, so none of
+them needed a change to the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R16
+     - A core reset leaves each user's stored code state at its old block
+       number, and because the count wraps only at 599 the state never comes
+       back into step. A slip realignment that repeats or skips a period start
+       does the same.
+     - serious (as raised)
+     - Wrong for the core reset, which clears every core SRAM, after which
+       users must be configured again. Already handled for a realignment. The
+       sweep leaves a state for another block alone until the new counter
+       reaches that block, at most one frame and the refill later, and then
+       carries it on.
+     - bench runs ``resets`` (a core reset in mid-traffic, no results until
+       the users are configured again, then bit-exact) and ``realign`` (the
+       counter moved back by 88 periods, every user bit-exact again 90
+       periods later). A skip of one period, which waits a whole frame, is too
+       long for a case file and was run once outside the bench (606 periods).
+   * - R17
+     - Group 0 fetches its code state for block P while group 3 still runs
+       block P - 1, before the sweep of period P, and an extra 64-chip jump
+       then gives chip 38,400 of a code that should have restarted.
+     - serious (as raised)
+     - Wrong. The engine applies no jump and uses a state only when its block
+       number equals the user's block. The sweep (phases 1117 to 1505) writes
+       the frame-start state before group 0's fetch at phase 1536 + 16e.
+     - bench runs ``workload`` (each of the 16 groups crosses its user's frame
+       start at offsets 21 to 34), ``frame``, and ``codewrite`` (a state one
+       block behind gives no results for that block)
+   * - R18
+     - An asynchronous core reset that falls inside a write of the sweep or of
+       the controller can leave a mixed word in a table that has to survive
+       the reset.
+     - serious (as raised)
+     - Wrong. No table has to survive a core reset. The clear rewrites all 256
+       rows of every core SRAM before ``ctl_ready`` rises, and a radio reset
+       alone leaves the core registers as they are.
+     - bench run ``resets`` (core resets at four cycles around the sweep's
+       write of user 70 and four after a user config write, then a user with
+       paths and no configuration and one with a configuration and no paths,
+       both silent, and bit-exact traffic)
+   * - R19
+     - When group 0 passes from user A to user B at a slot start, the code
+       state is fetched during group 3 of the block before, while the select
+       bit still names A.
+     - serious (as raised)
+     - Already handled. The swap is decided at the group's row fetch, the
+       answer comes from the half that becomes active, and the code fetch
+       eight cycles later uses the user of that answered row.
+     - bench run ``swap`` (each of the 16 groups changes user at a slot start,
+       the new user's first block compared)

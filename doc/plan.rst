@@ -122,6 +122,18 @@ at most four combined-symbol words fall into one 96-cycle window, plus one
 status word, so a hold-off of 96 cycles queues at most 11 words. The queue
 has 16 words, which also covers five engines (12-cycle stagger, 14 words).
 
+Size
+----
+
+The specification estimates about 32,000 standard cells and 11 SRAM macros.
+We count the logic cells of the synthesized netlist, which are all standard
+cells except buffers, tie cells, fillers and taps, so inverters, flops and
+clock gates are included. The count must be within 10% of the estimate and
+the SRAM count must match it. The first synthesis with four engines gave
+36,073 logic cells (run 001), 13% over. Three engines would have come nearer
+at 31,314, but four are kept for the eleven SRAMs and the 16 bursting users
+of the specification.
+
 Floorplan
 ---------
 

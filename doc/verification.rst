@@ -121,9 +121,11 @@ Runs
 =========== ================================================================ ==========
 run         what it covers                                                   finding
 =========== ================================================================ ==========
-workload    16 users, four paths on two antennas each (all 128 fingers),     R5
+workload    16 users, four paths on two antennas each (all 128 fingers),     R5, R17
             four slot phases, two measured slots with every user bursting;
-            the run for power activity
+            frame offsets 21 to 24 and 31 to 34, so that each of the 16
+            groups crosses its user's frame start while bursting; the run
+            for power activity
 phase_early the workload's traffic for one slot, radio edges 6/64 of a       R1
             period ahead of a core edge
 phase_late  the same, radio edges 8/64 of a period behind a core edge        R1
@@ -132,9 +134,9 @@ slip        the radio clock drifts by about 100 cycles over 12 periods, the  R1
             block, a status clear drops the sticky bit, and four users then
             run through a drift of 63 cycles early and back, which reaches
             the band's edge (+2 chips on a 32-cycle boundary)
-swap        two waves of eight users in four slot phases, one slot each;     R2
-            each second-wave user takes over its group in the block after
-            the first-wave user's last block
+swap        two waves of 16 users in four slot phases, one slot each; each   R2, R19
+            second-wave user takes over its group in the block after the
+            first-wave user's last block, in every group of every engine
 frame       two users whose frames wrap at blocks 84 and 88 (frame offsets   R3
             21 and 22) while they burst, every block compared; a user
             continued by its detected burst after its pattern ends, and a
@@ -142,27 +144,44 @@ frame       two users whose frames wrap at blocks 84 and 88 (frame offsets   R3
 holdoff     16 users, random ``est_ready`` within the allowance (no loss),   R4
             then 448 cycles low: 16 words dropped, status word with the
             count and the overflow bit, then a status clear
-resets      core and radio reset alone at each cycle of a word's crossing    R6
-            (one cycle before the first capture edge to the write edge),
+resets      core and radio reset alone at each cycle of a word's crossing    R6, R16,
+            (one cycle before the first capture edge to the write edge),     R18
             with the toggle at 0 and 1; both resets together; an access in
             the first cycle after each; period-boundary status words check
             each new arming; a frame word captured inside a core reset,
             which must not arm; a radio reset and a core reset in
-            mid-traffic
+            mid-traffic; core resets at four cycles around the sweep's
+            write of user 70 and four after the last word of a user config
+            write; after the last clear a user with paths and no
+            configuration and one with a configuration and no paths stay
+            silent, and four earlier users return bit-exact with cleared
+            estimates once configured again
 track       a path stepping from 126 to 128 half-chips and back to 127, one  R7
             from 258 to 256, tracker steps past both ends of the span, a
             report at 600 half-chips, and a user that returns after a gap
             with its old estimates
-codewrite   a user config write that changes the code in 24 consecutive      R8
+codewrite   a user config write that changes the code in 24 consecutive      R8, R17
             periods, its last word at each cycle from 12 before to 11 after
-            the sweep's read of that user
+            the sweep's read of that user; then a state one block behind,
+            written after the sweep, so that one block gives no results,
+            and in the next period the state for the block after; last,
+            six code changes whose last words come 0 to 5 cycles before
+            engine 2's code fetch at phase 552, so that one write-back
+            meets the fetch on the state port and is repeated
 overload    20 users in one slot phase for 16 groups: users 16 to 19         R5
             refused, then user 16 takes the group that user 3 leaves;
             140 more users of that phase with a cycle of two slots, refused
             in turn, so that the decisions run past the fetches at phase
             1536; five bad packets (unknown opcode, user 200, slot 15,
-            register 4, path report for user 200); a path removed by a
-            report
+            register 4, path report for user 200); path 0 of user 7
+            removed by a report, so that finger 0 opens its next slot
+            without a word
+realign     eight users of one slot phase burst one slot in four; a drift    R16
+            of 100 cycles sets the slip bit, and a frame marker at period
+            88 moves the counter back by 88 periods; the stored code states
+            wait until the new counter reaches their blocks, and every user
+            is bit-exact again in its next burst, 90 periods later (the
+            generator stops if any user needs more than 606 periods)
 =========== ================================================================ ==========
 
 Every run also ends with a status request, so the counters and the block
@@ -178,31 +197,68 @@ vary with the load on the machine.
 =========== ======= ====== ======= ============================================
 run         cycles  time   result  figures
 =========== ======= ====== ======= ============================================
-workload    299,560 3.3 s  pass    fingers_per_engine 32, bursting_users 16,
+workload    299,560 2.9 s  pass    fingers_per_engine 32, bursting_users 16,
                                    tpc_latency_cycles 12
-phase_early 180,776 2.0 s  pass    tpc_latency_cycles 12
+phase_early 180,776 1.8 s  pass    tpc_latency_cycles 12
 phase_late  188,968 2.0 s  pass    tpc_latency_cycles 12
-slip        244,264 3.0 s  pass    tpc_latency_cycles 12
-swap        229,928 2.7 s  pass    tpc_latency_cycles 12
+slip        244,264 2.1 s  pass    tpc_latency_cycles 12
+swap        229,928 2.3 s  pass    tpc_latency_cycles 12
 frame       211,496 2.2 s  pass    tpc_latency_cycles 12
-holdoff     156,200 2.0 s  pass
-track       277,032 2.3 s  pass    tpc_latency_cycles 12
-codewrite   176,680 1.7 s  pass    tpc_latency_cycles 12
-overload    197,160 1.7 s  pass    tpc_latency_cycles 12
-resets      344,133 3.1 s  pass
+holdoff     156,200 1.6 s  pass
+track       277,032 2.1 s  pass    tpc_latency_cycles 12
+codewrite   197,160 2.2 s  pass    tpc_latency_cycles 12
+overload    197,160 2.8 s  pass    tpc_latency_cycles 12
+resets      548,164 5.4 s  pass    tpc_latency_cycles 12
+realign     438,824 5.3 s  pass    tpc_latency_cycles 12
 =========== ======= ====== ======= ============================================
 
-The set takes 18 to 27 seconds together. Every estimate, status and TPC word
+The set takes 23 to 32 seconds together. Every estimate, status and TPC word
 matches the model, and no deviation from the interface specification has been
 seen. The checks were each seen to fail on a corrupted copy of a case (one
 bit of an estimate, status or TPC word, a missing word, a TPC dump edge, a
 latency and a slot window).
 
+The runs added for the second plan reading were each seen to fail on a copy of
+the RTL with one fault, while the committed RTL passes:
+
+=================================================================== ==========
+fault in the copy                                                   run fails
+=================================================================== ==========
+sweep without its frame-start branch (``restart`` held at 0)        workload,
+                                                                    frame
+engine takes a state whose block is one behind the user's block     codewrite
+swap answered from the old half (no ``^ shadow_starts``)            swap,
+                                                                    workload
+sweep advances every state that is not current, whatever its block  realign,
+                                                                    workload,
+                                                                    frame, slip,
+                                                                    codewrite,
+                                                                    resets
+user rows of the finger table cleared only at rows 0 to 127         resets
+path table cleared only at rows 0 to 127                            resets
+estimate history not written during the clear                       resets
+a controller write-back lost to a code fetch is not repeated        codewrite
+=================================================================== ==========
+
+The realign generator stops with an error when a user has no results after
+the realignment, as it did with a model whose sweep steps every state on by
+one block whatever its block number.
+
+Coverage over all runs is 99.7% of lines (1,240 of 1,244) and 98.5% of
+branches (518 of 526). Left out are the counters' saturation, the period
+counter's wrap from 599 to 0 (see below), ``test_mode`` in the reset
+synchronizer, a scheduler write to the second table half that meets an engine
+fetch, and a TPC prefetch held back by the sweep's reads. The last cannot
+happen, because the TPC trigger follows the dump of finger 7 of block 31
+(phases 1028 + 16e and 1540 + 16e), outside the sweep.
+
 Mutants
 -------
 
 The sign-off mutant run left seven survivors. Three are now caught by a
-stronger run, and four cannot be seen at any port.
+stronger run, and four cannot be seen at any port. The latest run catches 27
+of 30 mutants over all modules and 19 of 20 in control logic, and its
+survivors are these four (11, 19, 25 and 103).
 
 ===== ======================================================== ================
 no.   mutant                                                   verdict
@@ -257,10 +313,24 @@ Not covered
 -----------
 
 * A frame wrap at frame offset 0 while users burst, which needs 606 periods
-  (1.24 million cycles) after the arming; the sweep's frame-start rule is
-  covered at offsets 21 and 22.
-* A radio frame marker that arrives 38,400 chips after the last one. Every
-  realignment uses an early marker, so the code states are rewritten after it.
+  (1.24 million cycles) after the arming. The sweep's frame-start rule is
+  covered at offsets 21 to 34. The same length keeps the period counter's
+  own wrap from 599 to 0, and the slip comparison across it, out of every
+  run.
+* A realignment at a frame marker 38,400 chips after the last one, with the
+  counter one period behind. The stored code states then wait almost a whole
+  frame before the sweep reaches their blocks again. The realign run shows
+  the same rule with a wait of 90 periods, and a whole frame would need more
+  than the 65,536 samples that a case file holds. One run outside the
+  repository, with a larger sample store and the marker near phase 1000 of
+  period 599, took 2.55 million cycles and 24 s. Its eight users were bit-exact
+  again 606 periods after the realignment, in their first burst after it.
+* State inside the design. The testbench stays at the ports, because it also
+  runs on netlists. That every row of the seven core SRAMs reads zero after
+  each of the 19 clears of the resets run, and that no active group in a
+  ready period fetches a code state for another block, except where codewrite,
+  realign and resets make one on purpose, were checked once on the RTL with
+  checkers bound into the design outside the repository.
 * Counter saturation at 65,535, status requests during a hold-off, and a
   tracker update meeting a path report of the same user, which the
   specification orders but the runs keep apart.

@@ -382,7 +382,10 @@ def run_workload(name="workload", phase64=19, measured_slots=2, seed=11, tns=Non
                  end_p=None):
     users = 16
     if tns is None:
-        tns = [1 + 10 * (i // 4) + (i % 4) for i in range(users)]
+        # Users of one slot phase take one engine's groups in turn. Offsets
+        # 21 to 24 and 31 to 34 wrap the frame at blocks 84 to 96 and 124 to
+        # 136, so every group crosses its user's frame start while bursting.
+        tns = [phase + 20 + 10 * (i % 2) for phase in range(1, 5) for i in range(4)]
     first_last = max(first_slot(tn, 44) for tn in tns)
     if end_p is None:
         end_p = first_last + 40 * measured_slots + 2
@@ -455,13 +458,14 @@ def gen_slip():
 
 @register
 def gen_swap():
-    tns_a = [1, 11, 2, 12, 3, 13, 4, 14]
-    tns_b = [21, 31, 22, 32, 23, 33, 24, 34]
+    # four users per slot phase, so that each wave fills all sixteen groups
+    tns_a = [tn for phase in range(1, 5) for tn in (phase, phase + 10, phase + 40, phase + 50)]
+    tns_b = [tn for phase in range(1, 5) for tn in (phase + 20, phase + 30, phase + 60, phase + 70)]
     end_p = 104
     run = Run("swap", 2600 + cm.PERIOD * (end_p + 7), phase64=50, seed=15)
     even, a = start(run, detect=MAX_DETECT)
-    wave_a = Users(run, a, even, list(range(0, 16, 2)), tns_a, seed=15, burst=1, position=254)
-    wave_b = Users(run, a, even, list(range(1, 16, 2)), tns_b, seed=16, burst=1, position=253)
+    wave_a = Users(run, a, even, list(range(0, 32, 2)), tns_a, seed=15, burst=1, position=254)
+    wave_b = Users(run, a, even, list(range(1, 32, 2)), tns_b, seed=16, burst=1, position=253)
     for us in wave_b.list:
         us["first_p"] += 40
     c = wave_a.report_paths(600)
@@ -568,7 +572,7 @@ def gen_track():
 
 @register
 def gen_codewrite():
-    end_p = 78
+    end_p = 88
     run = Run("codewrite", 2600 + cm.PERIOD * (end_p + 7), phase64=44, seed=20)
     even, a = start(run)
     # user 2 takes group 0, user 5 group 1 of engine 0
@@ -588,6 +592,23 @@ def gen_codewrite():
         k = user_block(p + 1, tested["tn"])
         last = period_cycle(a, rabs, sweep_read + offset)
         run.user_config(last, tested["user"], 1, tested["tn"], 255, 254, 0, number,
+                        state_for(number, k), strict=True)
+        plan.append((k, number))
+    # A state one block behind, written after the sweep, leaves the next
+    # block without results. The sweep never catches up with it, so the
+    # state for the block after is written in the next period.
+    number = plan[-1][1]
+    for rabs, ahead in ((78, 0), (79, 1)):
+        p = rabs - cm.WINDOW_LAG
+        run.user_config(period_cycle(a, rabs, 1550), tested["user"], 1, tested["tn"], 255, 254, 0, number,
+                        state_for(number, user_block(p + ahead, tested["tn"])), strict=True)
+    # Writes that meet engine 2's code fetch at phase 552 on the state port,
+    # which holds the write back for a cycle, with the code changed each time
+    for i, rabs in enumerate(range(80, 86)):
+        p = rabs - cm.WINDOW_LAG
+        number = codes[(i + 1) % 2]
+        k = user_block(p + 1, tested["tn"])
+        run.user_config(period_cycle(a, rabs, 552 - i), tested["user"], 1, tested["tn"], 255, 254, 0, number,
                         state_for(number, k), strict=True)
         plan.append((k, number))
     run.transmit(even, tested["tn"], tested["code"], (64 * 44, 64 * (end_p + 8)), tested["paths"],
@@ -636,10 +657,60 @@ def gen_overload():
     c = run.ctl(c, [(OP_PARAM << 24) | (4 << 16), 0x1234]) + 1
     run.status_request(period_cycle(a, 32, 600))
     run.status_request(period_cycle(a, 49, 600))
-    # user 7 loses path 1 for its next slot
-    run.report(period_cycle(a, 66, 900), 7, 1, 0, present=0)
+    # user 7 loses path 0 for its next slot, so that finger 0 of its block 0 is invalid
+    run.report(period_cycle(a, 66, 900), 7, 0, 0, present=0)
     run.status_request(period_cycle(a, end_p + 5, 600))
     return run
+
+
+@register
+def gen_realign():
+    # Eight users of one slot phase burst one slot in four. Their first slot
+    # runs at blocks 44 to 83 of the first alignment. A slip then realigns the
+    # counter at period 88, which puts it 88 periods back, so the stored code
+    # states are ahead of the sweep until the new counter reaches them again.
+    end_p = 118
+    realign_r = 88
+    run = Run("realign", 2600 + cm.PERIOD * (realign_r + end_p + cm.WINDOW_LAG + 1), phase64=3, seed=25)
+    even, a = start(run, detect=MAX_DETECT)
+    numbers = [3, 9, 40, 77, 101, 150, 160, 191]
+    tns = [1 + 10 * i for i in range(8)]
+    group = Users(run, a, even, numbers, tns, seed=25, cycle_len=4, burst=1, position=3)
+    group.report_paths(600)
+    group.configure(43)
+    group.transmit((0, 84))
+
+    # words early by 100 cycles over six periods, a slip, and a frame marker
+    # that realigns near phase 1000 of period 88
+    first = run.radio_edge_at(period_cycle(a, 80, 0))
+    run.set_drift([(first, 3200, 2)])
+    run.status_request(period_cycle(a, 86, 1700))
+    even1, a1 = run.frame_marker(period_cycle(a, realign_r, 1000))
+    run.status_request(period_cycle(a1, 2, 900))
+    run.status_clear(period_cycle(a1, 3, 600))
+
+    # The same users in the new alignment. Decisions at blocks 0 and 40 fall
+    # in the gap, the one at block 80 starts a slot at block 84.
+    for us in group.list:
+        run.transmit(even1, us["tn"], us["code"], (64 * 84, 64 * (end_p + 8)), us["paths"])
+    run.status_request(period_cycle(a1, end_p + 5, 600))
+    run.realign_at = (a1, [us["user"] for us in group.list])
+    run.check = check_realign
+    return run
+
+
+def check_realign(run):
+    """Every user's results come back within one frame and the refill."""
+    m = run.model
+    a1, users = run.realign_at
+    limit = a1 + cm.PERIOD * (cm.FRAME_BLOCKS + cm.WINDOW_LAG + 1)
+    for us in users:
+        times = [t for (w, tag, t) in zip(m.est, m.est_tags, m.est_times) if tag[0] == us and t > a1]
+        if not times:
+            raise SystemExit("%s: user %d has no results after the realignment" % (run.name, us))
+        if times[0] > limit:
+            raise SystemExit("%s: user %d resumes %d cycles after the realignment" % (run.name, us, times[0] - a1))
+        print("  user %3d resumes %d periods after the realignment" % (us, (times[0] - a1) // cm.PERIOD))
 
 
 class ResetPlan:
@@ -705,7 +776,7 @@ def mini_reset(run, plan, signal, toggle, offset, cycle, status_pairs=True):
 
 @register
 def gen_resets():
-    run = Run("resets", 2600 + cm.PERIOD * 172, phase64=37, seed=22)
+    run = Run("resets", 2600 + cm.PERIOD * 272, phase64=37, seed=22)
     even, a = start(run)
     run.ctl(1500, [0x09 << 24])
     run.status_request(period_cycle(a, 2, -24))
@@ -761,7 +832,42 @@ def gen_resets():
     run.reset("core", c0, 32, 32)
     run.status_request(c0 + 33)
     run.report(c0 + 33, 101, 1, 20)
-    run.end_cycle = c0 + 2000
+
+    # Core resets inside the sweep's write of user 70 and inside the last
+    # cycles of a user config write. User 70 gets a state one block behind
+    # the sweep of period 1, so that this sweep writes it back advanced.
+    swept, tn = 70, 7
+    code = 0x35A5A5
+    release = c0 + 32
+    steps = [("sweep", offset) for offset in (-1, 1, 2, 3)] + [("config", offset) for offset in (0, 1, 2, 5)]
+    for kind, offset in steps:
+        even, a = run.frame_marker(release + 1200)
+        target = (2 - cm.WINDOW_LAG - 4 * tn) % cm.FRAME_BLOCKS
+        run.user_config(period_cycle(a, 0, 600), swept, 1, tn, 2, 1, 1, code,
+                        state_for(code, (target - 1) % cm.FRAME_BLOCKS))
+        run.report(period_cycle(a, 0, 700), 140, 0, 40)
+        if kind == "sweep":
+            c0 = period_cycle(a, 1, 1121 + 2 * swept + offset)
+        else:
+            last = run.user_config(period_cycle(a, 1, 300), 140, 1, 12, 2, 1, 1, code + 1,
+                                   state_for(code + 1, 0), strict=True)
+            c0 = last + offset
+        run.reset("core", c0, 32, 32)
+        release = c0 + 32
+
+    # After the last clear user 70 has paths but no configuration, and user
+    # 140 a configuration but no paths. Neither may burst. The traffic users
+    # come back only once configured again, with cleared estimates.
+    even, a = run.frame_marker(release + 1200)
+    c = base_settings(run, period_cycle(a, 0, 400))
+    run.report(c, swept, 0, 40)
+    users3 = Users(run, a, even, [8, 17, 30, 31], [1, 11, 21, 31], seed=26)
+    users3.report_paths(period_cycle(a, 2, 0))
+    run.user_config(period_cycle(a, 43, 1700), 140, 1, 12, 2, 1, 1, code + 1, state_for(code + 1, 0))
+    users3.configure(43)
+    users3.transmit((0, 84))
+    run.status_request(period_cycle(a, 82, 600))
+    run.end_cycle = period_cycle(a, 84, 0)
     return run
 
 
@@ -774,6 +880,8 @@ def main():
     for name in names:
         run = GENERATORS[name]()
         m = run.simulate()
+        if hasattr(run, "check"):
+            run.check(run)
         print("%-10s cycles %7d  est %6d  status %3d  tpc %4d  drops %d  notes: %s" % (
             run.name, run.end_cycle, len(m.est), len(m.status), len(m.tpc), len(m.drops),
             "; ".join(m.notes[:4])))

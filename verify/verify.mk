@@ -1,0 +1,96 @@
+# Own checks: scan shift, four-state reset and size, each with a planted fault
+
+.PHONY: placed-netlist scan-shift xcheck size-report scan-shift-fault xcheck-fault size-report-fault \
+  verify-faults own-checks
+
+VERIFY := build/verify
+NETLIST ?= $(BUILD)/6_final.v
+NETLIST_NAME = $(basename $(notdir $(NETLIST)))
+SIM_MODELS := $(VERIFY)/models
+FAULTS := $(VERIFY)/faults
+
+# Checker run: $(call check,LOG,COMMAND) keeps the output in LOG and prints it
+define check
+	@mkdir -p $(VERIFY)
+	@$(2) > $(VERIFY)/$(1).log 2>&1; status=$$?; cat $(VERIFY)/$(1).log; exit $$status
+endef
+
+# Planted fault: $(call must_fail,LOG,COMMAND,VERDICT PREFIX)
+define must_fail
+	@mkdir -p $(FAULTS)
+	@if $(2) > $(FAULTS)/$(1).log 2>&1; then \
+	  grep "^$(3)" $(FAULTS)/$(1).log; echo "$(1): the checker passed its planted fault"; exit 1; fi
+	@grep "^$(3)" $(FAULTS)/$(1).log | tail -1
+endef
+
+# Kit models with a clock-to-output delay, written for each run
+$(SIM_MODELS)/sg13g2_stdcell.v: verify/cell_models.py FORCE
+	@python3 verify/cell_models.py $(SIM_MODELS)
+
+# Netlist of the placed database, for use before the final netlist exists
+placed-netlist:
+	@mkdir -p $(VERIFY)
+	@env IN_DB=$(BUILD)/4_place.odb OUT_NETLIST=$(VERIFY)/4_place.v $(OPENROAD) verify/write_netlist.tcl \
+	  > $(VERIFY)/write_netlist.log 2>&1 || { tail -5 $(VERIFY)/write_netlist.log; exit 1; }
+	@echo "placed-netlist: $(VERIFY)/4_place.v"
+
+scan-shift: $(SIM_MODELS)/sg13g2_stdcell.v
+	$(call check,scan_shift_$(NETLIST_NAME),python3 verify/scan_shift.py $(NETLIST) $(SIM_MODELS) $(VERIFY)/scan_shift_$(NETLIST_NAME))
+
+xcheck: $(SIM_MODELS)/sg13g2_stdcell.v
+	$(call check,xcheck_$(NETLIST_NAME),python3 verify/xcheck.py $(NETLIST) $(SIM_MODELS) $(VERIFY)/xcheck $(NETLIST_NAME))
+
+size-report:
+	$(call check,size_report,python3 verify/size_report.py $(BUILD)/1_synth.v doc/plan.rst $(BUILD)/reports/1_synth_units.txt)
+
+# Planted faults. The middle flop of chain 3 gets its scan enable tied low,
+# and the memory-clear flag behind srch_ready loses its reset. The size check
+# must pass a netlist trimmed to exactly the estimate and fail one trimmed to
+# 26,000 logic cells.
+scan-shift-fault: $(SIM_MODELS)/sg13g2_stdcell.v
+	@mkdir -p $(FAULTS)
+	@python3 tests/faults/scan_enable_open.py $(NETLIST) 3 $(FAULTS)/scan_enable_open.v
+	$(call must_fail,scan_shift_fault,python3 verify/scan_shift.py $(FAULTS)/scan_enable_open.v $(SIM_MODELS) $(FAULTS)/scan_shift,scan_shift:)
+
+xcheck-fault: $(SIM_MODELS)/sg13g2_stdcell.v
+	@mkdir -p $(FAULTS)
+	@python3 tests/faults/unreset_flop.py $(NETLIST) srch_ready init_done $(FAULTS)/unreset_$(NETLIST_NAME).v
+	$(call must_fail,xcheck_fault_$(NETLIST_NAME),python3 verify/xcheck.py $(FAULTS)/unreset_$(NETLIST_NAME).v $(SIM_MODELS) $(FAULTS) unreset_$(NETLIST_NAME),xcheck)
+
+size-report-fault:
+	@mkdir -p $(FAULTS)
+	@python3 tests/faults/resize_netlist.py $(BUILD)/1_synth.v 32000 $(FAULTS)/synth_32000.v
+	@python3 verify/size_report.py $(FAULTS)/synth_32000.v doc/plan.rst none > $(FAULTS)/size_report_nominal.log 2>&1 \
+	  || { grep "^size_report: [PF]" $(FAULTS)/size_report_nominal.log; echo "size_report failed a netlist at the estimate"; exit 1; }
+	@grep "^size_report: PASS" $(FAULTS)/size_report_nominal.log
+	@python3 tests/faults/resize_netlist.py $(BUILD)/1_synth.v 26000 $(FAULTS)/synth_26000.v
+	$(call must_fail,size_report_fault,python3 verify/size_report.py $(FAULTS)/synth_26000.v doc/plan.rst none,size_report: [PF])
+
+verify-faults:
+	@failed=0; \
+	for target in scan-shift-fault xcheck-fault size-report-fault; do \
+	  $(MAKE) --no-print-directory $$target NETLIST=$(NETLIST) || failed=1; \
+	done; \
+	exit $$failed
+
+# Every own check, carried on past a failure, one verdict line each
+own-checks:
+	@rm -f $(VERIFY)/own_checks.txt; mkdir -p $(VERIFY); \
+	for item in "scan_shift scan-shift NETLIST=$(NETLIST)" \
+	            "xcheck_$(NETLIST_NAME) xcheck NETLIST=$(NETLIST)" \
+	            "xcheck_1_synth xcheck NETLIST=$(BUILD)/1_synth.v" \
+	            "size_report size-report" \
+	            "scan_shift_fault scan-shift-fault NETLIST=$(NETLIST)" \
+	            "xcheck_fault_$(NETLIST_NAME) xcheck-fault NETLIST=$(NETLIST)" \
+	            "xcheck_fault_1_synth xcheck-fault NETLIST=$(BUILD)/1_synth.v" \
+	            "size_report_fault size-report-fault"; do \
+	  set -- $$item; name=$$1; shift; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory "$$@" > $(VERIFY)/own_$$name.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	  detail=$$(grep -E "(PASS|FAIL|passed|failed)" $(VERIFY)/own_$$name.log | tail -1); \
+	  [ -n "$$detail" ] || detail=$$(grep -v "^make" $(VERIFY)/own_$$name.log | tail -1); \
+	  echo "$$verdict $$name, $$(( $$(date +%s) - start )) s: $$detail" | tee -a $(VERIFY)/own_checks.txt; \
+	done; \
+	if grep -q "^FAIL" $(VERIFY)/own_checks.txt; then \
+	  echo "own-checks: $$(grep -c ^FAIL $(VERIFY)/own_checks.txt) of $$(wc -l < $(VERIFY)/own_checks.txt) failed"; exit 1; fi; \
+	echo "own-checks: all $$(wc -l < $(VERIFY)/own_checks.txt) passed"
