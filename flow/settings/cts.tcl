@@ -21,7 +21,7 @@ set sram_clock_fanout 8
 # wire; a gate whose registers are within the tolerance (ns) stays
 set gated_tree_port clk_core
 set gate_clock_fanout 8
-set gate_clock_reach 300
+set gate_clock_reach 800
 set gate_clock_wire_cost 0.0005
 set gate_clock_tolerance 0.05
 
