@@ -10,7 +10,7 @@ OPENROAD_PYTHON := openroad -python -exit -threads 8
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 PLATFORM := flow/settings/platform.tcl flow/open.tcl
 
-.PHONY: synth floorplan pdn place cts clock-report grt route signoff power-sources check-power-sources ci-flow ci place-report cases check-floorplan-fault FORCE
+.PHONY: synth floorplan pdn place cts clock-report grt route eco signoff power-sources check-power-sources ci-flow ci place-report cases check-floorplan-fault FORCE
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
@@ -18,6 +18,7 @@ place: $(BUILD)/4_place.odb
 cts: $(BUILD)/5_cts.odb
 grt: $(BUILD)/6_grt.odb
 route: $(BUILD)/6_2_route.odb
+eco: $(BUILD)/6_3_eco.odb
 
 # A stage's stamp holds the digest of its inputs and is rewritten only when
 # that digest changes, so stage outputs follow content, not dates.
@@ -107,6 +108,15 @@ $(BUILD)/6_2_route.stamp: $(BUILD)/6_grt.odb FORCE
 $(BUILD)/6_2_route.odb: $(BUILD)/6_2_route.stamp
 	$(call run,6_2_route,env IN_DB=$(BUILD)/6_grt.odb OUT_DB=$@ REPORT_DIR=$(BUILD)/reports $(OPENROAD) flow/drt.tcl)
 	@grep -E "^(worst slack|tns)|Total number of violations|ANT" $(LOGS)/6_2_route.log | tail -12
+
+# Repair on the routed database and a second pass of the router
+ECO_INPUTS := $(BUILD)/6_2_route.odb $(PLATFORM) $(CONSTRAINTS) flow/eco.tcl flow/settings/eco.tcl \
+  flow/settings/grt.tcl flow/settings/drt.tcl flow/settings/place.tcl
+$(BUILD)/6_3_eco.stamp: $(BUILD)/6_2_route.odb FORCE
+	$(call stamp,$(ECO_INPUTS))
+$(BUILD)/6_3_eco.odb: $(BUILD)/6_3_eco.stamp
+	$(call run,6_3_eco,env IN_DB=$(BUILD)/6_2_route.odb OUT_DB=$@ REPORT_DIR=$(BUILD)/reports $(OPENROAD) flow/eco.tcl)
+	@grep -E "^(worst slack|tns|eco:)|Number of violations" $(LOGS)/6_3_eco.log | tail -12
 
 # CI: synthesis through global placement, held to the constraints, macros,
 # supplies, floorplan and scan targets

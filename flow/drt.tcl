@@ -12,7 +12,8 @@ if {![grt::have_routes]} {
   error "no global route in $::env(IN_DB)"
 }
 
-set route_options [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+set_routing_layers -signal $route_bottom_layer-$route_top_layer
+set route_options [list \
   -output_drc $::env(REPORT_DIR)/6_2_route_drc.rpt -verbose 1]
 detailed_route {*}$route_options
 
@@ -25,6 +26,9 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
 }
 check_antennas -report_file $::env(REPORT_DIR)/6_2_antenna.rpt
 check_placement -verbose
+
+# The database is written before extraction, which drops the router's patches
+write_db $::env(OUT_DB)
 
 # Extracted timing, one set of parasitics for both corners
 define_process_corner -ext_model_index 0 nominal
@@ -39,5 +43,3 @@ report_checks -path_delay min -scenes fast -group_path_count 5 -format end
 report_checks -path_delay max -scenes slow
 report_checks -path_delay min -scenes fast
 report_design_area
-
-write_db $::env(OUT_DB)

@@ -1,0 +1,87 @@
+# Timing and electrical repair on the routed database with extracted
+# parasitics, then the changed nets routed again
+
+source flow/open.tcl
+source flow/settings/place.tcl
+source flow/settings/grt.tcl
+source flow/settings/drt.tcl
+source flow/settings/eco.tcl
+
+set ::flow_test_ports_free 1
+set ::clock_tree_built 1
+read_sdc constraints/cpc_rx_func.sdc
+set block [ord::get_db_block]
+
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+puts "before repair:"
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+
+# Each signal net's pins and their places, to find what the repair touches
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] ok x y
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@$x,$y"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  lsort $pins
+}
+
+set before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set before [$net getName] [net_signature $net]
+}
+
+set_routing_layers -signal $signal_routing_layers -clock $clock_routing_layers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin -max_passes $eco_repair_passes
+repair_timing -hold -hold_margin $eco_hold_margin
+set_placement_padding -global -left $cell_padding -right $cell_padding
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+global_connect
+
+# The wires of every net whose pins changed or moved are taken off, so that
+# the router lays them again from the new guides
+set touched 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr touched
+}
+puts "eco: $touched nets to route again"
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/6_3_eco_congestion.rpt
+
+set_routing_layers -signal $route_bottom_layer-$route_top_layer
+detailed_route -output_drc $::env(REPORT_DIR)/6_3_eco_drc.rpt -verbose 1
+check_antennas -report_file $::env(REPORT_DIR)/6_3_eco_antenna.rpt
+check_placement -verbose
+
+# Written before extraction, which drops the router's patches
+write_db $::env(OUT_DB)
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+puts "after repair:"
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_check_types -max_slew -max_capacitance -max_fanout
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end
+report_checks -path_delay min -scenes fast -group_path_count 5 -format end
+report_checks -path_delay max -scenes slow
+report_checks -path_delay min -scenes fast
+report_design_area
