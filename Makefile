@@ -79,7 +79,7 @@ $(BUILD)/4_place.odb: $(BUILD)/4_place.stamp
 	@grep -E "^(worst slack|tns|Design area)" $(LOGS)/4_3_detail_place.log
 
 # Clock tree, SRAM clock pins on it, setup and hold repair
-CTS_INPUTS := $(BUILD)/4_place.odb $(PLATFORM) $(CONSTRAINTS) flow/cts.tcl flow/sram_clock.tcl \
+CTS_INPUTS := $(BUILD)/4_place.odb $(PLATFORM) $(CONSTRAINTS) flow/cts.tcl flow/gate_clock.tcl flow/sram_clock.tcl \
   flow/settings/cts.tcl flow/settings/place.tcl
 $(BUILD)/5_cts.stamp: $(BUILD)/4_place.odb FORCE
 	$(call stamp,$(CTS_INPUTS))
@@ -107,16 +107,20 @@ $(BUILD)/6_2_route.stamp: $(BUILD)/6_grt.odb FORCE
 	$(call stamp,$(ROUTE_INPUTS))
 $(BUILD)/6_2_route.odb: $(BUILD)/6_2_route.stamp
 	$(call run,6_2_route,env IN_DB=$(BUILD)/6_grt.odb OUT_DB=$@ REPORT_DIR=$(BUILD)/reports $(OPENROAD) flow/drt.tcl)
-	@grep -E "^(worst slack|tns)|Total number of violations|ANT" $(LOGS)/6_2_route.log | tail -12
+	@grep -E "Number of violations|ANT-0002" $(LOGS)/6_2_route.log | tail -4
 
 # Repair on the routed database and a second pass of the router
-ECO_INPUTS := $(BUILD)/6_2_route.odb $(PLATFORM) $(CONSTRAINTS) flow/eco.tcl flow/settings/eco.tcl \
+ECO_INPUTS := $(BUILD)/6_2_route.odb $(PLATFORM) $(CONSTRAINTS) flow/eco.tcl flow/extract.tcl flow/report_route.tcl flow/settings/eco.tcl \
   flow/settings/grt.tcl flow/settings/drt.tcl flow/settings/place.tcl
 $(BUILD)/6_3_eco.stamp: $(BUILD)/6_2_route.odb FORCE
 	$(call stamp,$(ECO_INPUTS))
 $(BUILD)/6_3_eco.odb: $(BUILD)/6_3_eco.stamp
-	$(call run,6_3_eco,env IN_DB=$(BUILD)/6_2_route.odb OUT_DB=$@ REPORT_DIR=$(BUILD)/reports $(OPENROAD) flow/eco.tcl)
-	@grep -E "^(worst slack|tns|eco:)|Number of violations" $(LOGS)/6_3_eco.log | tail -12
+	$(call run,6_3_extract,env IN_DB=$(BUILD)/6_2_route.odb OUT_SPEF=$(BUILD)/6_2_route.spef $(OPENROAD) flow/extract.tcl)
+	$(call run,6_3_eco,env IN_DB=$(BUILD)/6_2_route.odb IN_SPEF=$(BUILD)/6_2_route.spef OUT_DB=$@ REPORT_DIR=$(BUILD)/reports $(OPENROAD) flow/eco.tcl)
+	@grep -E "^eco:|Number of violations" $(LOGS)/6_3_eco.log | tail -3
+	$(call run,6_3_eco_extract,env IN_DB=$@ OUT_SPEF=$(BUILD)/6_3_eco.spef $(OPENROAD) flow/extract.tcl)
+	$(call run,6_3_eco_report,env IN_DB=$@ IN_SPEF=$(BUILD)/6_3_eco.spef $(OPENROAD) flow/report_route.tcl)
+	@grep -E "^(worst slack|tns)" $(LOGS)/6_3_eco_report.log
 
 # CI: synthesis through global placement, held to the constraints, macros,
 # supplies, floorplan and scan targets

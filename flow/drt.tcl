@@ -27,19 +27,4 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
 check_antennas -report_file $::env(REPORT_DIR)/6_2_antenna.rpt
 check_placement -verbose
 
-# The database is written before extraction, which drops the router's patches
 write_db $::env(OUT_DB)
-
-# Extracted timing, one set of parasitics for both corners
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
-report_check_types -max_slew -max_capacitance -max_fanout
-report_checks -path_delay max -scenes slow -group_path_count 5 -format end
-report_checks -path_delay min -scenes fast -group_path_count 5 -format end
-report_checks -path_delay max -scenes slow
-report_checks -path_delay min -scenes fast
-report_design_area

@@ -12,8 +12,7 @@ set ::clock_tree_built 1
 read_sdc constraints/cpc_rx_func.sdc
 set block [ord::get_db_block]
 
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+read_spef $::env(IN_SPEF)
 puts "before repair:"
 report_worst_slack -max
 report_tns -max
@@ -70,10 +69,10 @@ detailed_route -output_drc $::env(REPORT_DIR)/6_3_eco_drc.rpt -verbose 1
 check_antennas -report_file $::env(REPORT_DIR)/6_3_eco_antenna.rpt
 check_placement -verbose
 
-# Written before extraction, which drops the router's patches
 write_db $::env(OUT_DB)
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# Timing of the repaired nets on their new global routes
+estimate_parasitics -global_routing
 puts "after repair:"
 report_worst_slack -max
 report_tns -max
