@@ -46,7 +46,9 @@ def box(rect):
 insts = list(block.getInsts())
 macros = [inst for inst in insts if inst.getMaster().isBlock()]
 macro_boxes = {inst.getName(): box(inst.getBBox()) for inst in macros}
-blockages = [box(blockage.getBBox()) for blockage in block.getBlockages()]
+# Full blockages only: a channel under a partial one still takes logic
+blockages = [box(blockage.getBBox()) for blockage in block.getBlockages()
+             if blockage.getMaxDensity() == 0 or blockage.getMaxDensity() >= 100]
 
 # Utilization
 core_box = box(core)
