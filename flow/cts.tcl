@@ -86,6 +86,10 @@ estimate_parasitics -placement
 source flow/gate_clock.tcl
 source flow/sram_clock.tcl
 
+# Moved gates and SRAM pins can leave long clock wires, which the sign-off
+# slew limit of 150 ps at the typical corner does not allow
+repair_clock_nets
+
 # Port budgets from the mean arrival of the built tree
 estimate_parasitics -placement
 set ::clock_tree_built 1

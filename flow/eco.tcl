@@ -40,9 +40,13 @@ foreach net [$block getNets] {
 
 set_routing_layers -signal $signal_routing_layers -clock $clock_routing_layers
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
 repair_timing -setup -setup_margin $eco_setup_margin -max_passes $eco_repair_passes
 repair_timing -hold -hold_margin $eco_hold_margin
+
+# Hold cells on the SRAM inputs slow their edges past the macros' limits,
+# so the electrical repair runs again behind the hold repair
+repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
 set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement
 set_placement_padding -global -left 0 -right 0
@@ -65,7 +69,16 @@ puts "eco: $touched nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/6_3_eco_congestion.rpt
 
 set_routing_layers -signal $route_bottom_layer-$route_top_layer
-detailed_route -output_drc $::env(REPORT_DIR)/6_3_eco_drc.rpt -verbose 1
+set route_options [list -output_drc $::env(REPORT_DIR)/6_3_eco_drc.rpt -verbose 1]
+detailed_route {*}$route_options
+
+# The rerouted nets need their antennas repaired again
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
+  if {![check_antennas -report_file $::env(REPORT_DIR)/6_3_eco_antenna_round$round.rpt]} break
+  repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+  global_connect
+  detailed_route {*}$route_options
+}
 check_antennas -report_file $::env(REPORT_DIR)/6_3_eco_antenna.rpt
 check_placement -verbose
 

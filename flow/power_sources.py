@@ -27,24 +27,26 @@ for net_name in ("VDD", "VSS"):
     net = block.findNet(net_name)
     if net is None:
         sys.exit(f"power_sources: no net {net_name}")
-    straps = set()
+    # Strap pieces as (x centre, bottom, top); a strap may stop at a macro
+    pieces = []
     for swire in net.getSWires():
         for box in swire.getWires():
             if box.isVia() or box.getTechLayer().getName() != "TopMetal1":
                 continue
             if box.getDY() <= box.getDX():
                 continue
-            straps.add((box.xMin() + box.xMax()) // 2)
-    if not straps:
+            pieces.append(((box.xMin() + box.xMax()) // 2, box.yMin(), box.yMax()))
+    if not pieces:
         sys.exit(f"power_sources: {net_name} has no TopMetal1 straps")
     points = []
     y = chip_offset[net_name]
     while y * dbu < die.yMax():
-        if y * dbu > die.yMin():
-            for x in sorted(straps):
-                points.append(f'["TopMetal1", {x / dbu:.3f}, {y:.3f}]')
+        at = round(y * dbu)
+        for x in sorted({x for x, bottom, top in pieces if bottom <= at <= top}):
+            points.append(f'["TopMetal1", {x / dbu:.3f}, {y:.3f}]')
         y += chip_pitch
-    print(f"power_sources: {net_name} {len(straps)} straps, {len(points)} feed points")
+    straps = len({x for x, bottom, top in pieces})
+    print(f"power_sources: {net_name} {straps} straps in {len(pieces)} pieces, {len(points)} feed points")
     lines.append(f"sources.{net_name} = [")
     lines += [f"  {point}," for point in points]
     lines.append("]")

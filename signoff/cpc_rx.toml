@@ -29,14 +29,7 @@ sdc = ["constraints/cpc_rx_shift.sdc"]
 scheme = "reset"
 from = ["rst_core_n", "rst_radio_n"]
 modes = ["func"]
-reason = "outside reset pins, released through reset_sync in each domain"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["rst_radio_n"]
-to = ["u_window_writer.u_radio_sync.*"]
-modes = ["func"]
-reason = "the core watches the radio reset through its own two-stage synchronizer"
+reason = "outside reset pins, released through reset_sync in each domain; the core also watches rst_radio_n through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -53,6 +46,13 @@ scheme = "other"
 from = ["rst_core_n", "rst_radio_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers in scan shift"
+
+# Path report bits that the interface leaves unused
+[[allow]]
+what = "unread_input"
+names = ["srch_data[20]", "srch_data[19]", "srch_data[18]", "srch_data[17]", "srch_data[16]", "srch_data[15]",
+         "srch_data[14]", "srch_data[13]", "srch_data[12]", "srch_data[11]", "srch_data[10]"]
+reason = "bits 20 to 10 of a path report are ignored by the interface specification"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
