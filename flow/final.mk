@@ -1,9 +1,9 @@
 # Final stage: fillers, the final database and its views, the filled GDS
 
-.PHONY: final views
+.PHONY: final views picture
 
 # The detailed route comes in through ROUTED_DB, which another database can stand in for
-ROUTED_DB ?= $(BUILD)/6_3_eco.odb
+ROUTED_DB ?= $(BUILD)/6_4_eco.odb
 VIEWS := $(BUILD)/views
 FINAL_OUTPUTS := $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.sdc
 
@@ -45,3 +45,7 @@ $(VIEWS)/cpc_rx.v: $(BUILD)/6_final.v
 $(VIEWS)/cpc_rx.sdc: $(BUILD)/6_final.sdc
 	@mkdir -p $(@D)
 	cp $< $@
+
+# Picture of the routed layout, as committed under runs/
+picture: $(BUILD)/6_final.gds
+	env IN_GDS=$< OUT_PNG=$(BUILD)/6_final.png $(PYTHON_EXE) flow/gds_png.py

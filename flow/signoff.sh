@@ -32,7 +32,10 @@ fi
 # Feed points must be the ones committed for this grid
 step power_sources make check-power-sources
 
-step signoff signoff run signoff/cpc_rx.toml -j 8 --out build/signoff/cpc_rx
+# The first whole run writes the record that later runs are held to
+record=()
+[ -f runs/signoff.csv ] || record=(--record)
+step signoff signoff run signoff/cpc_rx.toml -j 8 --out build/signoff/cpc_rx "${record[@]}"
 step clock_report make clock-report
 step own_checks make own-checks
 
