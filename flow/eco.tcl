@@ -41,14 +41,13 @@ foreach net [$block getNets] {
 }
 
 set_routing_layers -signal $signal_routing_layers -clock $clock_routing_layers
-# Timing is repaired on the extracted parasitics. The electrical repair
-# comes last and on placement estimates, because on extracted parasitics
-# alone the resizer sees no wire (EST-0027) and leaves long nets slow, and
-# the stored global routes no longer match every pin after the router.
 global_route -start_incremental
+repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
 repair_timing -setup -setup_margin $eco_setup_margin -max_passes $eco_repair_passes -skip_buffer_removal
 repair_timing -hold -hold_margin $eco_hold_margin -skip_buffer_removal
-estimate_parasitics -placement
+
+# Hold cells on the SRAM inputs slow their edges past the macros' limits,
+# so the electrical repair runs again behind the hold repair
 repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
 set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement
