@@ -18,7 +18,7 @@ place: $(BUILD)/4_place.odb
 cts: $(BUILD)/5_cts.odb
 grt: $(BUILD)/6_grt.odb
 route: $(BUILD)/6_2_route.odb
-eco: $(BUILD)/6_4_eco.odb
+eco: $(BUILD)/6_3_eco.odb
 
 # A stage's stamp holds the digest of its inputs and is rewritten only when
 # that digest changes, so stage outputs follow content, not dates.
@@ -109,24 +109,18 @@ $(BUILD)/6_2_route.odb: $(BUILD)/6_2_route.stamp
 	$(call run,6_2_route,env IN_DB=$(BUILD)/6_grt.odb OUT_DB=$@ REPORT_DIR=$(BUILD)/reports $(OPENROAD) flow/drt.tcl)
 	@grep -E "Number of violations|ANT-0002" $(LOGS)/6_2_route.log | tail -4
 
-# Repair on the routed database and a second pass of the router, twice
-ECO_INPUTS := $(PLATFORM) $(CONSTRAINTS) flow/eco.tcl flow/extract.tcl flow/report_route.tcl flow/settings/eco.tcl \
+# Repair on the routed database and a second pass of the router
+ECO_INPUTS := $(BUILD)/6_2_route.odb $(PLATFORM) $(CONSTRAINTS) flow/eco.tcl flow/extract.tcl flow/report_route.tcl flow/settings/eco.tcl \
   flow/settings/grt.tcl flow/settings/drt.tcl flow/settings/place.tcl
 $(BUILD)/6_3_eco.stamp: $(BUILD)/6_2_route.odb FORCE
-	$(call stamp,$(BUILD)/6_2_route.odb $(ECO_INPUTS))
+	$(call stamp,$(ECO_INPUTS))
 $(BUILD)/6_3_eco.odb: $(BUILD)/6_3_eco.stamp
 	$(call run,6_3_extract,env IN_DB=$(BUILD)/6_2_route.odb OUT_SPEF=$(BUILD)/6_2_route.spef $(OPENROAD) flow/extract.tcl)
 	$(call run,6_3_eco,env IN_DB=$(BUILD)/6_2_route.odb IN_SPEF=$(BUILD)/6_2_route.spef OUT_DB=$@ REPORT_DIR=$(BUILD)/reports $(OPENROAD) flow/eco.tcl)
 	@grep -E "^eco:|Number of violations" $(LOGS)/6_3_eco.log | tail -3
-$(BUILD)/6_4_eco.stamp: $(BUILD)/6_3_eco.odb FORCE
-	$(call stamp,$(BUILD)/6_3_eco.odb $(ECO_INPUTS))
-$(BUILD)/6_4_eco.odb: $(BUILD)/6_4_eco.stamp
-	$(call run,6_4_extract,env IN_DB=$(BUILD)/6_3_eco.odb OUT_SPEF=$(BUILD)/6_3_eco.spef $(OPENROAD) flow/extract.tcl)
-	$(call run,6_4_eco,env IN_DB=$(BUILD)/6_3_eco.odb IN_SPEF=$(BUILD)/6_3_eco.spef OUT_DB=$@ REPORT_DIR=$(BUILD)/reports $(OPENROAD) flow/eco.tcl)
-	@grep -E "^eco:|Number of violations" $(LOGS)/6_4_eco.log | tail -3
-	$(call run,6_4_eco_extract,env IN_DB=$@ OUT_SPEF=$(BUILD)/6_4_eco.spef $(OPENROAD) flow/extract.tcl)
-	$(call run,6_4_eco_report,env IN_DB=$@ IN_SPEF=$(BUILD)/6_4_eco.spef $(OPENROAD) flow/report_route.tcl)
-	@grep -E "^(worst slack|tns)" $(LOGS)/6_4_eco_report.log
+	$(call run,6_3_eco_extract,env IN_DB=$@ OUT_SPEF=$(BUILD)/6_3_eco.spef $(OPENROAD) flow/extract.tcl)
+	$(call run,6_3_eco_report,env IN_DB=$@ IN_SPEF=$(BUILD)/6_3_eco.spef $(OPENROAD) flow/report_route.tcl)
+	@grep -E "^(worst slack|tns)" $(LOGS)/6_3_eco_report.log
 
 # CI: synthesis through global placement, held to the constraints, macros,
 # supplies, floorplan and scan targets

@@ -88,7 +88,7 @@ source flow/sram_clock.tcl
 
 # Moved gates and SRAM pins can leave long clock wires, which the sign-off
 # slew limit of 150 ps at the typical corner does not allow
-repair_clock_nets -max_wire_length $clock_max_wire_length
+repair_clock_nets
 
 # Port budgets from the mean arrival of the built tree
 estimate_parasitics -placement

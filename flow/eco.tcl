@@ -1,6 +1,5 @@
 # Timing and electrical repair on the routed database with extracted
-# parasitics, then the changed nets routed again. It runs twice, because
-# the new routes of the first round bring their own slew and setup misses.
+# parasitics, then the changed nets routed again
 
 source flow/open.tcl
 source flow/settings/place.tcl
@@ -12,7 +11,6 @@ set ::flow_test_ports_free 1
 set ::clock_tree_built 1
 read_sdc constraints/cpc_rx_func.sdc
 set block [ord::get_db_block]
-set stage [file rootname [file tail $::env(OUT_DB)]]
 
 read_spef $::env(IN_SPEF)
 puts "before repair:"
@@ -43,8 +41,8 @@ foreach net [$block getNets] {
 set_routing_layers -signal $signal_routing_layers -clock $clock_routing_layers
 global_route -start_incremental
 repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
-repair_timing -setup -setup_margin $eco_setup_margin -max_passes $eco_repair_passes -skip_buffer_removal
-repair_timing -hold -hold_margin $eco_hold_margin -skip_buffer_removal
+repair_timing -setup -setup_margin $eco_setup_margin -max_passes $eco_repair_passes
+repair_timing -hold -hold_margin $eco_hold_margin
 
 # Hold cells on the SRAM inputs slow their edges past the macros' limits,
 # so the electrical repair runs again behind the hold repair
@@ -68,20 +66,20 @@ foreach net [$block getNets] {
   incr touched
 }
 puts "eco: $touched nets to route again"
-global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/${stage}_congestion.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/6_3_eco_congestion.rpt
 
 set_routing_layers -signal $route_bottom_layer-$route_top_layer
-set route_options [list -output_drc $::env(REPORT_DIR)/${stage}_drc.rpt -verbose 1]
+set route_options [list -output_drc $::env(REPORT_DIR)/6_3_eco_drc.rpt -verbose 1]
 detailed_route {*}$route_options
 
 # The rerouted nets need their antennas repaired again
 for {set round 1} {$round <= $antenna_rounds} {incr round} {
-  if {![check_antennas -report_file $::env(REPORT_DIR)/${stage}_antenna_round$round.rpt]} break
+  if {![check_antennas -report_file $::env(REPORT_DIR)/6_3_eco_antenna_round$round.rpt]} break
   repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
   global_connect
   detailed_route {*}$route_options
 }
-check_antennas -report_file $::env(REPORT_DIR)/${stage}_antenna.rpt
+check_antennas -report_file $::env(REPORT_DIR)/6_3_eco_antenna.rpt
 check_placement -verbose
 
 write_db $::env(OUT_DB)

@@ -3,7 +3,7 @@
 .PHONY: final views picture
 
 # The detailed route comes in through ROUTED_DB, which another database can stand in for
-ROUTED_DB ?= $(BUILD)/6_4_eco.odb
+ROUTED_DB ?= $(BUILD)/6_3_eco.odb
 VIEWS := $(BUILD)/views
 FINAL_OUTPUTS := $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.sdc
 

@@ -25,9 +25,6 @@ set gate_clock_reach 800
 set gate_clock_wire_cost 0.0005
 set gate_clock_tolerance 0.05
 
-# Longest clock wire after the moves, um; longer ones get a buffer
-set clock_max_wire_length 400
-
 set setup_margin 0.0
 set hold_margin 0.05
 set repair_passes 6
