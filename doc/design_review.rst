@@ -94,14 +94,17 @@ covers it, and says so where that run has not been made yet.
      - The lock stays. The project's size report holds the count against
        32,000 per unit and in all.
      - size report of the synthesis stage, run 001 (runs/001_synthesis.rst):
-       36,073 logic cells with four engines
+       36,073 logic cells with four engines; ``make size-report`` in run
+       008a: 35,767, 11.8% over (listed as ``size_report``)
    * - R10
      - The locked limits bind neither insertion delay nor skew over SRAM
        clock pins, and give no bound for crossings and resets.
      - serious (as raised)
      - The crossings and both resets are bounded by one core period. A
        script of the project measures insertion and skew over every sink.
-     - the clock script after the first clock tree (not run yet)
+     - ``make clock-report`` in runs 003, 005 and 008a: insertion 2.712 ns,
+       skew 0.756 ns over every sink with the SRAM clock pins (skew listed
+       as ``clock_skew``)
    * - R11
      - Each engine channel of 685 x 250 um is asked to hold two engines of
        about 90,000 um2, while the middle stays nearly empty.
@@ -115,27 +118,34 @@ covers it, and says so where that run has not been made yet.
        derate.
      - minor
      - Budget rebuilt to about 2.55 ns against 3.0 ns.
-     - first clock tree (not run yet)
+     - run 005 (runs/005_clock_tree.rst): 2.712 ns with the gates moved onto
+       the register tree; signoff's mean register latency 2.26 ns in run
+       008a
    * - R13
      - The SRAM read margin is 0.63 ns, not 0.9 ns, once the clock slew, load
        and scan-flop setup are counted.
      - minor
      - Budget of 0.6 ns, and each SRAM clocked about 0.3 ns early.
-     - run 002 with ideal clocks: no window read path among the worst; the
-       early SRAM clock waits for the clock tree (not run yet)
+     - run 002 with ideal clocks, and run 008a on extracted parasitics at
+       the slow corner: no SRAM read path among the failing ones (the only
+       setup miss is a chan_est path); SRAM clock pins lead their registers
+       by 0.1 to 0.27 ns (run 005)
    * - R14
      - The SRAM inputs need 0.35 to 0.38 ns of hold at the fast corner, which
        would take a delay cell on each of 745 inputs.
      - minor
      - Covered by the same early SRAM clock.
-     - fast-corner hold after the clock tree (not run yet)
+     - run 008a: hold +0.056 ns at the fast corner, but the routed repair
+       still put hold cells on some finger-table data inputs, whose slew
+       then broke the macro's limit (listed under electrical)
    * - R15
      - Port registers must sit within 500 ps of their clock's mean arrival,
        while the controller registers are at the root and the estimate
        registers 3.2 mm away.
      - minor
      - Port registers get their own arrival budget of 0.5 ns in the tree.
-     - sign-off clocks check (not run yet)
+     - sign-off clocks check in run 008a: port registers within 0.42 ns of
+       the mean, passed
 
 Second reading
 --------------

@@ -350,3 +350,36 @@ runs, or some of them, from the repository root::
 ``srch.hex``, ``resets.hex``, ``ready.hex``, and the expected ``est.hex``,
 ``status.hex`` and ``tpc.hex``. The generator is seeded, so the files repeat
 exactly.
+
+Own checks on the netlists
+--------------------------
+
+Three short scripts of our own, under ``verify/``, cover what the sign-off
+command does not. ``make own-checks`` runs them, and ``make signoff`` runs
+them on the final netlist.
+
+=============== ==================================================================
+check           what it does
+=============== ==================================================================
+scan shift      with ``test_mode`` and ``scan_en`` at 1 and both clocks at 25 MHz,
+                a marker and a 0011 pattern are shifted through each of the eight
+                chains, which must give them back after exactly the chain length
+                traced from the netlist (Icarus, kit cell models with a 0.1 ns
+                clock-to-output delay so that a clock tree does not lose bits)
+four-state      Icarus from an all-unknown start, both resets held for eight
+                radio cycles, then 4,354 cycles idle but for one status request;
+                no control output (``ctl_ready``, ``srch_ready``, ``est_valid``,
+                ``tpc_valid``) may be X or Z in any cycle, and data outputs may be
+                X only while their valid is low; run on the synthesized and the
+                final netlist
+size report     logic cells of the synthesized netlist (buffers, ties, fillers,
+                decaps and antenna cells apart) against 32,000 within 10%, and
+                the SRAM count against 11
+=============== ==================================================================
+
+Each has a planted fault that it must fail (``make verify-faults``): a scan
+enable tied low in the middle of chain 3, the reset of the flag behind
+``srch_ready`` tied inactive, and a netlist trimmed to 26,000 cells. The
+four-state run does not catch a missing reset on the ``est_valid`` flop,
+whose X is cleared by the clocks running during the reset, and it never
+sees ``tpc_valid`` high. The scan check tests shifting only, not capture.

@@ -58,3 +58,63 @@ clocks before the clock tree. A dash means the stage was not reached.
      - \-
      - \-
      - 003_clock_tree.rst
+   * - 005
+     - 70d42ca
+     - clock tree and repair
+     - +0.03
+     - 0.00
+     - +0.04 (1,411 hold buffers)
+     - \-
+     - \-
+     - \-
+     - 005_clock_tree.rst
+   * - 006
+     - 70d42ca
+     - global route and repair
+     - -0.25
+     - -0.96
+     - -0.08
+     - 0 (351 before the channel blockages)
+     - \-
+     - \-
+     - 006_global_route.rst
+   * - 007
+     - 70d42ca
+     - detailed route, extracted
+     - +0.72
+     - 0.00
+     - -0.47
+     - 0
+     - 0 (router)
+     - \-
+     - 007_detailed_route.rst
+   * - 008a
+     - f19a3b5
+     - whole sign-off (``make signoff``)
+     - -0.093
+     - -0.14 (2 endpoints)
+     - +0.056
+     - 0
+     - 0 (DRC deck), 22 antenna nets
+     - 1,029,621 (55.8%)
+     - 008_whole_signoff.rst
+   * - 008b
+     - 7f3a1f2
+     - whole sign-off (``make signoff``)
+     - -0.083
+     - -0.13 (2 endpoints)
+     - +0.057
+     - 0
+     - 0 (DRC deck)
+     - 1,030,318 (55.8%)
+     - 008_whole_signoff.rst
+   * - 008c
+     - 30a2eb6
+     - whole sign-off, stopped after timing
+     - -0.873
+     - -2.71 (5 endpoints)
+     - \-
+     - 0
+     - \-
+     - \-
+     - 008_whole_signoff.rst
