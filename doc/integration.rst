@@ -61,6 +61,11 @@ their pins during test.
 Hand-off views
 --------------
 
-``make handoff`` writes, for each revision, the routed database, GDS, LEF,
-Liberty at the slow, typical and fast corners, the final netlist, SPEF and the
-SDC of each mode.
+``make final`` writes the routed database (``build/cpc_rx/6_final.odb``),
+its DEF and the filled GDS. ``make views`` then writes, under
+``build/cpc_rx/views/``, the abstract LEF, a Liberty timing model for the
+slow and the fast corner (each from a session with only that corner
+loaded), SPEF from OpenRCX with the platform's rules, the final netlist and
+the functional SDC. The platform's rules have one process corner, so both
+SPEF files carry the same wire RC. A typical-corner model, the shift-mode
+SDC and the views of the narrow revision are not written yet.
