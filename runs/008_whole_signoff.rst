@@ -77,3 +77,13 @@ Buffering clock wires over 400 um fixed the clock slew but moved the
 controller's port registers away from the mean, and the fanout repair of
 the routed repair strung a ``ctl_data`` net into a chain of buf_1 cells.
 The whole run was stopped after these checks.
+
+Run 008d is ``make signoff`` in a fresh clone of d3f3aa1, whose flow is that
+of 7f3a1f2 with the layout picture and the first record added. It gave run
+008b's figures exactly (setup -0.082669 ns, hold +0.056518 ns, 54,374 placed
+cells, 0.298% drop, clock report 2.712 ns and 0.756 ns) and SIGNOFF FAIL with
+26 checks passed and slack, clocks and electrical failed. Being the first
+whole run with no ``runs/signoff.csv``, it ran with ``--record`` and wrote
+that file, which is committed; the record check was therefore not judged.
+The own checks passed but for the size report, and the clock report failed
+on skew as before.

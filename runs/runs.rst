@@ -118,3 +118,13 @@ clocks before the clock tree. A dash means the stage was not reached.
      - \-
      - \-
      - 008_whole_signoff.rst
+   * - 008d
+     - d3f3aa1
+     - whole sign-off (``make signoff``), recorded
+     - -0.083
+     - -0.13 (2 endpoints)
+     - +0.057
+     - 0
+     - 0 (DRC deck)
+     - 1,030,318 (55.8%)
+     - 008_whole_signoff.rst

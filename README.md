@@ -11,19 +11,23 @@ eleven SRAMs.
 
 ![routed cpc_rx](runs/cpc_rx_routed.png)
 
-*The routed and filled GDS of run 008b (`make picture`): window RAMs in
+*The routed and filled GDS of run 008b (`make picture`; run 008d gives the same database): window RAMs in
 the west column, engine datapaths in the middle, table RAMs in the east
 column.*
 
 The block is **not signed off**. `make signoff` builds it from a clean
-checkout to GDS and runs the whole sign-off; its last run (008b, commit
-7f3a1f2) ended in **SIGNOFF FAIL (26 checks passed; slack, clocks, electrical and record failed)**. Every miss stands in `signoff/pending`
+checkout to GDS and runs the whole sign-off; its last run (008d, commit
+d3f3aa1) ended in **SIGNOFF FAIL**: 26 checks passed, and slack, clocks
+and electrical failed. Run 008d recorded its figures in `runs/signoff.csv`.
+With the pending rows written after it, `signoff run --only
+slack,clocks,electrical` on run 008d's build reads all three as open, so the
+whole run would end in SIGNOFF OPEN, which is not a sign-off either. Every miss stands in `signoff/pending`
 with its figure. The sign-off timing is flat, since the block is one level.
 
 ## Targets
 
-Figures are from run 008b (commit 7f3a1f2, `make signoff` in a fresh clone)
-unless the row says otherwise. Slow is 1.08 V and 125 C with 5% OCV, fast
+Figures are from run 008d (commit d3f3aa1, `make signoff` in a fresh clone),
+which reproduced run 008b (7f3a1f2, the same flow) figure for figure. Slow is 1.08 V and 125 C with 5% OCV, fast
 1.32 V and -40 C.
 
 | target (specification) | measured | verdict |
