@@ -83,17 +83,3 @@ check_antennas -report_file $::env(REPORT_DIR)/6_3_eco_antenna.rpt
 check_placement -verbose
 
 write_db $::env(OUT_DB)
-
-# Timing of the repaired nets on their new global routes
-estimate_parasitics -global_routing
-puts "after repair:"
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
-report_check_types -max_slew -max_capacitance -max_fanout
-report_checks -path_delay max -scenes slow -group_path_count 5 -format end
-report_checks -path_delay min -scenes fast -group_path_count 5 -format end
-report_checks -path_delay max -scenes slow
-report_checks -path_delay min -scenes fast
-report_design_area

@@ -40,13 +40,10 @@ proc input_loads {net} {
   return $loads
 }
 
-# Clock pins of the registers below a gate, through buffers
+# Clock pins of the registers below a gate, through the split buffers
 proc gated_clock_pins {gate} {
   set pins {}
-  set nets {}
-  foreach iterm [$gate getITerms] {
-    if {[$iterm isOutputSignal]} { lappend nets [$iterm getNet] }
-  }
+  set nets [list [[$gate findITerm GCLK] getNet]]
   while {[llength $nets]} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
@@ -140,54 +137,47 @@ proc remove_idle_repeaters {block} {
   return $removed
 }
 
-# Each gate whose registers lie off the ungated mean moves to the tree net
-# whose arrival corrects that, within reach.
-proc rehang {gates label tolerance} {
-  global block tree_nets ungated_pins gate_clock_fanout gate_clock_reach gate_clock_wire_cost
-  set dbu [$block getDbUnitsPerMicron]
-  foreach pass {1 2} {
-    estimate_parasitics -placement
-    set target [mean_arrival $ungated_pins]
-    set moved 0
-    foreach gate $gates {
-      set input [$gate findITerm CLK]
-      set gated_mean [mean_arrival [gated_clock_pins $gate]]
-      set gate_arrival [late_arrival $input]
-      if {$gated_mean eq "" || $gate_arrival eq ""} continue
-      if {abs($gated_mean - $target) < $tolerance} continue
-      set wanted [expr {$gate_arrival - ($gated_mean - $target)}]
-      lassign [location $input] gate_x gate_y
+set dbu [$block getDbUnitsPerMicron]
+foreach pass {1 2} {
+  estimate_parasitics -placement
+  set target [mean_arrival $ungated_pins]
+  set moved 0
+  foreach gate $gates {
+    set clock_pin [$gate findITerm CLK]
+    set gated_pins [gated_clock_pins $gate]
+    set gated_mean [mean_arrival $gated_pins]
+    set gate_arrival [late_arrival $clock_pin]
+    if {$gated_mean eq "" || $gate_arrival eq ""} continue
+    set wanted [expr {$gate_arrival - ($gated_mean - $target)}]
+    lassign [location $clock_pin] gate_x gate_y
 
-      set best {}
-      foreach pair $tree_nets {
-        lassign $pair net driver name
-        if {$name eq [[$input getNet] getName]} continue
-        if {[$driver getInst] eq $gate} continue
-        if {[llength [input_loads $net]] >= $gate_clock_fanout} continue
-        lassign [location $driver] x y
-        set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
-        if {$distance > $gate_clock_reach} continue
-        set arrival [late_arrival $driver]
-        if {$arrival eq ""} continue
-        set cost [expr {abs($arrival - $wanted) + $distance * $gate_clock_wire_cost}]
-        if {![llength $best] || $cost < [lindex $best 0]} { set best [list $cost $net] }
-      }
-      if {![llength $best]} continue
-      $input disconnect
-      $input connect [lindex $best 1]
-      incr moved
+    set best {}
+    foreach pair $tree_nets {
+      lassign $pair net driver name
+      if {$name eq [[$clock_pin getNet] getName]} continue
+      if {[llength [input_loads $net]] >= $gate_clock_fanout} continue
+      lassign [location $driver] x y
+      set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
+      if {$distance > $gate_clock_reach} continue
+      set arrival [late_arrival $driver]
+      if {$arrival eq ""} continue
+      set cost [expr {abs($arrival - $wanted) + $distance * $gate_clock_wire_cost}]
+      if {![llength $best] || $cost < [lindex $best 0]} { set best [list $cost $net] }
     }
-    set removed [remove_idle_repeaters $block]
-    puts [format "%s pass %d: ungated mean %.3f ns, %d of %d moved, %d idle buffers removed" \
-      $label $pass $target $moved [llength $gates] [llength $removed]]
-    set tree_nets [lmap pair $tree_nets {
-      if {[lindex $pair 2] in $removed} continue
-      set pair
-    }]
+    if {![llength $best]} continue
+    if {abs($gated_mean - $target) < $gate_clock_tolerance} continue
+    $clock_pin disconnect
+    $clock_pin connect [lindex $best 1]
+    incr moved
   }
+  set removed [remove_idle_repeaters $block]
+  puts [format "gate clock pass %d: ungated mean %.3f ns, %d of %d gates moved, %d idle buffers removed" \
+    $pass $target $moved [llength $gates] [llength $removed]]
+  set tree_nets [lmap pair $tree_nets {
+    if {[lindex $pair 2] in $removed} continue
+    set pair
+  }]
 }
-
-rehang $gates "gate clock" $gate_clock_tolerance
 
 # Gated registers against the ungated mean once moved
 estimate_parasitics -placement
