@@ -27,7 +27,11 @@ with its figure. The sign-off timing is flat, since the block is one level.
 ## Targets
 
 Figures are from run 008d (commit d3f3aa1, `make signoff` in a fresh clone),
-which reproduced run 008b (7f3a1f2, the same flow) figure for figure. Slow is 1.08 V and 125 C with 5% OCV, fast
+which reproduced run 008b (7f3a1f2, the same flow) figure for figure. After
+it, eef1484 simplified the gate clock script and dropped the routed
+repair's closing report; a clock tree on 008d's placement with the new
+script gave the same moves, insertion and skew, but no whole run was made
+on it. Slow is 1.08 V and 125 C with 5% OCV, fast
 1.32 V and -40 C.
 
 | target (specification) | measured | verdict |
