@@ -3,14 +3,23 @@
 
 TOP := cpc_rx
 BUILD := build/$(TOP)
+POWER_TOML := signoff/$(TOP).power.toml
+
+# Revision: base, or narrow (REV=narrow), the outline less a strip on the east
+# side, built in its own folder from the base's stitched netlist
+REV ?= base
+ifeq ($(REV),narrow)
+BUILD := build/$(TOP)_narrow
+POWER_TOML := signoff/$(TOP)_narrow.power.toml
+endif
 LOGS := $(BUILD)/logs
 RTL_FILES ?= rtl/cpc_pkg.sv $(filter-out rtl/cpc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 OPENROAD := openroad -exit -no_init -threads 8
 OPENROAD_PYTHON := openroad -python -exit -threads 8
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-PLATFORM := flow/settings/platform.tcl flow/open.tcl
+PLATFORM := flow/settings/platform.tcl flow/open.tcl flow/set_rc.tcl flow/settings/layer_rc.tcl
 
-.PHONY: synth floorplan pdn place cts clock-report grt route eco signoff power-sources check-power-sources ci-flow ci place-report cases check-floorplan-fault FORCE
+.PHONY: synth floorplan pdn place cts clock-report clock-report-cts layer-rc grt route eco signoff power-sources check-power-sources ci-flow ci place-report cases check-floorplan-fault FORCE
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
@@ -35,6 +44,9 @@ define run
 	  echo "$(1): done in $$(( $$(date +%s) - start )) s"
 endef
 
+ifeq ($(REV),narrow)
+include flow/narrow.mk
+else
 # Synthesis
 SYNTH_INPUTS := $(RTL_FILES) flow/synth.tcl flow/synth.abc flow/synth_units.py \
   flow/settings/platform.tcl flow/settings/synth.tcl
@@ -53,6 +65,7 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.stamp
 	$(call run,2_1_floorplan,env NETLIST=$(BUILD)/1_synth.v OUT_DB=$(BUILD)/2_1_outline.odb $(OPENROAD) flow/floorplan.tcl)
 	$(call run,2_2_macros,env IN_DB=$(BUILD)/2_1_outline.odb OUT_DB=$(BUILD)/2_2_macros.odb $(OPENROAD_PYTHON) flow/place_macros.py)
 	$(call run,2_3_pins,env IN_DB=$(BUILD)/2_2_macros.odb OUT_DB=$@ $(OPENROAD_PYTHON) flow/place_pins.py)
+endif
 
 # Power grid
 PDN_INPUTS := $(BUILD)/2_floorplan.odb $(PLATFORM) flow/pdn.tcl flow/settings/pdn.tcl
@@ -61,6 +74,7 @@ $(BUILD)/3_pdn.stamp: $(BUILD)/2_floorplan.odb FORCE
 $(BUILD)/3_pdn.odb: $(BUILD)/3_pdn.stamp
 	$(call run,3_pdn,env IN_DB=$(BUILD)/2_floorplan.odb OUT_DB=$@ $(OPENROAD) flow/pdn.tcl)
 
+ifneq ($(REV),narrow)
 # Global placement, then the scan chains by location
 GLOBAL_PLACE_INPUTS := $(BUILD)/3_pdn.odb $(PLATFORM) $(CONSTRAINTS) flow/global_place.tcl flow/scan_stitch.py \
   flow/flow_settings.py flow/settings/place.tcl flow/settings/scan.tcl
@@ -69,9 +83,10 @@ $(BUILD)/4_1_global_place.stamp: $(BUILD)/3_pdn.odb FORCE
 $(BUILD)/4_1_global_place.odb: $(BUILD)/4_1_global_place.stamp
 	$(call run,4_1_global_place,env IN_DB=$(BUILD)/3_pdn.odb OUT_DB=$(BUILD)/4_1_unstitched.odb $(OPENROAD) flow/global_place.tcl)
 	$(call run,4_2_scan_stitch,env IN_DB=$(BUILD)/4_1_unstitched.odb OUT_DB=$@ $(OPENROAD_PYTHON) flow/scan_stitch.py)
+endif
 
 # Repair and detailed placement
-PLACE_INPUTS := $(BUILD)/4_1_global_place.odb $(PLATFORM) $(CONSTRAINTS) flow/detail_place.tcl flow/settings/place.tcl
+PLACE_INPUTS := $(BUILD)/4_1_global_place.odb $(PLATFORM) $(CONSTRAINTS) flow/detail_place.tcl flow/sram_buffers.tcl flow/settings/place.tcl
 $(BUILD)/4_place.stamp: $(BUILD)/4_1_global_place.odb FORCE
 	$(call stamp,$(PLACE_INPUTS))
 $(BUILD)/4_place.odb: $(BUILD)/4_place.stamp
@@ -79,7 +94,7 @@ $(BUILD)/4_place.odb: $(BUILD)/4_place.stamp
 	@grep -E "^(worst slack|tns|Design area)" $(LOGS)/4_3_detail_place.log
 
 # Clock tree, SRAM clock pins on it, setup and hold repair
-CTS_INPUTS := $(BUILD)/4_place.odb $(PLATFORM) $(CONSTRAINTS) flow/cts.tcl flow/gate_clock.tcl flow/sram_clock.tcl \
+CTS_INPUTS := $(BUILD)/4_place.odb $(PLATFORM) $(CONSTRAINTS) flow/cts.tcl flow/gate_clock.tcl flow/sram_clock.tcl flow/clock_leaves.tcl \
   flow/settings/cts.tcl flow/settings/place.tcl
 $(BUILD)/5_cts.stamp: $(BUILD)/4_place.odb FORCE
 	$(call stamp,$(CTS_INPUTS))
@@ -89,7 +104,19 @@ $(BUILD)/5_cts.odb: $(BUILD)/5_cts.stamp
 
 # Insertion and skew over every sink at the slow corner; the limits can be
 # lowered with CLOCK_INSERTION_LIMIT and CLOCK_SKEW_LIMIT
-clock-report: $(BUILD)/5_cts.odb
+clock-report: $(BUILD)/6_3_eco.odb
+	$(call run,6_5_clock_report,env IN_DB=$< SPEF_PREFIX=$(BUILD)/6_3_eco $(OPENROAD) flow/clock_report.tcl)
+	@grep "^clock" $(LOGS)/6_5_clock_report.log
+
+# Layer RC of the estimates, fitted to the extraction of the routed database
+# and committed as flow/settings/layer_rc.tcl
+layer-rc: $(BUILD)/6_3_eco.odb
+	$(call run,6_6_layer_rc,env IN_DB=$< SPEF_PREFIX=$(BUILD)/6_3_eco OUT_CSV=$(BUILD)/reports/layer_rc.csv \
+	  $(OPENROAD) flow/layer_rc_table.tcl)
+	python3 flow/fit_layer_rc.py $(BUILD)/reports/layer_rc.csv flow/settings/layer_rc.tcl
+
+# The same on placement estimates, right after the tree
+clock-report-cts: $(BUILD)/5_cts.odb
 	$(call run,5_clock_report,env IN_DB=$< $(OPENROAD) flow/clock_report.tcl)
 	@grep "^clock" $(LOGS)/5_clock_report.log
 
@@ -115,11 +142,13 @@ ECO_INPUTS := $(BUILD)/6_2_route.odb $(PLATFORM) $(CONSTRAINTS) flow/eco.tcl flo
 $(BUILD)/6_3_eco.stamp: $(BUILD)/6_2_route.odb FORCE
 	$(call stamp,$(ECO_INPUTS))
 $(BUILD)/6_3_eco.odb: $(BUILD)/6_3_eco.stamp
-	$(call run,6_3_extract,env IN_DB=$(BUILD)/6_2_route.odb OUT_SPEF=$(BUILD)/6_2_route.spef $(OPENROAD) flow/extract.tcl)
-	$(call run,6_3_eco,env IN_DB=$(BUILD)/6_2_route.odb IN_SPEF=$(BUILD)/6_2_route.spef OUT_DB=$@ REPORT_DIR=$(BUILD)/reports $(OPENROAD) flow/eco.tcl)
+	$(call run,6_3_extract,env IN_DB=$(BUILD)/6_2_route.odb SPEF_PREFIX=$(BUILD)/6_2_route $(OPENROAD) flow/extract.tcl)
+	$(call run,6_3_route_report,env IN_DB=$(BUILD)/6_2_route.odb SPEF_PREFIX=$(BUILD)/6_2_route $(OPENROAD) flow/report_route.tcl)
+	@grep -E "^(worst slack|tns)" $(LOGS)/6_3_route_report.log
+	$(call run,6_3_eco,env IN_DB=$(BUILD)/6_2_route.odb SPEF_PREFIX=$(BUILD)/6_2_route OUT_DB=$@ REPORT_DIR=$(BUILD)/reports $(OPENROAD) flow/eco.tcl)
 	@grep -E "^eco:|Number of violations" $(LOGS)/6_3_eco.log | tail -3
-	$(call run,6_3_eco_extract,env IN_DB=$@ OUT_SPEF=$(BUILD)/6_3_eco.spef $(OPENROAD) flow/extract.tcl)
-	$(call run,6_3_eco_report,env IN_DB=$@ IN_SPEF=$(BUILD)/6_3_eco.spef $(OPENROAD) flow/report_route.tcl)
+	$(call run,6_3_eco_extract,env IN_DB=$@ SPEF_PREFIX=$(BUILD)/6_3_eco $(OPENROAD) flow/extract.tcl)
+	$(call run,6_3_eco_report,env IN_DB=$@ SPEF_PREFIX=$(BUILD)/6_3_eco $(OPENROAD) flow/report_route.tcl)
 	@grep -E "^(worst slack|tns)" $(LOGS)/6_3_eco_report.log
 
 # CI: synthesis through global placement, held to the constraints, macros,
@@ -138,11 +167,11 @@ place-report: $(BUILD)/4_place.odb
 
 # Static drop feed points from the power grid, committed in signoff/
 power-sources: $(BUILD)/3_pdn.odb
-	env IN_DB=$< OUT_TOML=signoff/cpc_rx.power.toml $(OPENROAD_PYTHON) flow/power_sources.py
+	env IN_DB=$< OUT_TOML=$(POWER_TOML) $(OPENROAD_PYTHON) flow/power_sources.py
 
 check-power-sources: $(BUILD)/3_pdn.odb
 	@env IN_DB=$< OUT_TOML=$(BUILD)/power_sources.toml $(OPENROAD_PYTHON) flow/power_sources.py > $(LOGS)/power_sources.log 2>&1
-	@cmp $(BUILD)/power_sources.toml signoff/cpc_rx.power.toml || { echo "signoff/cpc_rx.power.toml is not the grid's: make power-sources"; exit 1; }
+	@cmp $(BUILD)/power_sources.toml $(POWER_TOML) || { echo "$(POWER_TOML) is not the grid's: make power-sources"; exit 1; }
 
 # The whole sign-off from a clean build, and the project's own checks
 signoff:

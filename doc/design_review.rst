@@ -212,3 +212,129 @@ them needed a change to the RTL.
        eight cycles later uses the user of that answered row.
      - bench run ``swap`` (each of the 16 groups changes user at a slot start,
        the new user's first block compared)
+
+Narrow revision
+---------------
+
+The plan for the narrow outline was checked in the same way, against the
+specification alone, with the macro sizes and track pitches read from the
+kit's LEF views. Its die and core sizes, macro places, channel widths and
+region densities were recomputed and agree with each other. The estimate bus
+keeps its timing, because the estimate-history channel, the 40.16 um lane and
+the pins all move west together, while the tpc and srch wires get shorter.
+The rows below are the cases that the narrow plan gets wrong or leaves open.
+None of the runs that would cover them has been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - N1
+     - The narrow plan bounds insertion delay but not skew. Skew over every
+       sink was 0.756 ns in run 008a against the 0.7 ns limit, and the planned
+       SRAM lead takes 0.3 ns of it. The strip shortens the farthest sink's
+       path by 0.10 mm, worth about 0.02 ns at the plan's 0.85 ns per 4 mm,
+       while the earliest sinks (the clock pin of the engine 0 window RAM and
+       the controller port registers at the root) do not move, so the narrow
+       tree starts near 0.73 ns. The insertion table also read 0.16 ns under
+       the base's measured 2.71 ns, so about 2.69 ns is to be expected rather
+       than 2.51 ns.
+     - serious
+     - A skew budget for the rebuilt tree of 0.40 ns between registers plus
+       an SRAM lead of at most 0.30 ns, with the tree's target skew set from
+       it. The narrow insertion is quoted as the base's measured figure less
+       the shorter trunk. A miss is listed as pending with its figure.
+     - ``make clock-report`` on the narrow database, over every sink, and the
+       clock checks of the narrow sign-off. Not run yet.
+   * - N2
+     - The narrow plan names no sign-off configuration, no equivalence run
+       and no frozen reference, although both revisions must sign off and the
+       result must stay equivalent to the frozen netlist. The narrow netlist
+       carries the base's placement buffers, its own repair and hold cells
+       and a new clock tree. Because ``make REV=narrow`` runs the base's own
+       scripts, nothing shows that the base still rebuilds to the database
+       that signed off.
+     - serious
+     - A sign-off configuration for the narrow revision with the same
+       limits, a [frozen] table naming the frozen netlist (70d42ca with its
+       stitched chains) and its own outline and pin targets. Equivalence of
+       the narrow routed netlist against that netlist. The narrow settings
+       sit in files that the base never reads, and ``make signoff`` builds
+       and signs off both revisions.
+     - ``signoff run`` on the narrow configuration, equivalence included,
+       and a clean rebuild of the base compared with its signed-off figures.
+       Not run yet.
+   * - N3
+     - The plan has no power grid for the narrow outline. The strip takes
+       every TopMetal1 strap east of x 2466.72 um, and these straps are the
+       block's supply pins and its only feeds from the chip's TopMetal2 grid.
+       The gap from the last remaining strap to the new core edge is 2456.64
+       um less the strap offset, modulo the strap pitch, so it can reach one
+       whole pitch. Over that gap the 40.16 um lane with the estimate-bus port
+       registers and the east ends of seven SRAMs are fed through Metal5
+       alone, and the 3% drop per rail has not been computed for it.
+     - serious
+     - The base's strap x positions are kept, so the chip's feed points do
+       not move. Straps beyond the new edge are dropped, and one more is
+       added within half a pitch of the new east edge if the gap is wider.
+       The narrow plan states the strap count and the feed points, and the
+       static IR analysis is run on the narrow database for each rail.
+     - power grid and static IR checks of the narrow sign-off. Not run yet.
+   * - N4
+     - Height, west edge and north, south and west pins are fixed, so the
+       narrow outline is 1.53:1 (2476.80 by 1621.62 um) and any netlist fills
+       the narrow core 25/24 times as much as the base core (52.1% for a base
+       that starts at 50.0%). The plan quotes 53.3% at the floorplan, which
+       also counts the buffers of the base's timing-driven placement, and
+       does not say how the outline targets (about 1.6:1, starting
+       utilization 50%) are read for this revision or what the floorplan
+       check holds it to.
+     - minor
+     - The base's placement buffers are removed before the narrow placement,
+       which keeps equivalence, so the narrow starts from the frozen netlist.
+       The narrow aspect ratio and starting utilization, derived as above,
+       are recorded as its own outline targets.
+     - the CI floorplan check run on the narrow floorplan. Not run yet.
+   * - N5
+     - The last tpc pin on the south edge and the last srch pin on the north
+       edge end at x 1622.50 um, 19.58 um west of the west edges of user
+       state 0 and the path table, where the base left 123.26 um. The plan
+       gives no keep-out width around the SRAMs, so a keep-out wider than
+       19.58 um would cover the ground in front of these pins and push their
+       first cells away.
+     - minor
+     - The keep-out on the SRAMs' short edges is stated and held to 10 um or
+       less, and the floorplan check fails when any pin lies inside a
+       keep-out.
+     - the CI floorplan check run on the narrow floorplan. Not run yet.
+   * - N6
+     - The middle keeps all its cells and every net between the two macro
+       columns but loses 10.4% of its width, so its vertical tracks fall from
+       2,083 to 1,867 per layer on Metal2 and Metal4 and the cell area per
+       track rises by 11.6%. The plan judges the 48.5% middle density only
+       against the placer's 60% target and gives no routing figure of the
+       base middle to scale from.
+     - minor
+     - The base's global-route overflow over the middle is given, and the
+       narrow is held to zero overflow after global routing, with the
+       congestion of the middle reported before detailed routing.
+     - global routing of the narrow database. Not run yet.
+   * - N7
+     - The plan names only the narrow build folder and a pin comparison. The
+       specification also asks for the narrow's GDS, extracted timing, pin
+       file and closure records, so the hand-off views, run records, README
+       rows and CI floorplan and scan check of the narrow are not planned.
+       The rule of the pin comparison is not given either (north, south and
+       west pins exact, east pins with the same y, layer, width and order and
+       x moved by exactly 103.68 um).
+     - minor
+     - The view targets of the Makefile build the narrow views with
+       ``REV=narrow``, the README and runs/ give both revisions, and the plan
+       states the pin comparison's rule.
+     - ``make REV=narrow`` views, and the pin comparison seen to fail on one
+       east pin moved by one track. Not run yet.

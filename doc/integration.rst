@@ -1,71 +1,257 @@
 cpc_rx integration notes
 ========================
 
-cpc_rx is one hard block of the channel-element chip, placed three times (one
-per sector). This note is for the chip team: what the block expects around
-it and what it hands over.
+cpc_rx is one hard block of the channel-element chip, placed three times,
+once per sector. It comes in two revisions of the same frozen netlist. The
+base revision is the outline of record, and the narrow revision gives a
+strip of the east side to the E-DCH demodulator. Both are handed over as the
+views that ``make views`` writes from the routed database.
 
-Pins
-----
+The block is not signed off yet. Base figures below are from run 008d
+(commit d3f3aa1), which ended in SIGNOFF FAIL on setup at the slow corner
+(-0.083 ns), clock slew and electrical limits. The views were first made by
+``make views`` on a base database that times exactly as run 008d's (setup
+-0.0827 ns at slow, hold +0.0565 ns at fast), and figures marked "views"
+come from that run of ``make views``. The narrow revision has not been run
+yet, so its figures will come from its first whole sign-off run.
 
-============ ===================================================================
-edge         pins
-============ ===================================================================
-west         clk_core (lowest slot, at the southwest corner), clk_radio, rst_core_n,
-             rst_radio_n, smp_*, ctl_*
-north        srch_*
-east         est_* (at the height of the estimate history, placed by y only)
-south        tpc_*, scan_en, test_mode, scan_in[7:0], scan_out[7:0] (west part)
-============ ===================================================================
-
-Signal pins are on Metal2 to Metal4. North and south pins lie west of the
-strip that the next stepping's demodulator takes from the east side, so the
-narrow revision keeps them in place. East pins keep their order and y
-positions in both revisions.
-
-Every input is expected to be driven by the equivalent of sg13g2_buf_4, and
-every output sees up to 20 fF. The budgets in doc/plan.rst are the block's
-share of each chip-level path, counted from the mean clock arrival at the
-block's registers.
-
-Clocks and resets
------------------
-
-clk_core enters at the southwest corner pin. The block's own insertion delay
-is at most 3.0 ns with a skew of 0.7 ns over every sink, SRAM clock pins
-included, so the chip's tree balances to the block's pin with that latency.
-clk_radio must be derived from the same reference as clk_core, at exactly a
-quarter of its frequency, with any phase. rst_core_n and rst_radio_n are
-asynchronous, active low, and must be held low for at least eight radio
-cycles.
-
-Power
+Views
 -----
 
-The block's supply pins are its vertical TopMetal1 straps (VDD and VSS).
-TopMetal2 belongs to the chip. The block's static IR drop is computed with
-the block fed only where its TopMetal1 straps cross the chip's TopMetal2
-grid, which is assumed to have horizontal VDD and VSS straps 10 um wide, each
-net repeating every 200 um. The block's 3% per rail is its own share. The
-chip grid's drop down to those crossings comes on top of it and belongs to
-the chip's budget.
+``make views`` writes into ``build/cpc_rx/views/``, and ``make views
+REV=narrow`` into ``build/cpc_rx_narrow/views/`` with the same file names.
+None of them is committed.
+
+======================== ====================================================================
+file                     contents
+======================== ====================================================================
+cpc_rx.gds               the filled GDS of the final database, nothing on TopMetal2
+cpc_rx.lef               abstract, the whole outline an obstruction on Metal1 to TopMetal1
+cpc_rx.v                 final netlist, fillers left out
+cpc_rx_pins.csv          one row per pin: name, edge, layer, x, y, width, height in um
+cpc_rx_slow.spef         OpenRCX extraction with the kit's rules, capacitance x 1.12 (max RC)
+cpc_rx_typ.spef          the same extraction at nominal capacitance
+cpc_rx_fast.spef         the same extraction, capacitance x 0.88 (min RC)
+cpc_rx_slow.lib          timing model, 1.08 V and 125 C, on the slow SPEF
+cpc_rx_typ.lib           timing model, 1.2 V and 25 C, on the typical SPEF
+cpc_rx_fast.lib          timing model, 1.32 V and -40 C (SRAMs -55 C), on the fast SPEF
+cpc_rx_func.sdc          functional constraints, standalone
+cpc_rx_shift.sdc         scan shift constraints, standalone
+======================== ====================================================================
+
+The three SPEF files are one extraction whose unit line carries each
+corner's capacitance scale. Timed on them, the functional mode gives exactly
+the slack that sign-off gave in run 008d.
+
+Outline and pins
+----------------
+
+================= ====================== ============ =================================
+revision          die (um)               area (um2)   east edge
+================= ====================== ============ =================================
+base              2580.48 x 1621.62      4,184,558    x 2580.48
+narrow            2476.80 x 1621.62      4,016,428    x 2476.80, 216 sites (103.68 um) in
+================= ====================== ============ =================================
+
+Both have their origin at the southwest corner. The height and the west and
+south edges are the same in both revisions.
+
+Every signal pin is a 0.2 x 0.8 um shape at the edge, on Metal2 on the north
+and south edges and on Metal3 on the east and west edges. In the pin file, x
+and y are the pin shape's lower-left corner. The positions below are those of
+the base:
+
+===================================== ===== ====== ==================== ========================
+pins                                  edge  layer  position (um)        budget outside the block
+===================================== ===== ====== ==================== ========================
+clk_core                              west  Metal3 y 11.24              \-
+rst_core_n, rst_radio_n, clk_radio    west  Metal3 y 765.56 to 768.92   asynchronous
+smp_valid, smp_sync, smp_data         west  Metal3 y 770.60 to 799.16   13 ns in (clk_radio)
+ctl_valid, ctl_data, ctl_ready        west  Metal3 y 800.84 to 856.28   3.7 ns in and out
+srch_valid, srch_data, srch_ready     north Metal2 x 1558.94 to 1622.30 3.3 ns in and out
+scan_en, test_mode, scan_in, scan_out south Metal2 x 765.98 to 798.62   a quarter of the period
+tpc_valid, tpc_data                   south Metal2 x 1591.58 to 1622.30 4.1 ns out
+est_ready, est_valid, est_data        east  Metal3 y 728.18 to 891.14   2.9 ns in and out
+===================================== ===== ====== ==================== ========================
+
+The budgets are the delays that the block's SDC sets outside the block,
+counted from the mean clock arrival at the block's registers. Every input is
+assumed to be driven by the equivalent of sg13g2_buf_4 and every output to
+see 20 fF. srch_data[20:10] are not read, as the interface specification
+allows. ``flow/compare_pins.py`` compares the pin files of the two revisions.
+
+Clocks
+------
+
+clk_core enters at the pin in the southwest corner, and clk_radio on the west
+edge beside the resets. clk_radio must be derived from the same reference as
+clk_core, at exactly a quarter of its frequency, with any phase.
+
+The block's port budgets count from the mean arrival of the clock at its
+registers, so the top should balance its own registers on a path to or from
+cpc_rx against the block's pin plus that arrival. The timing models also give
+the earliest and latest sink of each clock as min_clock_tree_path and
+max_clock_tree_path. The earliest clk_core sinks are the window RAMs' clock
+pins, which lead the registers on purpose.
+
+=================================== ========== ========== ==========
+clk_core, base (views)              slow       typical    fast
+=================================== ========== ========== ==========
+mean register arrival               2.260 ns   1.454 ns   0.998 ns
+earliest sink in the model, rising  1.591 ns   1.044 ns   0.743 ns
+latest sink in the model, rising    2.470 ns   1.630 ns   1.148 ns
+clk_core pin capacitance            0.125 pF   0.114 pF   0.104 pF
+=================================== ========== ========== ==========
+
+The mean arrival is taken as sign-off takes it, behind an sg13g2_buf_4 at the
+pin and midway between the early and late 5% derates. The model's figures
+start from an ideal edge at the pin and carry no derate. An sg13g2_buf_4
+driving the pin adds about 0.22 ns at the slow corner to every sink, so the
+top's own driver moves the balance point. clk_radio reaches its 55 registers
+at 0.354, 0.225 and 0.152 ns.
+
+In run 008d the clock report gave 2.712 ns for the latest clk_core sink at
+the slow corner with a skew of 0.756 ns over every sink, above the 0.7 ns
+target, and sign-off measured a skew of 0.696 ns over the registers.
+
+Timing models
+-------------
+
+Each model is written by OpenSTA's write_timing_model in a session of its
+own, with only that corner's libraries and SPEF loaded. With several corners
+loaded, the fast model would get the slow corner's clock-to-output and hide
+hold misses at the top. The models are made from the functional constraints
+as written (cpc_rx_func.sdc), with scan_en and test_mode held low.
+
+A model carries:
+
+* a setup and a hold value from each timed input to its clock pin, the worst
+  over the input's paths, with the block's own clock latency inside it,
+* a clock-to-output arc for each output, as a table over the load at the pin,
+* the earliest and latest sink of each clock (see Clocks),
+* the capacitance of each pin, the block's own wire included.
+
+The models carry no driving cell. write_timing_model would count the
+sg13g2_buf_4 of the SDC into every arc, clk_core's included, and the top
+times its own drivers, so the models are made with an ideal edge at every
+input. Port delays, output loads, the 5% derates and the clock uncertainty
+are left out too. The top's own cell derate applies to the model's arcs as to
+any cell.
+
+No path runs from an input to an output without a register. scan_en and
+test_mode have no arcs, because the models are of the functional mode. The
+scan inputs keep the setup and hold of the scan flops' test inputs, and the
+reset pins only a setup value, from their recovery checks. Scan shift at the
+top is timed with cpc_rx_shift.sdc on the netlist and the SPEF. VDD and VSS
+appear in the models as pins without arcs.
+
+A clock-to-output arc holds the latest arrival at the output. Every output
+but srch_ready has a single path from its register, so its arc is exact.
+srch_ready is reached on several paths, and arrives up to 0.250 ns before
+its arc at the fast corner (0.420 ns at typical and 0.732 ns at slow, views).
+A hold check at the top against srch_ready must allow for that, or be timed
+flat.
+``make views`` prints this figure for every such output.
+
+Constraints
+-----------
+
+cpc_rx_func.sdc and cpc_rx_shift.sdc are the committed mode constraints as
+OpenSTA writes them back with write_sdc. They are read on the final database
+with the clock tree built and the SPEF of all three corners loaded, so every
+number is resolved and the files read without the sign-off command's helper.
+Each port budget is written against a reference register with
+``-reference_pin``. The helper chooses that register once, as the one nearest
+the clock's mean arrival over all three corners together.
+
+The files are corner independent. Their delays are the same at every corner,
+and the reference register's own arrival is timed at whichever corner reads
+the file. On the base the chosen registers lie within 2 ps of the mean at
+every corner (views), so port slack read with these files can differ from
+sign-off's, which picks its register corner by corner, by at most that. The
+register names belong to one netlist, so each revision has its own pair of
+files. write_sdc keeps no comments, so the reason for each exception is found
+in the committed files under constraints/.
+
+``make views`` checks each file by reading it in a fresh session without the
+helper, where any warning fails it, and by timing it at all three corners.
+The worst and total slack of each corner and the slack at every port must
+agree within 0.5 ps with the session that wrote it. A file with a misspelt
+pin, a dropped reference pin or a leftover ``source`` line failed this check.
+
+Resets
+------
+
+rst_core_n and rst_radio_n are asynchronous and active low. Each must be held
+low for at least eight radio cycles (260.4 ns, 32 core cycles), which covers
+both reset synchronizers and the radio side's sample pairing. The release is
+synchronized inside the block, and the path from each pin is bounded by one
+core period (8.1 ns) with no hold check. After a core reset the block clears
+its SRAMs for 256 cycles, during which ctl_ready and srch_ready stay low.
 
 Test
 ----
 
-Eight scan chains, chain 0 on clk_radio and chains 1 to 7 on clk_core. In
-scan shift both clocks run at 25 MHz with scan_en and test_mode high.
-test_mode bypasses the reset synchronizers, so the resets are controlled from
-their pins during test.
+================ ============ ============== ===========================
+chain            clock        scan flops     ports
+================ ============ ============== ===========================
+0                clk_radio    55             scan_in[0], scan_out[0]
+1 to 7           clk_core     1,218 each     scan_in[n], scan_out[n]
+================ ============ ============== ===========================
 
-Hand-off views
---------------
+In scan shift both clocks run at 25 MHz with scan_en and test_mode high, and
+no chain mixes clocks. test_mode bypasses the reset synchronizers, so the
+resets are driven from their pins during test. In functional use scan_en and
+test_mode must be held low. Every chain flushes in simulation (``make
+own-checks``, run 008d).
 
-``make final`` writes the routed database (``build/cpc_rx/6_final.odb``),
-its DEF and the filled GDS. ``make views`` then writes, under
-``build/cpc_rx/views/``, the abstract LEF, a Liberty timing model for the
-slow and the fast corner (each from a session with only that corner
-loaded), SPEF from OpenRCX with the platform's rules, the final netlist and
-the functional SDC. The platform's rules have one process corner, so both
-SPEF files carry the same wire RC. A typical-corner model, the shift-mode
-SDC and the views of the narrow revision are not written yet.
+Power
+-----
+
+The supply pins are the block's vertical TopMetal1 straps, VDD and VSS, each
+2.2 um wide. Each net has 34 straps over the full height, 75.6 um apart, and
+a few shorter pieces near the west (VDD) and east (VSS) edges. TopMetal2 is
+left to the top. The block draws and fills nothing on it.
+
+The block's static drop is computed with the block fed only where its
+TopMetal1 straps cross the chip's TopMetal2 grid. That grid is assumed to have
+horizontal VDD and VSS straps 10 um wide, VDD at y = 100 um and VSS at y =
+200 um from the block's origin, each repeating every 200 um. On the base that
+gives 277 VDD and 274 VSS feed points, listed in
+``signoff/cpc_rx.power.toml`` (``make power-sources``). A top whose straps lie
+elsewhere must have the drop computed again at its own crossings.
+
+In run 008d the block's own drop was 0.30% (3.57 mV) on the worst rail, with
+54.6 mW on the workload at the typical corner. The drops of the two levels
+add within the 3% per rail, so the chip grid and what feeds it may drop at
+most 2.70% (32.4 mV at 1.2 V) down to those crossings. The next base run adds
+Metal5 straps over the standard cells, and it will give the drop of that grid.
+
+Keep-outs
+---------
+
+The abstract is an obstruction on Metal1 to TopMetal1 over the whole outline,
+so the top routes over the block on TopMetal2 only and reaches every pin from
+outside the outline. The GDS is filled up to the outline on Metal1 to
+TopMetal1, Activ and GatPoly, so the top's fill must keep out of the outline
+on those layers. TopMetal2 fill over the block is the top's.
+
+The narrow revision
+-------------------
+
+The narrow revision is the base's netlist as it went into placement, scan
+chains as stitched, placed and routed again in the narrower outline with a new
+clock tree. It must stay equivalent to the frozen netlist. Cells may be
+resized or buffered, so its netlist, SPEF and models are its own.
+
+* The east edge moves 103.68 um west. The height, the west and south edges
+  and the southwest clk_core corner stay.
+* North, south and west pins are identical, in layer, shape and position.
+* East pins keep their order, layer and y, with x 2476.00 in place of
+  2579.68.
+* The east column of SRAMs moves west with the edge, and only the middle
+  region loses width (doc/plan.rst, Narrow revision).
+* Its feed points are its own, in ``signoff/cpc_rx_narrow.power.toml``.
+
+Its clock arrivals, model figures, static drop and sign-off results will come
+from its first whole sign-off run, which has not been made yet.

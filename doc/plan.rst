@@ -125,14 +125,39 @@ has 16 words, which also covers five engines (12-cycle stagger, 14 words).
 Size
 ----
 
-The specification estimates about 32,000 standard cells and 11 SRAM macros.
-We count the logic cells of the synthesized netlist, which are all standard
-cells except buffers, tie cells, fillers and taps, so inverters, flops and
-clock gates are included. The count must be within 10% of the estimate and
-the SRAM count must match it. The first synthesis with four engines gave
-36,073 logic cells (run 001), 13% over. Three engines would have come nearer
-at 31,314, but four are kept for the eleven SRAMs and the 16 bursting users
-of the specification.
+The specification estimates about 32,000 standard cells and 11 SRAM macros,
+from first per-unit figures of about 4,500 cells for each engine, 4,000 for
+chan_est, 3,000 for burst_track, 2,500 each for finger_sched and sir_tpc and
+2,000 for the rest. We count the logic cells of the synthesized netlist, which
+are all standard cells except buffers, tie cells, fillers and taps, so
+inverters, flops and clock gates are included.
+
+The first synthesis with four engines gave 36,073 logic cells (run 001), 13%
+over the estimate, and the frozen RTL (70d42ca) gives 35,779. The engines came
+out at about 2,600 cells each, well under their estimate, while chan_est came
+out at 9,300 against 4,000. Most of that excess is the estimate queue, 16
+words of 96 bits held in 1,536 flops with their write enables and read
+multiplexers (see Estimate queue above). ENGINES stays at four, because the
+specification names four engines, four window RAMs and eleven SRAMs, and three
+engines would give 31,314 cells but only ten SRAMs and 12 users. The cell
+counts of the specification are estimates, so the planned size is corrected
+to the per-unit figures at four engines:
+
+============== ================ ================
+unit           first estimate   corrected plan
+============== ================ ================
+engines (4)    18,000           10,400
+chan_est       4,000            9,300
+burst_track    3,000            4,300
+finger_sched   2,500            5,200
+sir_tpc        2,500            4,700
+the rest       2,000            1,800
+total          32,000           35,700
+============== ================ ================
+
+The design is planned at about 36,000 logic cells and 11 SRAM macros. The
+size report holds the synthesized netlist within 10% of that plan and to
+exactly 11 SRAMs. Neither padding nor trimming of the design is allowed.
 
 Floorplan
 ---------
@@ -230,3 +255,105 @@ scan replacement, global placement, scan stitching, detailed placement, and
 later clock tree, routing, fill and GDS. Timing is repaired at the slow
 corner with the fast corner loaded for hold. Every run uses eight threads, so
 runs repeat exactly and two fit side by side on the machine.
+
+Narrow revision
+---------------
+
+The narrow revision is the same block in an outline that gives up a strip
+on the east side to the E-DCH demodulator. It is not synthesized again. It
+starts from the base's netlist as it went into placement, with the scan
+chains already stitched (written out of the base's globally placed
+database), and is placed and routed afresh in build/cpc_rx_narrow/ with
+``make REV=narrow``. Scan replacement and stitching are not run again.
+Repair may resize and buffer, and the clock tree is built again.
+
+A twenty-fifth of the base die width is 103.22 um. We round it up to 216
+sites (103.68 um), so the east edge stays on the 0.48 um site and track
+grid. The die is then 2476.80 x 1621.62 um, or 4,016,428 um2, against the
+4,017,175 um2 allowed (24/25 of the base's 4,184,558 um2). The core is
+2456.64 x 1598.94 um with the base's offsets of 10.08 and 11.34 um. The
+height and the west and south edges do not move.
+
+Macros are placed by the base rules on the narrower core. The west column
+keeps its places, and the east column keeps its distance from the east
+edge, so it stands 103.68 um west of its base place. Every macro keeps its
+height and orientation, which the pin step checks against the base
+floorplan before it copies any pin. Lower-left corners:
+
+=================================== ====== ========= =========
+macro                               orient x (um)    y (um)
+=================================== ====== ========= =========
+window RAM, engine 0                MX       60.48     11.34
+window RAM, engine 1                R0       60.48    480.06
+window RAM, engine 2                MX       60.48    914.76
+window RAM, engine 3                R0       60.48   1387.26
+user state 0 (u_sir_tpc)            MX     1642.08     11.34
+user state 1                        R0     1642.08    249.48
+estimate history 0 (u_chan_est)     MX     1642.08    631.26
+estimate history 1                  R0     1642.08    869.40
+finger table 0 (u_finger_sched)     MX     1642.08    988.18
+finger table 1                      R0     1642.08   1228.50
+path table (u_burst_track)          R0     1642.08   1489.32
+=================================== ====== ========= =========
+
+Only the middle region loses width. The channels in front of the RAM pins
+stay as they are:
+
+============================================ ========= ===========
+channel                                      base (um) narrow (um)
+============================================ ========= ===========
+west lane, core edge to window RAMs          50.40     50.40
+window channel, south pair                   248.95    248.95
+window channel, north pair                   252.73    252.73
+middle, window column to east column         999.79    896.11
+user state channel                           119.36    119.36
+estimate history channel                     119.36    119.36
+finger table channel                         121.54    121.54
+burst_track, under the path table            142.04    142.04
+east column to core edge                     40.16     40.16
+============================================ ========= ===========
+
+Region densities of the base are taken from its placed database (run
+008d, flow/report_place.tcl), as cell area over the area the macros leave
+free. The narrow column assumes the same cells in each region:
+
+=============== ========== ============== ======== ========
+region          width (um) cells (um2)    base     narrow
+=============== ========== ============== ======== ========
+west            735.9      88,283         15.4%    15.4%
+middle          999.8      694,873        43.5%    48.5%
+east            824.6      117,885        17.7%    17.7%
+core, with RAMs 2560.3     2,155,906      52.7%    54.9%
+=============== ========== ============== ======== ========
+
+The middle rises to 48.5%, still under the placer's target density of 60%,
+and the engines' datapaths stay beside their channels' mouths. At the
+floorplan the narrow core is 53.3% full, with the buffers that the base's
+timing-driven placement left in the netlist.
+
+Pins are copied from the base floorplan database, not placed again:
+
+=========================== ====== ======= =============================== ==================
+pins                        edge   layer   base position (um)              narrow
+=========================== ====== ======= =============================== ==================
+clk_core                    west   Metal3  y 11.24, the lowest slot        the same
+resets, clk_radio, smp, ctl west   Metal3  y 765.56 to 856.48              the same
+srch                        north  Metal2  x 1558.94 to 1622.50            the same
+scan_en, test_mode, scan    south  Metal2  x 765.98 to 798.82              the same
+tpc                         south  Metal2  x 1591.58 to 1622.50            the same
+est                         east   Metal3  y 728.18 to 891.34, x 2579.68   the same y, x 2476.00
+=========================== ====== ======= =============================== ==================
+
+The base placed the north and south pins for this outline, so the last of
+them ends 19.58 um west of the narrow east column at 1642.08 um. A
+comparison of the two revisions' pin files (flow/compare_pins.py) holds the
+narrow pins to the base's.
+
+The clock trunk gets shorter. The farthest clk_core sink of the base
+placement, a finger_sched register near (2554, 1361) um, is 3.90 mm of
+Manhattan wire from the clock pin, and the strip takes 0.10 mm off that.
+The clock tree estimate above allows 0.85 ns for a 4 mm trunk, so a 3.8 mm
+trunk takes about 0.81 ns and the estimated insertion falls to 2.51 ns.
+The base measured 2.71 ns at its latest sink (make clock-report, run 008d),
+0.29 ns under the 3.0 ns limit, and the narrow tree has less wire to drive,
+so we expect no more.

@@ -18,7 +18,12 @@ CHAINS = 8
 tech = Tech()
 design = Design(tech)
 design.readDb(os.environ["IN_DB"])
-settings = Settings(design, "flow/settings/platform.tcl", "flow/settings/floorplan.tcl",
+# The narrow revision's settings take in the base ones
+floorplan_settings = {"base": "flow/settings/floorplan.tcl", "narrow": "flow/settings/narrow.tcl"}
+revision = os.environ.get("REV", "base")
+if revision not in floorplan_settings:
+    sys.exit(f"check_floorplan: no revision {revision}")
+settings = Settings(design, "flow/settings/platform.tcl", floorplan_settings[revision],
                     "flow/settings/scan.tcl", "flow/settings/pdn.tcl")
 block = design.getBlock()
 dbu = block.getDbUnitsPerMicron()

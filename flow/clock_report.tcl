@@ -5,16 +5,28 @@ source flow/settings/platform.tcl
 source flow/settings/cts.tcl
 set_thread_count $thread_count
 read_db $::env(IN_DB)
+define_corners slow fast
 foreach lib $slow_libs {
-  read_liberty $lib
+  read_liberty -corner slow $lib
 }
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layers {Metal4 Metal5}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+source flow/set_rc.tcl
 
+# Extracted parasitics of a routed database where SPEF_PREFIX names them,
+# else placement estimates
 set ::flow_test_ports_free 1
 set ::clock_tree_built 1
 read_sdc constraints/cpc_rx_func.sdc
-estimate_parasitics -placement
+if {[info exists ::env(SPEF_PREFIX)]} {
+  read_spef -corner slow $::env(SPEF_PREFIX)_slow.spef
+  read_spef -corner fast $::env(SPEF_PREFIX)_fast.spef
+  puts "parasitics: $::env(SPEF_PREFIX)_slow.spef"
+} else {
+  estimate_parasitics -placement
+  puts "parasitics: placement estimates"
+}
 
 foreach name {insertion skew} {
   set variable CLOCK_[string toupper $name]_LIMIT
@@ -68,6 +80,12 @@ foreach clock [all_clocks] {
   set skew [expr {$latest - $earliest}]
   puts [format "clock %s: %d sinks (%d SRAM clock pins), insertion %.3f ns at %s" $clock_name [llength $arrivals] [llength $macro_arrivals] $latest $latest_pin]
   puts [format "clock %s: skew %.3f ns, earliest %.3f ns at %s" $clock_name $skew $earliest $earliest_pin]
+  set count [llength $arrivals]
+  set spread {}
+  foreach percent {1 10 50 90 99} {
+    lappend spread "$percent% [format %.3f [lindex $arrivals [expr {$count * $percent / 100}] 0]]"
+  }
+  puts "clock $clock_name: arrivals at [join $spread {, }]"
   if {[llength $macro_arrivals]} {
     puts [format "clock %s: SRAM clock pins from %.3f to %.3f ns" $clock_name [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals]]
   }

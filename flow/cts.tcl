@@ -85,6 +85,11 @@ estimate_parasitics -placement
 # Clock gates, then SRAM clock pins, on the register tree
 source flow/gate_clock.tcl
 source flow/sram_clock.tcl
+source flow/clock_leaves.tcl
+set_placement_padding -global -left $cell_padding -right $cell_padding
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+estimate_parasitics -placement
 
 # Moved gates and SRAM pins can leave long clock wires, which the sign-off
 # slew limit of 150 ps at the typical corner does not allow
@@ -103,9 +108,9 @@ report_worst_slack -min
 report_tns -min
 
 # Setup at the slow corner, hold at the fast
-repair_timing -setup -setup_margin $setup_margin -max_passes $repair_passes
+repair_timing -setup -setup_margin $setup_margin -max_passes $repair_passes -skip_buffer_removal
 set cells_before [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
 puts "hold buffers: [expr {[llength [$block getInsts]] - $cells_before}]"
 
 set_placement_padding -global -left $cell_padding -right $cell_padding

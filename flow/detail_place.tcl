@@ -11,12 +11,17 @@ read_sdc constraints/cpc_rx_func.sdc
 repair_tie_fanout -separation $tie_separation [join $tie_high /]
 repair_tie_fanout -separation $tie_separation [join $tie_low /]
 
+# Port buffers, kept by every later repair (no buffer removal)
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+source flow/sram_buffers.tcl
+
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $place_electrical_margin -cap_margin $place_electrical_margin
 
 # Setup repair at placement, so that the scan enable and reset trees are sized before the clock tree
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.0 -max_passes 4
+repair_timing -setup -setup_margin 0.0 -max_passes 4 -skip_buffer_removal
 
 # The partial blockages of the east channels serve the global placer only;
 # the detailed placer would take them as full ones

@@ -12,7 +12,7 @@ set ::clock_tree_built 1
 read_sdc constraints/cpc_rx_func.sdc
 set block [ord::get_db_block]
 
-read_spef $::env(IN_SPEF)
+read_corner_spefs $::env(SPEF_PREFIX)
 puts "before repair:"
 report_worst_slack -max
 report_tns -max
@@ -41,8 +41,8 @@ foreach net [$block getNets] {
 set_routing_layers -signal $signal_routing_layers -clock $clock_routing_layers
 global_route -start_incremental
 repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
-repair_timing -setup -setup_margin $eco_setup_margin -max_passes $eco_repair_passes
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -setup -setup_margin $eco_setup_margin -max_passes $eco_repair_passes -skip_buffer_removal
+repair_timing -hold -hold_margin $eco_hold_margin -skip_buffer_removal
 
 # Hold cells on the SRAM inputs slow their edges past the macros' limits,
 # so the electrical repair runs again behind the hold repair

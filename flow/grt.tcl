@@ -30,9 +30,9 @@ estimate_parasitics -global_routing
 puts "before repair:"
 report_worst_slack -max
 report_worst_slack -min
-repair_design
-repair_timing -setup -setup_margin $route_setup_margin -max_passes $route_repair_passes
-repair_timing -hold -hold_margin $route_hold_margin
+repair_design -slew_margin $route_electrical_margin -cap_margin $route_electrical_margin
+repair_timing -setup -setup_margin $route_setup_margin -max_passes $route_repair_passes -skip_buffer_removal
+repair_timing -hold -hold_margin $route_hold_margin -skip_buffer_removal
 global_route -start_incremental
 set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement

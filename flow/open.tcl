@@ -26,9 +26,12 @@ if {![info exists ::env(IN_DB)]} {
   link_design cpc_rx
 }
 
-source $platform_dir/setRC.tcl
-
-# Clock trunks run on Metal4 and Metal5, so the clock estimate uses those
-# layers, not the platform's mix of lower layers. Leaves may also use Metal3.
-set_wire_rc -clock -layers {Metal4 Metal5}
+source flow/set_rc.tcl
 set_dont_use $dont_use_cells
+
+# Extracted parasitics, one file per corner as flow/extract.tcl writes them
+proc read_corner_spefs {prefix} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner ${prefix}_$corner.spef
+  }
+}

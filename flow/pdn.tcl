@@ -15,9 +15,7 @@ add_global_connection -net $ground_net -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -power $power_net -ground $ground_net
 
-# Core grid. Over the cells the rails join TopMetal1 directly: a Metal5 strap
-# there runs along the rails and cuts off the via stacks of the rails beneath
-# it (PDN-0179), so Metal5 carries supply only over the RAMs.
+# Core grid. Over the cells the rails join TopMetal1 directly
 define_pdn_grid -name core -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_width -pitch $topmetal1_pitch -offset $topmetal1_offset
@@ -31,6 +29,54 @@ add_pdn_connect -grid macros -layers {Metal4 Metal5}
 add_pdn_connect -grid macros -layers {Metal5 TopMetal1}
 
 pdngen
+
+# Metal5 straps over the cells. pdngen cuts off rail stacks under a Metal5
+# strap of its own (PDN-0179), so each strap is drawn over a rail of its own
+# net instead. The rail-to-TopMetal1 stacks pass through it and join it at
+# every TopMetal1 crossing of that net.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+set half_width [expr {round($metal5_width * $dbu / 2)}]
+set keepout [expr {round(($macro_halo + $metal5_keepout) * $dbu)}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend macro_boxes [list [expr {[$box xMin] - $keepout}] [expr {[$box yMin] - $keepout}] \
+    [expr {[$box xMax] + $keepout}] [expr {[$box yMax] + $keepout}]]
+}
+set straps 0
+set row [expr {round($row_height * $dbu)}]
+for {set y [$core yMin]} {$y <= [$core yMax]} {incr y [expr {round($metal5_pitch * $dbu)}]} {
+  foreach {net_name center} [list $ground_net $y $power_net [expr {$y + $row}]] {
+    if {$center > [$core yMax]} continue
+    set low [expr {$center - $half_width}]
+    set high [expr {$center + $half_width}]
+    set free [list [list [$core xMin] [$core xMax]]]
+    foreach box $macro_boxes {
+      lassign $box x0 y0 x1 y1
+      if {$high <= $y0 || $low >= $y1} continue
+      set cut {}
+      foreach span $free {
+        lassign $span a b
+        if {$x0 > $a} { lappend cut [list $a [expr {min($b, $x0)}]] }
+        if {$x1 < $b} { lappend cut [list [expr {max($a, $x1)}] $b] }
+      }
+      set free $cut
+    }
+    set net [$block findNet $net_name]
+    set swire [lindex [$net getSWires] 0]
+    foreach span $free {
+      lassign $span a b
+      if {$b - $a < $keepout} continue
+      odb::dbSBox_create $swire $metal5 $a $low $b $high STRIPE
+      incr straps
+    }
+  }
+}
+puts "metal5 straps: $straps"
 
 # Every supply pin on its net and every net joined to the block pins
 check_power_grid -net $power_net

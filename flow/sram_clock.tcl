@@ -66,9 +66,22 @@ proc own_registers {sram port} {
     if {![string match ${port}_* $name] || [string match *CLK $name] || [string match *BIST* $name]} continue
     set net [$iterm getNet]
     if {$net eq "NULL" || [is_tied $net]} continue
+
+    # Through the pin buffer that flow/sram_buffers.tcl puts on each pin
+    set nets [list $net]
     foreach other [$net getITerms] {
       set inst [$other getInst]
-      if {$inst ne $sram && [is_register $inst]} { dict set registers [$inst getName] $inst }
+      if {$inst eq $sram || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      foreach pin [$inst getITerms] {
+        if {([$pin isInputSignal] || [$pin isOutputSignal]) && [$pin getNet] ne "NULL" && [$pin getNet] ne $net} { lappend nets [$pin getNet] }
+      }
+    }
+    foreach net $nets {
+      if {[is_tied $net]} continue
+      foreach other [$net getITerms] {
+        set inst [$other getInst]
+        if {$inst ne $sram && [is_register $inst]} { dict set registers [$inst getName] $inst }
+      }
     }
   }
   dict values $registers

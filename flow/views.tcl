@@ -1,47 +1,55 @@
-# Timing model and parasitics of one corner, with only that corner's libraries
-# loaded, and the abstract when ABSTRACT_LEF names it
+# Abstract, or the timing model of one corner
 
 source flow/settings/platform.tcl
-set_thread_count $thread_count
-
 read_db $::env(IN_DB)
+
+if {[info exists ::env(ABSTRACT_LEF)]} {
+  write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_LEF)
+  exit
+}
+
+# One corner per session, because with several corners loaded the fast
+# model takes the slow corner's clock-to-output and hides hold at the top
 set corner $::env(CORNER)
 foreach lib [set ${corner}_libs] {
   read_liberty $lib
 }
-read_sdc $::env(SDC)
 
-set out_dir $::env(OUT_DIR)
-file mkdir $out_dir
+# Standalone func constraints without the driving cells
+# write_timing_model counts a port's driving cell into every arc, that of
+# clk_core as well, and the top times its own drivers again.
+set file [open $::env(SDC)]
+set removed [regsub -all -line {^set_driving_cell .*\n} [read $file] "" text]
+close $file
+puts "model constraints: $removed driving cells left out"
+set model_sdc [file tempfile model_sdc_path .sdc]
+puts $model_sdc $text
+close $model_sdc
+read_sdc $model_sdc_path
+file delete $model_sdc_path
+read_spef $::env(SPEF)
 
-# A placed database that stands in for the routed one has no wires to
-# extract, so with PLACED_STAND_IN set the timing model is made on placement
-# estimates and no SPEF is written. Otherwise a missing SPEF stops the stage.
-if {[info exists ::env(PLACED_STAND_IN)]} {
-  source $platform_dir/setRC.tcl
-  estimate_parasitics -placement
-  puts "parasitics: placement estimate of a stand-in, no SPEF"
-} else {
-  # The platform's rules hold a single process corner, so both corners get
-  # the same wire RC and differ in their cells only.
-  define_process_corner -ext_model_index 0 $corner
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  set spef $out_dir/cpc_rx_$corner.spef
-  file delete $spef
-  write_spef $spef
-  if {![file exists $spef]} {
-    error "no parasitics extracted for $corner"
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+
+set lib_path $::env(OUT_LIB)
+set top [[ord::get_db_block] getName]
+write_timing_model -library_name [file rootname [file tail $lib_path]] -cell_name $top $lib_path
+
+# Outputs behind more than one path
+# Each clock-to-output arc holds the latest arrival, so where an output is
+# reached earlier too, a hold check at the top against the model is short by
+# the difference. It is measured without derates, as the model is made.
+unset_timing_derate
+foreach port [all_outputs] {
+  set pin [sta::get_port_pin_error port $port]
+  set spread 0.0
+  foreach edge {rise fall} {
+    set spread [expr {max($spread, [get_property $pin arrival_max_$edge] - [get_property $pin arrival_min_$edge])}]
   }
-  read_spef $spef
-}
-
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
-
-write_timing_model -library_name cpc_rx_$corner -cell_name cpc_rx $out_dir/cpc_rx_$corner.lib
-
-if {[info exists ::env(ABSTRACT_LEF)]} {
-  write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_LEF)
+  if {$spread > 0.001} {
+    puts [format "model: %s arrives up to %.3f ns before its arc" [get_full_name $port] $spread]
+  }
 }

@@ -96,3 +96,9 @@ min = 12
 [[goal]]
 figure = "bench_max_tpc_latency_cycles"
 max = 16
+
+# Outline frozen with the RTL: 2580.48 x 1621.62 um die, from the starting
+# utilization of 50% at 1.6:1. The narrower revision may only be smaller.
+[[goal]]
+figure = "die_area_um2"
+max = 4184560

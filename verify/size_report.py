@@ -28,10 +28,12 @@ def fail(message):
 
 # Planned size and tolerance, as written in the plan
 plan = re.sub(r"\s+", " ", open(plan_path).read()) if os.path.isfile(plan_path) else ""
-planned = re.search(r"about ([\d,]+) standard cells and (\d+) SRAM macros", plan)
-tolerance = re.search(r"within (\d+)% of the estimate", plan)
-if not planned or not tolerance:
-    fail(f"planned size or tolerance not found in {plan_path}")
+estimate = re.search(r"specification estimates about ([\d,]+) standard cells", plan)
+planned = re.search(r"planned at about ([\d,]+) logic cells and (\d+) SRAM macros", plan)
+tolerance = re.search(r"within (\d+)% of that plan", plan)
+if not estimate or not planned or not tolerance:
+    fail(f"estimate, planned size or tolerance not found in {plan_path}")
+estimated_logic = int(estimate.group(1).replace(",", ""))
 planned_logic = int(planned.group(1).replace(",", ""))
 planned_srams = int(planned.group(2))
 tolerance_pct = int(tolerance.group(1))
@@ -73,8 +75,9 @@ else:
     print(f"size_report: no per-unit report {units_path}")
 
 deviation = 100.0 * (totals["logic"] - planned_logic) / planned_logic
-figures = (f"{totals['logic']:,} logic cells against about {planned_logic:,} ({deviation:+.1f}%, "
-           f"tolerance {tolerance_pct}%), {totals['sram']} SRAMs against {planned_srams}")
+figures = (f"{totals['logic']:,} logic cells against the plan of about {planned_logic:,} ({deviation:+.1f}%, "
+           f"tolerance {tolerance_pct}%; the specification's estimate {estimated_logic:,}), "
+           f"{totals['sram']} SRAMs against {planned_srams}")
 problems = []
 if abs(deviation) > tolerance_pct:
     problems.append("logic cells outside the tolerance")

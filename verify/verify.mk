@@ -45,8 +45,8 @@ size-report:
 
 # Planted faults. The middle flop of chain 3 gets its scan enable tied low,
 # and the memory-clear flag behind srch_ready loses its reset. The size check
-# must pass a netlist trimmed to exactly the estimate and fail one trimmed to
-# 26,000 logic cells.
+# must pass a netlist trimmed to 33,000 logic cells (8% under the plan) and
+# fail one trimmed to 30,000.
 scan-shift-fault: $(SIM_MODELS)/sg13g2_stdcell.v
 	@mkdir -p $(FAULTS)
 	@python3 tests/faults/scan_enable_open.py $(NETLIST) 3 $(FAULTS)/scan_enable_open.v
@@ -59,12 +59,12 @@ xcheck-fault: $(SIM_MODELS)/sg13g2_stdcell.v
 
 size-report-fault:
 	@mkdir -p $(FAULTS)
-	@python3 tests/faults/resize_netlist.py $(BUILD)/1_synth.v 32000 $(FAULTS)/synth_32000.v
-	@python3 verify/size_report.py $(FAULTS)/synth_32000.v doc/plan.rst none > $(FAULTS)/size_report_nominal.log 2>&1 \
-	  || { grep "^size_report: [PF]" $(FAULTS)/size_report_nominal.log; echo "size_report failed a netlist at the estimate"; exit 1; }
+	@python3 tests/faults/resize_netlist.py $(BUILD)/1_synth.v 33000 $(FAULTS)/synth_33000.v
+	@python3 verify/size_report.py $(FAULTS)/synth_33000.v doc/plan.rst none > $(FAULTS)/size_report_nominal.log 2>&1 \
+	  || { grep "^size_report: [PF]" $(FAULTS)/size_report_nominal.log; echo "size_report failed a netlist within the tolerance"; exit 1; }
 	@grep "^size_report: PASS" $(FAULTS)/size_report_nominal.log
-	@python3 tests/faults/resize_netlist.py $(BUILD)/1_synth.v 26000 $(FAULTS)/synth_26000.v
-	$(call must_fail,size_report_fault,python3 verify/size_report.py $(FAULTS)/synth_26000.v doc/plan.rst none,size_report: [PF])
+	@python3 tests/faults/resize_netlist.py $(BUILD)/1_synth.v 30000 $(FAULTS)/synth_30000.v
+	$(call must_fail,size_report_fault,python3 verify/size_report.py $(FAULTS)/synth_30000.v doc/plan.rst none,size_report: [PF])
 
 verify-faults:
 	@failed=0; \

@@ -12,7 +12,6 @@ set clock_split_buffer sg13g2_buf_8
 set clock_buffer_distance 400
 
 # SRAM clock pins hang on the register tree this far ahead of their own registers
-set sram_clock_pins {A_CLK B_CLK}
 set sram_clock_lead 0.30
 set sram_clock_fanout 8
 
@@ -24,6 +23,11 @@ set gate_clock_fanout 8
 set gate_clock_reach 800
 set gate_clock_wire_cost 0.0005
 set gate_clock_tolerance 0.05
+
+# A sink further than this (um) from its tree buffer gets a buffer of its own
+set clock_leaf_reach 250
+set clock_leaf_buffer sg13g2_buf_8
+set clock_leaf_fanout 8
 
 set setup_margin 0.0
 set hold_margin 0.05

@@ -16,9 +16,11 @@ set layer_adjustments {
 
 set congestion_iterations 30
 
-# Repair on global-route parasitics
+# Repair on global-route parasitics, which read within a few percent of
+# the extraction, so the routed repair has little left to do
 set route_setup_margin 0.05
 set route_hold_margin 0.05
+set route_electrical_margin 15
 set route_repair_passes 6
 
 set antenna_diode sg13g2_antennanp

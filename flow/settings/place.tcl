@@ -8,3 +8,12 @@ set scan_stripe 50.0
 
 # Distance of a tie cell from its load, in um
 set tie_separation 2.0
+
+# Port and SRAM pin buffers; SRAM buffers stand this far (um) from the pin edge
+set port_buffer sg13g2_buf_2
+set sram_input_buffer sg13g2_buf_2
+set sram_output_buffer sg13g2_buf_4
+set sram_buffer_gap 7.0
+
+# Slew and capacitance margin (percent) of the electrical repair before the tree
+set place_electrical_margin 10

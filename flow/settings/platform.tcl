@@ -9,14 +9,21 @@ set macro_masters [list $window_ram_master $table_ram_master]
 
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set sram_clock_pins {A_CLK B_CLK}
 set macro_lefs [lmap master $macro_masters { string cat $sram_dir/lef/$master.lef }]
 
 set slow_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set typ_libs [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
 set fast_libs [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 foreach master $macro_masters {
   lappend slow_libs $sram_dir/lib/${master}_slow_1p08V_125C.lib
+  lappend typ_libs $sram_dir/lib/${master}_typ_1p20V_25C.lib
   lappend fast_libs $sram_dir/lib/${master}_fast_1p32V_m55C.lib
 }
+
+# Wire capacitance of each corner against the kit's nominal extraction:
+# max RC at slow, min RC at fast, as sign-off defines its corners
+set corner_cap_scale {slow 1.12 typ 1.0 fast 0.88}
 
 set site CoreSite
 set thread_count 8
