@@ -14,8 +14,11 @@ POWER_TOML := signoff/$(TOP)_narrow.power.toml
 endif
 LOGS := $(BUILD)/logs
 RTL_FILES ?= rtl/cpc_pkg.sv $(filter-out rtl/cpc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-OPENROAD := openroad -exit -no_init -threads 8
-OPENROAD_PYTHON := openroad -python -exit -threads 8
+# Threads of every OpenROAD stage; a run repeats exactly only at the same count
+THREADS ?= 8
+export THREADS
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+OPENROAD_PYTHON := openroad -python -exit -threads $(THREADS)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 PLATFORM := flow/settings/platform.tcl flow/open.tcl flow/set_rc.tcl flow/settings/layer_rc.tcl
 
@@ -137,7 +140,7 @@ $(BUILD)/6_2_route.odb: $(BUILD)/6_2_route.stamp
 	@grep -E "Number of violations|ANT-0002" $(LOGS)/6_2_route.log | tail -4
 
 # Repair on the routed database and a second pass of the router
-ECO_INPUTS := $(BUILD)/6_2_route.odb $(PLATFORM) $(CONSTRAINTS) flow/eco.tcl flow/extract.tcl flow/report_route.tcl flow/settings/eco.tcl \
+ECO_INPUTS := $(BUILD)/6_2_route.odb $(PLATFORM) $(CONSTRAINTS) flow/eco.tcl flow/slew_buffers.tcl flow/extract.tcl flow/report_route.tcl flow/settings/eco.tcl \
   flow/settings/grt.tcl flow/settings/drt.tcl flow/settings/place.tcl
 $(BUILD)/6_3_eco.stamp: $(BUILD)/6_2_route.odb FORCE
 	$(call stamp,$(ECO_INPUTS))

@@ -89,10 +89,33 @@ dump       after the 64th chip, sums to the result register in the engine's slot
 Read budget. At the slow corner ``B_CLK`` to ``B_DOUT`` is 6.62 ns with a
 0.15 ns clock slew and 6 fF of load, or 6.95 ns with the 5% derate. With
 0.25 ns of uncertainty and the 0.31 ns setup of a scan flop, 8.138 ns leaves
-0.63 ns for the ``B_DOUT`` wires and clock skew. We budget 0.6 ns, and every
-SRAM is clocked about 0.3 ns ahead of its own registers. The early clock also
-pays for the macro's input hold at the fast corner (0.35 to 0.38 ns against a
-flop's 0.17 ns clock-to-output), while address and data setup keep over 4 ns.
+0.63 ns for the ``B_DOUT`` wires and clock skew. Each data output drives a
+buffer in front of its pin (see SRAM pins below), which costs 0.15 ns and
+leaves 0.48 ns. We budget 0.45 ns, and every SRAM is clocked about 0.3 ns
+ahead of its own registers, which the read path can give back to skew. In
+run 010a the worst read path (engine 1's ``B_DOUT[18]`` into its capture
+register) met with 0.27 ns to spare, with that SRAM's clock 0.23 ns later
+than its capture register's once routed.
+
+SRAM pins. Every switching data, address and control pin of every SRAM has
+a buffer of its own, placed 7 um in front of the pin edge before detailed
+placement: 721 sg13g2_buf_2 on inputs and 704 sg13g2_buf_4 on outputs. The
+short net between pin and buffer is dont_touch, so no repair adds to it. A
+data output then drives one buffer input of 3.5 fF and a few microns of wire
+against the macro's limit of 64 fF, instead of the up to 72 fF of wire that
+run 008d left. On the inputs, no delay cell can drive an SRAM pin, so the
+input slew is that of a buf_2 over a few microns.
+
+SRAM input hold. The macros ask for 0.03 to 0.41 ns of hold on address and
+data at the fast corner and up to 1.05 ns at the slow corner, depending on
+the slews, against a flop's 0.17 ns clock-to-output at the fast corner. We
+keep the early SRAM clock and fix the rest upstream of the final buffer:
+the hold repair places its delay cells on the buffer's input net, because
+the pin net is dont_touch. In run 010a the hold repair at global route put
+113 hold cells there, and the worst SRAM input held with 0.031 ns at the
+fast corner once routed (``g_engine[3]`` window RAM ``A_DIN[0]``). The
+early clock therefore saves hold cells but is not needed for correctness,
+and its size is set by the read budget above.
 
 Accumulator loop. Each sample is 4 bits, so a sign-flipped on-time term is at
 most 16 and an early-minus-late term 30 in size. Over 64 chips the sums stay
@@ -229,8 +252,15 @@ Power grid
 ----------
 
 Metal1 rails feed the rows. Metal5 carries horizontal straps and TopMetal1
-vertical straps, which are the block's supply pins. Metal5 crosses the SRAMs'
-upright Metal4 supply pins (VDD!, VDDARRAY!, VSS!). TopMetal2 belongs to the
+vertical straps, which are the block's supply pins. Over the cells a VSS and
+a VDD strap of 1.6 um lie exactly over a VSS and a VDD rail every 16 rows
+(60.48 um), so the stacks from the rails to TopMetal1 pass through a Metal5
+strap of their own net and join it at every crossing. pdngen cannot lay them
+itself, because it cuts off every rail stack that a Metal5 stripe of its own
+grid covers (PDN-0179), so they are drawn after pdngen and kept 9 um clear
+of the SRAM halos. They take about 5% of the Metal5 tracks. Over the SRAMs,
+Metal5 stripes every 30 um cross the macros' upright Metal4 supply pins
+(VDD!, VDDARRAY!, VSS!). TopMetal2 belongs to the
 chip. The static drop is limited to 3% of the supply on each rail. Because
 the block sits under the chip's grid, the drop is computed with the block fed
 at the crossings of its TopMetal1 straps with the chip's TopMetal2 grid, at

@@ -367,19 +367,61 @@ scan shift      with ``test_mode`` and ``scan_en`` at 1 and both clocks at 25 MH
                 traced from the netlist (Icarus, kit cell models with a 0.1 ns
                 clock-to-output delay so that a clock tree does not lose bits)
 four-state      Icarus from an all-unknown start, both resets held for eight
-                radio cycles, then 4,354 cycles idle but for one status request;
-                no control output (``ctl_ready``, ``srch_ready``, ``est_valid``,
-                ``tpc_valid``) may be X or Z in any cycle, and data outputs may be
-                X only while their valid is low; run on the synthesized and the
-                final netlist
+                radio cycles, then one slot of four users (86,928 cycles); the
+                control outputs (``ctl_ready``, ``srch_ready``, ``est_valid``,
+                ``tpc_valid``) must be low in every cycle of the reset and never
+                X or Z after it, data outputs may be X only while their valid is
+                low, and finger, combined-symbol, status and TPC words must all
+                be seen; run on the synthesized and the final netlist
 size report     logic cells of the synthesized netlist (buffers, ties, fillers,
-                decaps and antenna cells apart) against 32,000 within 10%, and
-                the SRAM count against 11
+                decaps and antenna cells apart) against the corrected plan of
+                about 36,000 within 10%, and the SRAM count against 11
 =============== ==================================================================
 
-Each has a planted fault that it must fail (``make verify-faults``): a scan
-enable tied low in the middle of chain 3, the reset of the flag behind
-``srch_ready`` tied inactive, and a netlist trimmed to 26,000 cells. The
-four-state run does not catch a missing reset on the ``est_valid`` flop,
-whose X is cleared by the clocks running during the reset, and it never
-sees ``tpc_valid`` high. The scan check tests shifting only, not capture.
+The four-state run reaches the first TPC commands as early as the design
+allows. After the memory clear it sends a status request, the settings (with
+a detection threshold of 0, so every slot counts as a burst), the pilot
+patterns and four users at frame offsets 1, 11, 21 and 31, each with its
+code state for the first block of its slot. Path reports give each user four
+paths, except user 5, whose fourth report has a delay of 600 and is
+rejected. An unknown opcode and a report for user 200 make two bad packets.
+Samples start 400 cycles after the reset release with a frame marker, so the
+writer arms at once and the window is ready six periods later. In that first
+ready period all four users are at block 36 and take groups 0 to 3 of engine
+0, so their first slot starts four blocks later. The TPC commands leave in
+periods 41 and 42 after the arming, and a closing status request follows
+them. The run checks that the closing status word counts exactly one
+rejected delay, two bad packets and nothing refused or dropped.
+
+Samples are noise from an LFSR up to chip 768, which covers every path of
+the first four blocks of the slot, and zero after it. Between samples and
+between words, ``smp_data``, ``smp_sync``, ``ctl_data`` and ``srch_data``
+are driven X. ``est_ready`` is low from time zero until 48 cycles after the
+reset release (80 cycles, inside the hold-off allowance), and then for 96
+cycles in every 1,024. The low ``est_ready`` during the reset is what lets
+the run see a lost reset on ``est_valid``. With ``est_ready`` high, the
+flop's next value does not depend on its own state, and the clocks running
+during the reset load it with 0. The run stops at the first unknown control
+output.
+
+In ``make own-checks`` on the current build the run took 141 s on the
+synthesized netlist and 235 s on the final one. Noise in every block of the
+slot made the final run 329 s long, against 260 s for the run as it stands,
+the two run side by side. A run with a planted fault stops at cycle 0 and
+takes under 10 s.
+
+Each check has a planted fault that it must fail (``make verify-faults``): a
+scan enable tied low in the middle of chain 3, the reset of the flag behind
+``srch_ready`` or of the ``est_valid`` flop tied inactive (both on the
+synthesized and the final netlist), and a netlist trimmed to 30,000 cells,
+while one trimmed to 33,000 must pass.
+Both four-state faults must stop the run on an unknown control output. The
+four-state run still misses a lost reset on any flop that the clocks load
+from reset logic during the reset, because a reset held for the
+specification's minimum with running clocks clears it. The ``tpc_valid``
+flop is one: with its reset tied inactive the run on the synthesized netlist
+passes. Only engine 0 carries users, and samples are zero after the first
+four blocks of the slot, so an X that a zero sample would mask later in the
+slot is not seen. Continuations, refusals, the tracker's moved delays, a
+second core reset and a radio reset alone are not in the run. The scan check
+tests shifting only, not capture.

@@ -38,15 +38,15 @@ foreach net [$block getNets] {
   dict set before [$net getName] [net_signature $net]
 }
 
+# No electrical repair here. Antenna diodes count as loads for the resizer's
+# fanout limit but not for sign-off's, so it would buffer port nets with
+# diodes, on nets that have no extracted wire yet (run 010a: -0.66 ns on
+# ctl_data[9]). Slew and capacitance are repaired at global route instead.
 set_routing_layers -signal $signal_routing_layers -clock $clock_routing_layers
 global_route -start_incremental
-repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
 repair_timing -setup -setup_margin $eco_setup_margin -max_passes $eco_repair_passes -skip_buffer_removal
 repair_timing -hold -hold_margin $eco_hold_margin -skip_buffer_removal
-
-# Hold cells on the SRAM inputs slow their edges past the macros' limits,
-# so the electrical repair runs again behind the hold repair
-repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
+source flow/slew_buffers.tcl
 set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement
 set_placement_padding -global -left 0 -right 0

@@ -1,5 +1,6 @@
 # Picture of a placed database, cells coloured by unit and macros in grey,
-# run as: openroad -python -exit flow/layout_png.py (IN_DB, OUT_PNG)
+# run as: openroad -python -exit flow/layout_png.py (IN_DB, OUT_PNG); with
+# GRID=1 the Metal5 and TopMetal1 supply straps are drawn over the cells
 import os
 import struct
 import zlib
@@ -57,6 +58,23 @@ for inst in block.getInsts():
             colour = unit_colour
             break
     paint(inst.getBBox(), colour)
+
+# Supply straps: Metal5 in blues, TopMetal1 in reds, VDD darker
+straps = {
+    ("Metal5", "VDD"): (0, 0, 200),
+    ("Metal5", "VSS"): (0, 150, 255),
+    ("TopMetal1", "VDD"): (200, 0, 0),
+    ("TopMetal1", "VSS"): (255, 140, 0),
+}
+if os.environ.get("GRID") == "1":
+    for layer in ("Metal5", "TopMetal1"):
+        for net in block.getNets():
+            if not net.isSpecial() or (layer, net.getName()) not in straps:
+                continue
+            for swire in net.getSWires():
+                for shape in swire.getWires():
+                    if not shape.isVia() and shape.getTechLayer().getName() == layer:
+                        paint(shape, straps[(layer, net.getName())])
 
 # Die outline
 image[0, :] = 0

@@ -27,7 +27,7 @@ if {![info exists ::env(IN_DB)]} {
 }
 
 source flow/set_rc.tcl
-set_dont_use $dont_use_cells
+set_dont_use [concat $dont_use_cells $repair_dont_use_cells]
 
 # Extracted parasitics, one file per corner as flow/extract.tcl writes them
 proc read_corner_spefs {prefix} {

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# The steps of `make signoff`: the flow to GDS, the whole sign-off run and
-# the project's own checks, each counted as passed or failed
+# The steps of `make signoff`: both revisions to GDS and views, the whole
+# sign-off run of each and the project's own checks, each counted as passed
+# or failed. RECORD=1 renews runs/signoff.csv from this run.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -22,22 +23,38 @@ step() {
   fi
 }
 
-# Flow to GDS; nothing below can run without it
+record=()
+if [ ! -f runs/signoff.csv ] || [ "${RECORD:-0}" = 1 ]; then
+  record=(--record)
+fi
+
+# Base revision; nothing below can run without its flow
 step flow make final
 if [ "$failed" -ne 0 ]; then
   echo "signoff: the flow stopped, nothing judged"
   exit 1
 fi
-
-# Feed points must be the ones committed for this grid
+step views make views
 step power_sources make check-power-sources
 
-# The first whole run writes the record that later runs are held to
-record=()
-[ -f runs/signoff.csv ] || record=(--record)
+# The narrow revision starts from the base's stitched netlist. Its flow runs
+# beside the base's sign-off run.
+make REV=narrow final views > build/narrow_flow.log 2>&1 &
+narrow_flow=$!
+
 step signoff signoff run signoff/cpc_rx.toml -j 8 --out build/signoff/cpc_rx "${record[@]}"
 step clock_report make clock-report
 step own_checks make own-checks
+
+step narrow_flow wait $narrow_flow
+tail -20 build/narrow_flow.log
+if [ -f build/cpc_rx_narrow/6_final.odb ]; then
+  step narrow_power_sources make REV=narrow check-power-sources
+  step narrow_pins make REV=narrow compare-pins compare-pins-fault
+  step narrow_signoff signoff run signoff/cpc_rx_narrow.toml -j 8 --out build/signoff/cpc_rx_narrow "${record[@]}"
+  step narrow_clock_report make REV=narrow clock-report
+  step narrow_own_checks make REV=narrow own-checks
+fi
 
 echo "signoff steps: $passed passed, $failed failed ${failures[*]:-}"
 [ "$failed" -eq 0 ]

@@ -1,13 +1,15 @@
 # Own checks: scan shift, four-state reset and size, each with a planted fault
 
-.PHONY: placed-netlist scan-shift xcheck size-report scan-shift-fault xcheck-fault size-report-fault \
-  verify-faults own-checks
+.PHONY: placed-netlist scan-shift xcheck size-report scan-shift-fault xcheck-fault xcheck-fault-est \
+  size-report-fault verify-faults own-checks
 
-VERIFY := build/verify
+# Each revision keeps its own results
+VERIFY := build/verify/$(notdir $(BUILD))
 NETLIST ?= $(BUILD)/6_final.v
 NETLIST_NAME = $(basename $(notdir $(NETLIST)))
 SIM_MODELS := $(VERIFY)/models
 FAULTS := $(VERIFY)/faults
+XCHECK_FAULTS := $(VERIFY)/xcheck_faults
 
 # Checker run: $(call check,LOG,COMMAND) keeps the output in LOG and prints it
 define check
@@ -43,19 +45,29 @@ xcheck: $(SIM_MODELS)/sg13g2_stdcell.v
 size-report:
 	$(call check,size_report,python3 verify/size_report.py $(BUILD)/1_synth.v doc/plan.rst $(BUILD)/reports/1_synth_units.txt)
 
-# Planted faults. The middle flop of chain 3 gets its scan enable tied low,
-# and the memory-clear flag behind srch_ready loses its reset. The size check
-# must pass a netlist trimmed to 33,000 logic cells (8% under the plan) and
-# fail one trimmed to 30,000.
+# Planted faults. The middle flop of chain 3 gets its scan enable tied low.
+# The memory-clear flag behind srch_ready, or the est_valid flop, loses its
+# reset, and the four-state run must stop on an unknown control output. The
+# size check must pass a netlist trimmed to 33,000 logic cells (8% under the
+# plan) and fail one trimmed to 30,000.
 scan-shift-fault: $(SIM_MODELS)/sg13g2_stdcell.v
 	@mkdir -p $(FAULTS)
 	@python3 tests/faults/scan_enable_open.py $(NETLIST) 3 $(FAULTS)/scan_enable_open.v
 	$(call must_fail,scan_shift_fault,python3 verify/scan_shift.py $(FAULTS)/scan_enable_open.v $(SIM_MODELS) $(FAULTS)/scan_shift,scan_shift:)
 
 xcheck-fault: $(SIM_MODELS)/sg13g2_stdcell.v
-	@mkdir -p $(FAULTS)
-	@python3 tests/faults/unreset_flop.py $(NETLIST) srch_ready init_done $(FAULTS)/unreset_$(NETLIST_NAME).v
-	$(call must_fail,xcheck_fault_$(NETLIST_NAME),python3 verify/xcheck.py $(FAULTS)/unreset_$(NETLIST_NAME).v $(SIM_MODELS) $(FAULTS) unreset_$(NETLIST_NAME),xcheck)
+	@mkdir -p $(XCHECK_FAULTS)
+	@python3 tests/faults/unreset_flop.py $(NETLIST) srch_ready init_done $(XCHECK_FAULTS)/unreset_$(NETLIST_NAME).v
+	$(call must_fail,xcheck_fault_$(NETLIST_NAME),python3 verify/xcheck.py $(XCHECK_FAULTS)/unreset_$(NETLIST_NAME).v $(SIM_MODELS) $(XCHECK_FAULTS) unreset_$(NETLIST_NAME),xcheck)
+	@grep -q "FAIL.*control outputs unknown" $(FAULTS)/xcheck_fault_$(NETLIST_NAME).log \
+	  || { echo "xcheck_fault_$(NETLIST_NAME): failed for another reason than an unknown control output"; exit 1; }
+
+xcheck-fault-est: $(SIM_MODELS)/sg13g2_stdcell.v
+	@mkdir -p $(XCHECK_FAULTS)
+	@python3 tests/faults/unreset_flop.py $(NETLIST) est_valid chan_est.est_valid $(XCHECK_FAULTS)/unreset_est_$(NETLIST_NAME).v
+	$(call must_fail,xcheck_fault_est_$(NETLIST_NAME),python3 verify/xcheck.py $(XCHECK_FAULTS)/unreset_est_$(NETLIST_NAME).v $(SIM_MODELS) $(XCHECK_FAULTS) unreset_est_$(NETLIST_NAME),xcheck)
+	@grep -q "FAIL.*control outputs unknown" $(FAULTS)/xcheck_fault_est_$(NETLIST_NAME).log \
+	  || { echo "xcheck_fault_est_$(NETLIST_NAME): failed for another reason than an unknown control output"; exit 1; }
 
 size-report-fault:
 	@mkdir -p $(FAULTS)
@@ -68,7 +80,7 @@ size-report-fault:
 
 verify-faults:
 	@failed=0; \
-	for target in scan-shift-fault xcheck-fault size-report-fault; do \
+	for target in scan-shift-fault xcheck-fault xcheck-fault-est size-report-fault; do \
 	  $(MAKE) --no-print-directory $$target NETLIST=$(NETLIST) || failed=1; \
 	done; \
 	exit $$failed
@@ -83,6 +95,8 @@ own-checks:
 	            "scan_shift_fault scan-shift-fault NETLIST=$(NETLIST)" \
 	            "xcheck_fault_$(NETLIST_NAME) xcheck-fault NETLIST=$(NETLIST)" \
 	            "xcheck_fault_1_synth xcheck-fault NETLIST=$(BUILD)/1_synth.v" \
+	            "xcheck_fault_est_$(NETLIST_NAME) xcheck-fault-est NETLIST=$(NETLIST)" \
+	            "xcheck_fault_est_1_synth xcheck-fault-est NETLIST=$(BUILD)/1_synth.v" \
 	            "size_report_fault size-report-fault"; do \
 	  set -- $$item; name=$$1; shift; \
 	  start=$$(date +%s); \

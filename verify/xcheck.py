@@ -10,10 +10,13 @@ sys.path.insert(0, os.path.dirname(__file__))
 import simulate
 
 MEMORY_CLEAR = 256
-WATCHED_AFTER_CLEAR = 4096
-CYCLES = MEMORY_CLEAR + 2 + WATCHED_AFTER_CLEAR
 STATUS_LATENCY = 8
-TIMEOUT = 3600
+CONTROL = ("ctl_ready", "srch_ready", "est_valid", "tpc_valid")
+TIMEOUT = 1800
+
+# Stimulus of verify/xcheck_tb.sv: one path report out of range, one unknown
+# opcode and one report for user 200
+FINAL_COUNTS = {"refused": 0, "rejected": 1, "bad packets": 2, "dropped": 0}
 
 netlist_path, models_dir, work_dir, name = sys.argv[1:5]
 
@@ -23,43 +26,85 @@ def fail(message):
     sys.exit(1)
 
 
+def numbers(pattern, output):
+    match = re.search(pattern, output)
+    if not match:
+        fail(f"no summary line /{pattern}/ in the simulation output ({work_dir}/xcheck_{name}_run.log)")
+    return match.groups()
+
+
 if not os.path.isfile(netlist_path):
     fail(f"no netlist {netlist_path}")
 try:
     output, seconds = simulate.run(f"xcheck_{name}", "verify/xcheck_tb.sv", netlist_path, models_dir, work_dir,
-                                   [f"cycles={CYCLES}"], TIMEOUT)
+                                   [], TIMEOUT)
 except (simulate.SimulationError, OSError) as error:
     fail(str(error))
 
-summary = re.search(r"cycles (\d+) control_x (\d+) first_control_x (-?\d+) ready (-?\d+) "
-                    r"request (-?\d+) status (-?\d+)", output)
-data = re.search(r"est_valid (\d+) est_data_x (\d+) tpc_valid (\d+) tpc_data_x (\d+) "
-                 r"idle_est_data_x_bits (\d+) idle_tpc_data_x_bits (\d+)", output)
-if not summary or not data:
-    fail(f"no summary in the simulation output ({work_dir}/xcheck_{name}_run.log)")
-cycles, control_x, first_control_x, ready, request, status = map(int, summary.groups())
-est_valid, est_data_x, tpc_valid, tpc_data_x, idle_est_x, idle_tpc_x = map(int, data.groups())
+*counts, unknown = numbers(r"cycles (\d+) of (\d+) control_x (\d+) first_control_x (-?\d+) reset_not_low (\d+) "
+                          r"ready (-?\d+) request (-?\d+) status (-?\d+) unknown ([01]{4})", output)
+cycles, last_cycle, control_x, first_control_x, reset_not_low, ready, request, status = map(int, counts)
+ctl_taken, ctl_count, srch_taken, srch_count, users = map(int, numbers(
+    r"ctl (\d+) of (\d+) srch (\d+) of (\d+) samples \d+ users (\d+)", output))
+est_valid, est_data_x, finger, symbol, status_words = map(int, numbers(
+    r"est_valid (\d+) est_data_x (\d+) finger (\d+) symbol (\d+) status_words (\d+)", output))
+tpc_valid, tpc_data_x, first_tpc, detected, up = map(int, numbers(
+    r"tpc_valid (\d+) tpc_data_x (\d+) first_tpc (-?\d+) detected (\d+) up (\d+)", output))
+last_status, = numbers(r"last_status (\S+)", output)
 
+# Reset, then the rest only on a run that went the whole way
 problems = []
+if reset_not_low:
+    problems.append(f"control outputs not low in {reset_not_low} cycles of the reset")
 if control_x:
-    problems.append(f"control outputs unknown in {control_x} cycles from cycle {first_control_x}")
-if ready < 0:
-    problems.append("ctl_ready and srch_ready never both high")
-elif ready < MEMORY_CLEAR:
-    problems.append(f"ready at cycle {ready}, before the {MEMORY_CLEAR}-cycle memory clear")
-if request < 0:
-    problems.append("status request never taken")
-elif status < 0 or status > request + STATUS_LATENCY + 1:
-    problems.append(f"status word for the request of cycle {request} seen at cycle {status}")
-if est_data_x:
-    problems.append(f"est_data unknown in {est_data_x} of {est_valid} cycles with est_valid high")
-if tpc_data_x:
-    problems.append(f"tpc_data unknown in {tpc_data_x} of {tpc_valid} cycles with tpc_valid high")
+    names = [port for bit, port in zip(unknown, CONTROL) if bit == "1"]
+    problems.append(f"control outputs unknown from cycle {first_control_x} ({' '.join(names)}), run stopped")
+elif cycles < last_cycle:
+    problems.append(f"run ended at cycle {cycles} of {last_cycle}")
+else:
+    if ready < 0:
+        problems.append("ctl_ready and srch_ready never both high")
+    elif ready < MEMORY_CLEAR:
+        problems.append(f"ready at cycle {ready}, before the {MEMORY_CLEAR}-cycle memory clear")
+    if request < 0:
+        problems.append("status request never taken")
+    elif status < 0 or status > request + STATUS_LATENCY + 1:
+        problems.append(f"status word for the request of cycle {request} seen at cycle {status}")
 
-figures = (f"{cycles} cycles after release, control X in {control_x}; ready at cycle {ready}; "
-           f"est_valid high {est_valid} cycles (data X in {est_data_x}), "
-           f"tpc_valid high {tpc_valid} cycles (data X in {tpc_data_x}); "
-           f"with valid low at the end est_data has {idle_est_x} X bits, tpc_data {idle_tpc_x}; {seconds:.0f} s")
+    # Traffic
+    if ctl_taken < ctl_count or srch_taken < srch_count:
+        problems.append(f"{ctl_taken} of {ctl_count} controller words and {srch_taken} of {srch_count} "
+                        "path reports taken")
+    if est_data_x:
+        problems.append(f"est_data unknown in {est_data_x} of {est_valid} cycles with est_valid high")
+    if tpc_data_x:
+        problems.append(f"tpc_data unknown in {tpc_data_x} of {tpc_valid} cycles with tpc_valid high")
+    if finger == 0 or symbol == 0:
+        problems.append(f"{finger} finger words and {symbol} combined-symbol words")
+    if status_words != 2:
+        problems.append(f"{status_words} status words for 2 requests")
+    if tpc_valid != users:
+        problems.append(f"{tpc_valid} TPC commands for {users} users")
+
+    # Counters in the closing status word
+    if re.fullmatch(r"[0-9a-f]{24}", last_status):
+        word = int(last_status, 16)
+        counts = {"dropped": (word >> 76) & 0xFFFF, "refused": (word >> 60) & 0xFFFF,
+                  "rejected": (word >> 44) & 0xFFFF, "bad packets": (word >> 28) & 0xFFFF}
+        wrong = [f"{key} {counts[key]} (planned {value})" for key, value in FINAL_COUNTS.items()
+                 if counts[key] != value]
+        if wrong:
+            problems.append(f"closing status word {last_status}: {', '.join(wrong)}")
+    elif status_words:
+        problems.append(f"closing status word {last_status} not known")
+
+if control_x or cycles < last_cycle:
+    figures = f"{seconds:.0f} s"
+else:
+    figures = (f"{cycles} cycles after release; ready at cycle {ready}; {finger} finger, {symbol} symbol and "
+               f"{status_words} status words in {est_valid} cycles with est_valid high (data X in {est_data_x}); "
+               f"{tpc_valid} TPC commands from cycle {first_tpc}, {detected} detected, {up} up "
+               f"(data X in {tpc_data_x}); {seconds:.0f} s")
 if problems:
     fail(f"{'; '.join(problems)}; {figures}")
 print(f"xcheck {name}: PASS {figures}")

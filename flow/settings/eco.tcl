@@ -3,6 +3,8 @@
 # The extraction is sign-off's, scaled per corner as sign-off scales it,
 # so the margins only cover the nets that the router lays again
 set eco_setup_margin 0.03
-set eco_electrical_margin 10
 set eco_hold_margin 0.04
 set eco_repair_passes 6
+
+# Buffer on each net that still breaks a slew limit
+set slew_buffer sg13g2_buf_4

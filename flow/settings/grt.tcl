@@ -16,11 +16,13 @@ set layer_adjustments {
 
 set congestion_iterations 30
 
-# Repair on global-route parasitics, which read within a few percent of
-# the extraction, so the routed repair has little left to do
-set route_setup_margin 0.05
-set route_hold_margin 0.05
-set route_electrical_margin 15
+# Repair on global-route parasitics. From global route to the extracted
+# routed database (run 010a) setup held and hold lost 0.04 ns, and one long
+# net's slew read 28% above its estimate, so the margins cover that drift and
+# the routed repair has little left to do.
+set route_setup_margin 0.10
+set route_hold_margin 0.09
+set route_electrical_margin 30
 set route_repair_passes 6
 
 set antenna_diode sg13g2_antennanp

@@ -26,11 +26,15 @@ foreach master $macro_masters {
 set corner_cap_scale {slow 1.12 typ 1.0 fast 0.88}
 
 set site CoreSite
-set thread_count 8
+set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # Kept out of mapping and repair. The clock gate is instantiated by hand
 # inside clock_gate, and sighold and the _2 reset flop are the platform's own exclusions.
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# Kept out of repair only. Fanout repair strings buf_1 cells into chains of
+# five or more, each 0.3 ns at the slow corner, on the select lines of chan_est.
+set repair_dont_use_cells {sg13g2_buf_1}
 
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
