@@ -14,6 +14,7 @@ proc distance {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
+if {![info exists ::clock_leaf_count]} { set ::clock_leaf_count 0 }
 set groups 0
 set sinks 0
 foreach net [$block getNets] {
@@ -53,7 +54,8 @@ foreach net [$block getNets] {
       incr x [lindex $entry 1 0]
       incr y [lindex $entry 1 1]
     }
-    set name clkleaf_$groups
+    set name clkleaf_$::clock_leaf_count
+    incr ::clock_leaf_count
     set buffer [odb::dbInst_create $block $leaf_master $name]
     set branch [odb::dbNet_create $block ${name}_net]
     $branch setSigType CLOCK

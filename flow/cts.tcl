@@ -82,7 +82,11 @@ detailed_placement
 set_placement_padding -global -left 0 -right 0
 estimate_parasitics -placement
 
-# Clock gates, then SRAM clock pins, on the register tree
+# Far sinks first, so that the gates' registers arrive as they will. Then
+# clock gates and SRAM clock pins on the register tree, and the far gate and
+# SRAM clock pins that those moves leave.
+source flow/clock_leaves.tcl
+estimate_parasitics -placement
 source flow/gate_clock.tcl
 source flow/sram_clock.tcl
 source flow/clock_leaves.tcl

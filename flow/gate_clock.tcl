@@ -161,6 +161,11 @@ foreach pass {1 2} {
       if {$distance > $gate_clock_reach} continue
       set arrival [late_arrival $driver]
       if {$arrival eq ""} continue
+
+      # A pin beyond the leaf reach gets a buffer of its own afterwards
+      if {$distance > $clock_leaf_reach} {
+        set arrival [expr {$arrival + $clock_leaf_delay}]
+      }
       set cost [expr {abs($arrival - $wanted) + $distance * $gate_clock_wire_cost}]
       if {![llength $best] || $cost < [lindex $best 0]} { set best [list $cost $net] }
     }

@@ -1,19 +1,21 @@
 #!/usr/bin/env bash
 # The steps of `make signoff`: both revisions to GDS and views, the whole
 # sign-off run of each and the project's own checks, each counted as passed
-# or failed. RECORD=1 renews runs/signoff.csv from this run.
+# or failed. RECORD=1 renews runs/signoff.csv from this run, and RELEASE=1
+# applies the release bars, under which nothing may be open. The two
+# revisions run side by side once the base's stitched netlist exists.
 set -u
 cd "$(dirname "$0")/.."
+mkdir -p build/logs
 
 passed=0
 failed=0
 failures=()
+declare -A running
 
-step() {
-  local name=$1
-  shift
-  echo "== $name"
-  if "$@"; then
+count() {
+  local name=$1 status=$2
+  if [ "$status" -eq 0 ]; then
     echo "PASS $name"
     passed=$((passed + 1))
   else
@@ -23,38 +25,69 @@ step() {
   fi
 }
 
-record=()
+step() {
+  local name=$1
+  shift
+  echo "== $name"
+  "$@"
+  count "$name" $?
+}
+
+# A step in the background, its output in build/logs/NAME.log
+start() {
+  local name=$1
+  shift
+  echo "== $name (background, build/logs/$name.log)"
+  "$@" > "build/logs/$name.log" 2>&1 &
+  running[$name]=$!
+}
+
+finish() {
+  local name=$1 status
+  wait "${running[$name]}"
+  status=$?
+  tail -5 "build/logs/$name.log"
+  count "$name" $status
+}
+
+options=()
 if [ ! -f runs/signoff.csv ] || [ "${RECORD:-0}" = 1 ]; then
-  record=(--record)
+  options+=(--record)
+fi
+if [ "${RELEASE:-0}" = 1 ]; then
+  options+=(--release)
 fi
 
-# Base revision; nothing below can run without its flow
-step flow make final
+# The base up to its stitched netlist, then both flows
+step base_netlist make build/cpc_rx/4_1_global_place.odb
 if [ "$failed" -ne 0 ]; then
   echo "signoff: the flow stopped, nothing judged"
   exit 1
 fi
+start narrow_flow make REV=narrow final views
+step flow make final
 step views make views
 step power_sources make check-power-sources
-
-# The narrow revision starts from the base's stitched netlist. Its flow runs
-# beside the base's sign-off run.
-make REV=narrow final views > build/narrow_flow.log 2>&1 &
-narrow_flow=$!
-
-step signoff signoff run signoff/cpc_rx.toml -j 8 --out build/signoff/cpc_rx "${record[@]}"
-step clock_report make clock-report
-step own_checks make own-checks
-
-step narrow_flow wait $narrow_flow
-tail -20 build/narrow_flow.log
-if [ -f build/cpc_rx_narrow/6_final.odb ]; then
-  step narrow_power_sources make REV=narrow check-power-sources
-  step narrow_pins make REV=narrow compare-pins compare-pins-fault
-  step narrow_signoff signoff run signoff/cpc_rx_narrow.toml -j 8 --out build/signoff/cpc_rx_narrow "${record[@]}"
-  step narrow_clock_report make REV=narrow clock-report
-  step narrow_own_checks make REV=narrow own-checks
+finish narrow_flow
+if [ "$failed" -ne 0 ]; then
+  echo "signoff: a flow stopped, nothing judged"
+  echo "signoff steps: $passed passed, $failed failed ${failures[*]}"
+  exit 1
 fi
+step narrow_power_sources make REV=narrow check-power-sources
+step narrow_pins make REV=narrow compare-pins compare-pins-fault
+
+# Sign-off runs side by side, then the project's own checks of each
+start signoff signoff run signoff/cpc_rx.toml -j 8 --out build/signoff/cpc_rx "${options[@]}"
+start narrow_signoff signoff run signoff/cpc_rx_narrow.toml -j 8 --out build/signoff/cpc_rx_narrow "${options[@]}"
+finish signoff
+finish narrow_signoff
+start own_checks make own-checks
+start narrow_own_checks make REV=narrow own-checks
+step clock_report make clock-report
+step narrow_clock_report make REV=narrow clock-report
+finish own_checks
+finish narrow_own_checks
 
 echo "signoff steps: $passed passed, $failed failed ${failures[*]:-}"
 [ "$failed" -eq 0 ]

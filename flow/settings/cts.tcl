@@ -28,6 +28,8 @@ set gate_clock_tolerance 0.05
 set clock_leaf_reach 250
 set clock_leaf_buffer sg13g2_buf_8
 set clock_leaf_fanout 8
+# Delay of such a buffer at the slow corner (run 010b), counted in gate moves
+set clock_leaf_delay 0.17
 
 set setup_margin 0.0
 set hold_margin 0.05
