@@ -42,14 +42,35 @@ foreach net [$block getNets] {
 # fanout limit but not for sign-off's, so it would buffer port nets with
 # diodes, on nets that have no extracted wire yet (run 010a: -0.66 ns on
 # ctl_data[9]). Slew and capacitance are repaired at global route instead.
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
 set_routing_layers -signal $signal_routing_layers -clock $clock_routing_layers
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin -max_passes $eco_repair_passes -skip_buffer_removal
 repair_timing -hold -hold_margin $eco_hold_margin -skip_buffer_removal
+repair_timing -setup -setup_margin $eco_setup_margin -max_passes $eco_repair_passes -skip_buffer_removal
 source flow/slew_buffers.tcl
+
+# Only new and resized cells move. When the legalizer also shifted their
+# neighbours, such as antenna diodes, those nets were routed again and one
+# clock-gate enable came back 34 fF heavier (run 011: -0.06 ns).
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
 set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement
 set_placement_padding -global -left 0 -right 0
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 global_connect
 
 # The wires of every net whose pins changed or moved are taken off, so that

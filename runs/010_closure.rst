@@ -61,3 +61,13 @@ the gate move counts 0.17 ns for a buffer on any net beyond the 250 um
 reach. At the tree the register arrivals closed from 2.177 to 2.722 ns
 (1% to 99%, 010b) to 2.298 to 2.592 ns, and the skew over every sink from
 0.735 to 0.558 ns on placement estimates.
+
+Run 011 then met the clock script once routed (skew 0.675 ns, insertion
+2.727 ns), but its routed repair turned +0.01 ns into -0.06 ns: the
+legalizer had moved an antenna diode by 8 um, so the enable net of
+``u_chan_est.g_buffer[8].u_entry_gate`` was routed again and came back with
+0.134 pF of wire against 0.100 pF. The routed repair now locks every cell
+that it neither added nor resized around its detailed placement, and runs
+setup repair again after hold repair. On run 011's routed database that
+repair routed 12 nets again instead of 1,088 and ended at +0.09 ns setup and
++0.04 ns hold, with the clock script at 0.665 ns of skew.

@@ -128,3 +128,33 @@ clocks before the clock tree. A dash means the stage was not reached.
      - 0 (DRC deck)
      - 1,030,318 (55.8%)
      - 008_whole_signoff.rst
+   * - 009
+     - e484134
+     - analysis of run 008d's database (parasitics of sign-off)
+     - -0.083
+     - -0.13
+     - +0.057
+     - \-
+     - \-
+     - \-
+     - 009_correlation.rst
+   * - 010a
+     - e484134 (buf_1 out of repair)
+     - routed, sign-off without DRC
+     - -0.654
+     - -6.34 (33 endpoints)
+     - +0.04
+     - 0
+     - \- (not run)
+     - \-
+     - 010_closure.rst
+   * - 010b
+     - a82a82c
+     - routed, whole sign-off
+     - +0.112
+     - 0
+     - +0.040
+     - 0
+     - 0 (DRC deck)
+     - 1,053,136 (56.4%)
+     - 010_closure.rst
