@@ -218,8 +218,8 @@ stage. The rest of each engine is placed in the middle beside its channel's
 mouth. The capture-to-select path then has a whole cycle for up to 800 um of
 wire.
 
-The second revision loses a twenty-fifth of the width (about 99 um) on the
-east side. The east column is placed relative to the east edge, so it only
+The second revision loses a twenty-fifth of the width (103.22 um, rounded up
+to 103.68 um on the site grid) on the east side. The east column is placed relative to the east edge, so it only
 moves west. North and south pins lie west of where the east column will stand
 in the narrow outline, and east pins are placed by y only.
 
