@@ -43,6 +43,22 @@ foreach inst $fillers {
 puts "filler cells: [expr {[llength $fillers] - $removed}], $removed removed from open areas"
 check_placement -verbose
 
+# Every port's net carries the port's name. Timing-driven placement on the
+# narrow revision's flat netlist buffered scan_out[6] and left the flop side,
+# now internal, under the port's name, which write_verilog then writes as
+# the port itself.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set name [$bterm getName]
+  if {$net eq "NULL" || [$net getName] eq $name} continue
+  set other [$block findNet $name]
+  if {$other ne "NULL"} {
+    $other rename ${name}_internal
+  }
+  $net rename $name
+  puts "port net renamed: $name"
+}
+
 # Fillers join the supplies
 global_connect
 
