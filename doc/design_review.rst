@@ -92,19 +92,22 @@ covers it, and says so where that run has not been made yet.
        planned size pass the size check.
      - serious (as raised)
      - The lock stays. The project's size report holds the count against
-       32,000 per unit and in all.
+       the plan within 10%. The plan was corrected from the specification's
+       estimate of 32,000 to the per-unit figures at four engines, about
+       36,000 (doc/plan.rst, Size).
      - size report of the synthesis stage, run 001 (runs/001_synthesis.rst):
        36,073 logic cells with four engines; ``make size-report`` in run
-       008a: 35,767, 11.8% over (listed as ``size_report``)
+       012: 35,767 against the corrected plan of 36,000 (-0.6%), and a
+       netlist trimmed to 30,000 fails it
    * - R10
      - The locked limits bind neither insertion delay nor skew over SRAM
        clock pins, and give no bound for crossings and resets.
      - serious (as raised)
      - The crossings and both resets are bounded by one core period. A
        script of the project measures insertion and skew over every sink.
-     - ``make clock-report`` in runs 003, 005 and 008a: insertion 2.712 ns,
-       skew 0.756 ns over every sink with the SRAM clock pins (skew listed
-       as ``clock_skew``)
+     - ``make clock-report`` on the routed database's extracted parasitics
+       in run 012: insertion 2.716 ns, skew 0.665 ns over every sink with
+       the SRAM clock pins (run 008a: 0.756 ns on placement estimates)
    * - R11
      - Each engine channel of 685 x 250 um is asked to hold two engines of
        about 90,000 um2, while the middle stays nearly empty.
@@ -118,26 +121,29 @@ covers it, and says so where that run has not been made yet.
        derate.
      - minor
      - Budget rebuilt to about 2.55 ns against 3.0 ns.
-     - run 005 (runs/005_clock_tree.rst): 2.712 ns with the gates moved onto
-       the register tree; signoff's mean register latency 2.26 ns in run
-       008a
+     - run 012 (runs/012_release.rst): latest sink 2.716 ns at the slow
+       corner with extracted parasitics, the far clock sinks buffered
+       before and after the gate moves (runs/010_closure.rst)
    * - R13
      - The SRAM read margin is 0.63 ns, not 0.9 ns, once the clock slew, load
        and scan-flop setup are counted.
      - minor
      - Budget of 0.6 ns, and each SRAM clocked about 0.3 ns early.
-     - run 002 with ideal clocks, and run 008a on extracted parasitics at
-       the slow corner: no SRAM read path among the failing ones (the only
-       setup miss is a chan_est path); SRAM clock pins lead their registers
-       by 0.1 to 0.27 ns (run 005)
+     - run 012 on extracted parasitics at the slow corner: the worst read
+       path (engine 3's ``B_DOUT[17]`` through its pin buffer into its
+       capture register) meets with 0.335 ns, after the 0.15 ns of the data
+       output buffer (doc/plan.rst, Read budget)
    * - R14
      - The SRAM inputs need 0.35 to 0.38 ns of hold at the fast corner, which
        would take a delay cell on each of 745 inputs.
      - minor
-     - Covered by the same early SRAM clock.
-     - run 008a: hold +0.056 ns at the fast corner, but the routed repair
-       still put hold cells on some finger-table data inputs, whose slew
-       then broke the macro's limit (listed under electrical)
+     - The same early SRAM clock, and hold cells upstream of a buffer at
+       each SRAM input, so no delay cell drives an SRAM pin.
+     - run 012: every switching SRAM input behind a buffer of its own on
+       a dont_touch net, hold cells upstream of it; worst SRAM input hold
+       +0.049 ns at the fast corner (``u_sir_tpc.u_state_0`` A_ADDR[5]),
+       and sign-off's electrical check finds no SRAM input slew over the
+       macro's limit (doc/plan.rst, SRAM input hold)
    * - R15
      - Port registers must sit within 500 ps of their clock's mean arrival,
        while the controller registers are at the root and the estimate

@@ -93,9 +93,8 @@ Read budget. At the slow corner ``B_CLK`` to ``B_DOUT`` is 6.62 ns with a
 buffer in front of its pin (see SRAM pins below), which costs 0.15 ns and
 leaves 0.48 ns. We budget 0.45 ns, and every SRAM is clocked about 0.3 ns
 ahead of its own registers, which the read path can give back to skew. In
-run 010a the worst read path (engine 1's ``B_DOUT[18]`` into its capture
-register) met with 0.27 ns to spare, with that SRAM's clock 0.23 ns later
-than its capture register's once routed.
+run 012 the worst read path (engine 3's ``B_DOUT[17]`` into its capture
+register) met with 0.335 ns to spare at the slow corner once routed.
 
 SRAM pins. Every switching data, address and control pin of every SRAM has
 a buffer of its own, placed 7 um in front of the pin edge before detailed
@@ -112,8 +111,10 @@ the slews, against a flop's 0.17 ns clock-to-output at the fast corner. We
 keep the early SRAM clock and fix the rest upstream of the final buffer:
 the hold repair places its delay cells on the buffer's input net, because
 the pin net is dont_touch. In run 010a the hold repair at global route put
-113 hold cells there, and the worst SRAM input held with 0.031 ns at the
-fast corner once routed (``g_engine[3]`` window RAM ``A_DIN[0]``). The
+113 hold cells there. In run 012 the worst SRAM input holds with 0.049 ns
+at the fast corner once routed (``u_sir_tpc.u_state_0`` ``A_ADDR[5]``).
+At the slow corner the macros' hold is larger, and in the narrow revision
+one window RAM address pin misses it by 0.021 ns (see signoff/pending). The
 early clock therefore saves hold cells but is not needed for correctness,
 and its size is set by the read budget above.
 

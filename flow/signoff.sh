@@ -2,7 +2,7 @@
 # The steps of `make signoff`: both revisions to GDS and views, the whole
 # sign-off run of each and the project's own checks, each counted as passed
 # or failed. RECORD=1 renews runs/signoff.csv from this run, and RELEASE=1
-# applies the release bars, under which nothing may be open. The two
+# adds a release run of each, under which nothing may be open. The two
 # revisions run side by side once the base's stitched netlist exists.
 set -u
 cd "$(dirname "$0")/.."
@@ -50,12 +50,10 @@ finish() {
   count "$name" $status
 }
 
+# The record is written in a run of its own, before a release run reads it
 options=()
 if [ ! -f runs/signoff.csv ] || [ "${RECORD:-0}" = 1 ]; then
   options+=(--record)
-fi
-if [ "${RELEASE:-0}" = 1 ]; then
-  options+=(--release)
 fi
 
 # The base up to its stitched netlist, then both flows
@@ -82,6 +80,12 @@ start signoff signoff run signoff/cpc_rx.toml -j 8 --out build/signoff/cpc_rx "$
 start narrow_signoff signoff run signoff/cpc_rx_narrow.toml -j 8 --out build/signoff/cpc_rx_narrow "${options[@]}"
 finish signoff
 finish narrow_signoff
+if [ "${RELEASE:-0}" = 1 ]; then
+  start release signoff run signoff/cpc_rx.toml -j 8 --out build/signoff/cpc_rx_release --release
+  start narrow_release signoff run signoff/cpc_rx_narrow.toml -j 8 --out build/signoff/cpc_rx_narrow_release --release
+  finish release
+  finish narrow_release
+fi
 start own_checks make own-checks
 start narrow_own_checks make REV=narrow own-checks
 step clock_report make clock-report
