@@ -23,7 +23,7 @@ $(BUILD)/1_stitched.v: $(BUILD)/1_stitched.stamp
 FLOORPLAN_INPUTS := $(BUILD)/1_stitched.v $(BASE_BUILD)/2_floorplan.odb $(BASE_BUILD)/4_1_global_place.odb \
   $(PLATFORM) $(CONSTRAINTS) flow/narrow_floorplan.tcl flow/place_macros.py flow/narrow_pins.py \
   flow/flow_settings.py flow/settings/floorplan.tcl flow/settings/narrow.tcl
-$(BUILD)/2_floorplan.stamp: $(BUILD)/1_stitched.v $(BASE_BUILD)/2_floorplan.odb FORCE
+$(BUILD)/2_floorplan.stamp: $(BUILD)/1_stitched.v $(BUILD)/1_synth.v $(BASE_BUILD)/2_floorplan.odb FORCE
 	$(call stamp,$(FLOORPLAN_INPUTS))
 $(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.stamp
 	$(call run,2_1_floorplan,env NETLIST=$(BUILD)/1_stitched.v OUT_DB=$(BUILD)/2_1_outline.odb $(OPENROAD) flow/narrow_floorplan.tcl)
