@@ -229,7 +229,7 @@ region densities were recomputed and agree with each other. The estimate bus
 keeps its timing, because the estimate-history channel, the 40.16 um lane and
 the pins all move west together, while the tpc and srch wires get shorter.
 The rows below are the cases that the narrow plan gets wrong or leaves open.
-None of the runs that would cover them has been made yet.
+The last column names the run that covers each.
 
 .. list-table::
    :header-rows: 1
@@ -255,8 +255,10 @@ None of the runs that would cover them has been made yet.
        an SRAM lead of at most 0.30 ns, with the tree's target skew set from
        it. The narrow insertion is quoted as the base's measured figure less
        the shorter trunk. A miss is listed as pending with its figure.
-     - ``make clock-report`` on the narrow database, over every sink, and the
-       clock checks of the narrow sign-off. Not run yet.
+     - run 012: sign-off's clock checks pass (register skew 0.551 ns), but
+       ``make REV=narrow clock-report`` gives 1.048 ns over every sink, with
+       engine 3's window RAM clock pins at 1.500 ns on a root delay net, and
+       insertion 2.548 ns; listed as ``narrow_clock_skew`` in signoff/pending
    * - N2
      - The narrow plan names no sign-off configuration, no equivalence run
        and no frozen reference, although both revisions must sign off and the
@@ -272,9 +274,10 @@ None of the runs that would cover them has been made yet.
        the narrow routed netlist against that netlist. The narrow settings
        sit in files that the base never reads, and ``make signoff`` builds
        and signs off both revisions.
-     - ``signoff run`` on the narrow configuration, equivalence included,
-       and a clean rebuild of the base compared with its signed-off figures.
-       Not run yet.
+     - run 012: signoff/cpc_rx_narrow.toml with a [frozen] table on the
+       base's final database (logic and pin order, both pass), equivalence
+       against the base's synthesized netlist in the renewed record run;
+       the base rebuilt from a fresh clone to SIGNOFF PASS and its record
    * - N3
      - The plan has no power grid for the narrow outline. The strip takes
        every TopMetal1 strap east of x 2466.72 um, and these straps are the
@@ -290,7 +293,10 @@ None of the runs that would cover them has been made yet.
        added within half a pitch of the new east edge if the gap is wider.
        The narrow plan states the strap count and the feed points, and the
        static IR analysis is run on the narrow database for each rail.
-     - power grid and static IR checks of the narrow sign-off. Not run yet.
+     - run 012: the narrow grid keeps the base's strap pitch and offset from
+       the west edge, so the last TopMetal1 strap lies 23.8 um from the new
+       core edge; grid check passes and the static drop is 0.13% (1.51 mV)
+       with the narrow feed points of signoff/cpc_rx_narrow.power.toml
    * - N4
      - Height, west edge and north, south and west pins are fixed, so the
        narrow outline is 1.53:1 (2476.80 by 1621.62 um) and any netlist fills
@@ -305,7 +311,10 @@ None of the runs that would cover them has been made yet.
        which keeps equivalence, so the narrow starts from the frozen netlist.
        The narrow aspect ratio and starting utilization, derived as above,
        are recorded as its own outline targets.
-     - the CI floorplan check run on the narrow floorplan. Not run yet.
+     - not done: the narrow starts from the stitched netlist with the
+       base's timing-driven placement buffers in it, which keeps
+       equivalence; ``make REV=narrow ci-flow`` passes the floorplan check
+       at 53.2% (narrow scripts' first run)
    * - N5
      - The last tpc pin on the south edge and the last srch pin on the north
        edge end at x 1622.50 um, 19.58 um west of the west edges of user
@@ -317,7 +326,8 @@ None of the runs that would cover them has been made yet.
      - The keep-out on the SRAMs' short edges is stated and held to 10 um or
        less, and the floorplan check fails when any pin lies inside a
        keep-out.
-     - the CI floorplan check run on the narrow floorplan. Not run yet.
+     - ``make REV=narrow ci-flow`` (narrow scripts' first run): the
+       floorplan check passes; no keep-out covers a pin edge
    * - N6
      - The middle keeps all its cells and every net between the two macro
        columns but loses 10.4% of its width, so its vertical tracks fall from
@@ -329,7 +339,8 @@ None of the runs that would cover them has been made yet.
      - The base's global-route overflow over the middle is given, and the
        narrow is held to zero overflow after global routing, with the
        congestion of the middle reported before detailed routing.
-     - global routing of the narrow database. Not run yet.
+     - narrow global route in runs narrow1 and 012: no overflow on any
+       layer, 22.6% of the capacity in use (base 21.3%)
    * - N7
      - The plan names only the narrow build folder and a pin comparison. The
        specification also asks for the narrow's GDS, extracted timing, pin
@@ -342,5 +353,6 @@ None of the runs that would cover them has been made yet.
      - The view targets of the Makefile build the narrow views with
        ``REV=narrow``, the README and runs/ give both revisions, and the plan
        states the pin comparison's rule.
-     - ``make REV=narrow`` views, and the pin comparison seen to fail on one
-       east pin moved by one track. Not run yet.
+     - run 012: ``make REV=narrow views`` writes all twelve views, and
+       ``make REV=narrow compare-pins`` passes; its planted fault moves one
+       west pin by one track, not an east pin

@@ -7,13 +7,13 @@ base revision is the outline of record, and the narrow revision gives a
 strip of the east side to the E-DCH demodulator. Both are handed over as the
 views that ``make views`` writes from the routed database.
 
-The block is not signed off yet. Base figures below are from run 008d
-(commit d3f3aa1), which ended in SIGNOFF FAIL on setup at the slow corner
-(-0.083 ns), clock slew and electrical limits. The views were first made by
-``make views`` on a base database that times exactly as run 008d's (setup
--0.0827 ns at slow, hold +0.0565 ns at fast), and figures marked "views"
-come from that run of ``make views``. The narrow revision has not been run
-yet, so its figures will come from its first whole sign-off run.
+The base revision is signed off: run 012 (a fresh clone of 3dbf0df) ended in
+SIGNOFF PASS for the base, and every figure of the base below comes from that
+run and the views that its ``make views`` wrote. The narrow revision of the
+same run is not signed off. It misses setup at the slow corner by 0.077 ns on
+five endpoints of the estimate bus and the clock skew target over every sink,
+both listed in signoff/pending, so its views are for floorplanning and
+early timing of the top only.
 
 Views
 -----
@@ -41,7 +41,7 @@ cpc_rx_shift.sdc         scan shift constraints, standalone
 
 The three SPEF files are one extraction whose unit line carries each
 corner's capacitance scale. Timed on them, the functional mode gives exactly
-the slack that sign-off gave in run 008d.
+the slack that sign-off gave (run 009 shows it on run 008d's database).
 
 Outline and pins
 ----------------
@@ -95,12 +95,12 @@ max_clock_tree_path. The earliest clk_core sinks are the window RAMs' clock
 pins, which lead the registers on purpose.
 
 =================================== ========== ========== ==========
-clk_core, base (views)              slow       typical    fast
+clk_core, base (run 012 views)      slow       typical    fast
 =================================== ========== ========== ==========
-mean register arrival               2.260 ns   1.454 ns   0.998 ns
-earliest sink in the model, rising  1.591 ns   1.044 ns   0.743 ns
-latest sink in the model, rising    2.470 ns   1.630 ns   1.148 ns
-clk_core pin capacitance            0.125 pF   0.114 pF   0.104 pF
+mean register arrival               2.214 ns   1.412 ns   0.961 ns
+earliest sink in the model, rising  1.589 ns   1.056 ns   0.754 ns
+latest sink in the model, rising    2.222 ns   1.518 ns   1.110 ns
+clk_core pin capacitance            0.260 pF   0.238 pF   0.216 pF
 =================================== ========== ========== ==========
 
 The mean arrival is taken as sign-off takes it, behind an sg13g2_buf_4 at the
@@ -108,11 +108,13 @@ pin and midway between the early and late 5% derates. The model's figures
 start from an ideal edge at the pin and carry no derate. An sg13g2_buf_4
 driving the pin adds about 0.22 ns at the slow corner to every sink, so the
 top's own driver moves the balance point. clk_radio reaches its 55 registers
-at 0.354, 0.225 and 0.152 ns.
+at 0.344, 0.218 and 0.147 ns.
 
-In run 008d the clock report gave 2.712 ns for the latest clk_core sink at
-the slow corner with a skew of 0.756 ns over every sink, above the 0.7 ns
-target, and sign-off measured a skew of 0.696 ns over the registers.
+In run 012 the clock report gave 2.716 ns for the latest clk_core sink at
+the slow corner on extracted parasitics, with a skew of 0.665 ns over every
+sink, SRAM clock pins included, and sign-off measured 0.587 ns over the
+registers. On the narrow revision the same script gave 2.548 ns and 1.048
+ns, because engine 3's window RAM clock pins sit at 1.500 ns.
 
 Timing models
 -------------
@@ -147,8 +149,8 @@ appear in the models as pins without arcs.
 
 A clock-to-output arc holds the latest arrival at the output. Every output
 but srch_ready has a single path from its register, so its arc is exact.
-srch_ready is reached on several paths, and arrives up to 0.250 ns before
-its arc at the fast corner (0.420 ns at typical and 0.732 ns at slow, views).
+srch_ready is reached on several paths, and arrives up to 0.296 ns before
+its arc at the fast corner (0.480 ns at typical and 0.813 ns at slow, run 012 views).
 A hold check at the top against srch_ready must allow for that, or be timed
 flat.
 ``make views`` prints this figure for every such output.
@@ -203,7 +205,7 @@ In scan shift both clocks run at 25 MHz with scan_en and test_mode high, and
 no chain mixes clocks. test_mode bypasses the reset synchronizers, so the
 resets are driven from their pins during test. In functional use scan_en and
 test_mode must be held low. Every chain flushes in simulation (``make
-own-checks``, run 008d).
+own-checks``, run 012, both revisions).
 
 Power
 -----
@@ -221,11 +223,14 @@ gives 277 VDD and 274 VSS feed points, listed in
 ``signoff/cpc_rx.power.toml`` (``make power-sources``). A top whose straps lie
 elsewhere must have the drop computed again at its own crossings.
 
-In run 008d the block's own drop was 0.30% (3.57 mV) on the worst rail, with
-54.6 mW on the workload at the typical corner. The drops of the two levels
-add within the 3% per rail, so the chip grid and what feeds it may drop at
-most 2.70% (32.4 mV at 1.2 V) down to those crossings. The next base run adds
-Metal5 straps over the standard cells, and it will give the drop of that grid.
+In run 012 the base's own drop was 0.29% (3.50 mV) on the worst rail, with
+55.5 mW on the workload at the typical corner, on a grid with Metal5 straps
+over the cells as well as over the SRAMs. The drops of the two levels add
+within the 3% per rail, so the chip grid and what feeds it may drop at most
+2.71% (32.5 mV at 1.2 V) down to those crossings. The narrow revision keeps
+the base's strap positions, is fed at 268 VDD and 264 VSS crossings
+(``signoff/cpc_rx_narrow.power.toml``), and dropped 0.13% (1.51 mV) at
+55.6 mW in run 012.
 
 Keep-outs
 ---------
@@ -253,5 +258,8 @@ resized or buffered, so its netlist, SPEF and models are its own.
   region loses width (doc/plan.rst, Narrow revision).
 * Its feed points are its own, in ``signoff/cpc_rx_narrow.power.toml``.
 
-Its clock arrivals, model figures, static drop and sign-off results will come
-from its first whole sign-off run, which has not been made yet.
+Its first whole sign-off run is run 012: setup -0.077 ns at the slow corner
+on five estimate-bus endpoints, hold +0.042 ns, clock latency 2.076 ns with
+0.551 ns of register skew (sign-off), 1.048 ns over every sink with the SRAM
+clock pins (our clock script), static drop 0.13%. ``make REV=narrow views``
+writes its views from that database.

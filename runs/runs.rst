@@ -158,3 +158,33 @@ clocks before the clock tree. A dash means the stage was not reached.
      - 0 (DRC deck)
      - 1,053,136 (56.4%)
      - 010_closure.rst
+   * - 011
+     - 7815d7c
+     - routed, clock script
+     - +0.09 (flow)
+     - 0
+     - +0.04 (flow)
+     - 0
+     - \-
+     - \-
+     - 010_closure.rst
+   * - 012
+     - 3dbf0df
+     - whole sign-off of the base, fresh clone: SIGNOFF PASS
+     - +0.029
+     - 0
+     - +0.041
+     - 0
+     - 0 (DRC deck)
+     - 1,053,092 (56.4%)
+     - 012_release.rst
+   * - 012 narrow
+     - 3dbf0df
+     - whole sign-off of the narrow revision: setup missed
+     - -0.077
+     - -0.20 (5 endpoints)
+     - +0.042
+     - 0
+     - 0 (DRC deck)
+     - 1,061,754 (59.0%)
+     - 012_release.rst
