@@ -77,6 +77,11 @@ RAM clock pins hang on a delay-buffer net at the root (1.500 ns), where the
 SRAM clock script found no register-tree net with room above that RAM's
 registers. Both misses stand in signoff/pending.
 
-The release runs (``--release``) of both revisions on this build are
-reported in the README; the narrow one cannot pass while its rows stand.
+Release runs on the same build (``signoff run ... --release``): the base
+ended in SIGNOFF PASS with 30 checks passed, record included. The narrow
+revision's failed slack on the same -0.077 ns, since nothing may stay open
+under ``--release``, so release 1.0 is not made.
+
+CI (``.ci/run`` in a fresh clone of 608e586 with an empty HOME) passed: 4
+passed, 0 failed.
 

@@ -23,15 +23,17 @@ clone of 3dbf0df, ended in **SIGNOFF PASS** for `signoff/cpc_rx.toml` (29
 checks passed, DRC and LVS clean), its record run wrote `runs/signoff.csv`,
 and every own script passed on its build (clock report, scan shift, the
 four-state reset run on both netlists, the size report, each with its
-planted faults). The release run of the base (`signoff run
-signoff/cpc_rx.toml --release` on that build) is given in runs/012_release.rst.
+planted faults). The release run of the base on that build (`signoff run
+signoff/cpc_rx.toml --release`) also ended in **SIGNOFF PASS**, with 30
+checks passed, the record among them.
 
 The **narrow revision is not signed off**. Its routed database of the same
 run passes DRC, LVS, the frozen check against the base (logic and pin
 order), the pin comparison, IR and electrical, but misses setup by 0.077 ns
 at the slow corner on five endpoints and our clock skew script by 0.35 ns;
-both stand in `signoff/pending` with their causes. The release therefore
-stays open.
+both stand in `signoff/pending` with their causes. Its release run on the
+same build fails on that setup miss, which `--release` does not let stand
+open, so release 1.0 of the block, which needs both revisions, is not made.
 
 ## Targets
 
