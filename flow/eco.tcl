@@ -38,15 +38,16 @@ foreach net [$block getNets] {
   dict set before [$net getName] [net_signature $net]
 }
 
-# No electrical repair here. Antenna diodes count as loads for the resizer's
-# fanout limit but not for sign-off's, so it would buffer port nets with
-# diodes, on nets that have no extracted wire yet (run 010a: -0.66 ns on
-# ctl_data[9]). Slew and capacitance are repaired at global route instead.
+# Each cell's master before repair, to tell new and resized cells
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# No electrical repair here. Antenna diodes count as loads for the resizer's
+# fanout limit but not for sign-off's, so it would buffer port nets with
+# diodes, on nets that have no extracted wire yet (run 010a: -0.66 ns on
+# ctl_data[9]). Slew and capacitance are repaired at global route instead.
 set_routing_layers -signal $signal_routing_layers -clock $clock_routing_layers
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin -max_passes $eco_repair_passes -skip_buffer_removal

@@ -18,8 +18,10 @@ set added 0
 foreach miss $misses {
   lassign $miss endpoint_name slack
   set endpoint [get_pins $endpoint_name]
-  set setup [get_property [lindex [find_timing_paths -path_delay max -to $endpoint] 0] slack]
-  if {$setup eq "" || $setup < $hold_cell_setup_reserve} continue
+  set setup_paths [find_timing_paths -path_delay max -to $endpoint]
+  if {![llength $setup_paths]} continue
+  set setup [get_property [lindex $setup_paths 0] slack]
+  if {$setup < $hold_cell_setup_reserve} continue
 
   # The pin that gets the delay: the endpoint, or the input of the buffer
   # that drives an SRAM pin's dont_touch net

@@ -55,19 +55,21 @@ scan-shift-fault: $(SIM_MODELS)/sg13g2_stdcell.v
 	@python3 tests/faults/scan_enable_open.py $(NETLIST) 3 $(FAULTS)/scan_enable_open.v
 	$(call must_fail,scan_shift_fault,python3 verify/scan_shift.py $(FAULTS)/scan_enable_open.v $(SIM_MODELS) $(FAULTS)/scan_shift,scan_shift:)
 
-xcheck-fault: $(SIM_MODELS)/sg13g2_stdcell.v
+# Four-state fault: $(call xcheck_fault,SUFFIX,FLOP MATCH) drops the reset of
+# one flop and must stop the run on an unknown control output
+define xcheck_fault
 	@mkdir -p $(XCHECK_FAULTS)
-	@python3 tests/faults/unreset_flop.py $(NETLIST) srch_ready init_done $(XCHECK_FAULTS)/unreset_$(NETLIST_NAME).v
-	$(call must_fail,xcheck_fault_$(NETLIST_NAME),python3 verify/xcheck.py $(XCHECK_FAULTS)/unreset_$(NETLIST_NAME).v $(SIM_MODELS) $(XCHECK_FAULTS) unreset_$(NETLIST_NAME),xcheck)
-	@grep -q "FAIL.*control outputs unknown" $(FAULTS)/xcheck_fault_$(NETLIST_NAME).log \
-	  || { echo "xcheck_fault_$(NETLIST_NAME): failed for another reason than an unknown control output"; exit 1; }
+	@python3 tests/faults/unreset_flop.py $(NETLIST) $(2) $(XCHECK_FAULTS)/unreset$(1)_$(NETLIST_NAME).v
+	$(call must_fail,xcheck_fault$(1)_$(NETLIST_NAME),python3 verify/xcheck.py $(XCHECK_FAULTS)/unreset$(1)_$(NETLIST_NAME).v $(SIM_MODELS) $(XCHECK_FAULTS) unreset$(1)_$(NETLIST_NAME),xcheck)
+	@grep -q "FAIL.*control outputs unknown" $(FAULTS)/xcheck_fault$(1)_$(NETLIST_NAME).log \
+	  || { echo "xcheck_fault$(1)_$(NETLIST_NAME): failed for another reason than an unknown control output"; exit 1; }
+endef
+
+xcheck-fault: $(SIM_MODELS)/sg13g2_stdcell.v
+	$(call xcheck_fault,,srch_ready init_done)
 
 xcheck-fault-est: $(SIM_MODELS)/sg13g2_stdcell.v
-	@mkdir -p $(XCHECK_FAULTS)
-	@python3 tests/faults/unreset_flop.py $(NETLIST) est_valid chan_est.est_valid $(XCHECK_FAULTS)/unreset_est_$(NETLIST_NAME).v
-	$(call must_fail,xcheck_fault_est_$(NETLIST_NAME),python3 verify/xcheck.py $(XCHECK_FAULTS)/unreset_est_$(NETLIST_NAME).v $(SIM_MODELS) $(XCHECK_FAULTS) unreset_est_$(NETLIST_NAME),xcheck)
-	@grep -q "FAIL.*control outputs unknown" $(FAULTS)/xcheck_fault_est_$(NETLIST_NAME).log \
-	  || { echo "xcheck_fault_est_$(NETLIST_NAME): failed for another reason than an unknown control output"; exit 1; }
+	$(call xcheck_fault,_est,est_valid chan_est.est_valid)
 
 size-report-fault:
 	@mkdir -p $(FAULTS)
