@@ -38,7 +38,10 @@ open, so release 1.0 of the block, which needs both revisions, is not made.
 ## Targets
 
 Figures are from run 012, `make signoff` with `RECORD=1 RELEASE=1` in a
-fresh clone, at 3dbf0df for the flow (runs/012_release.rst). Slow is 1.08 V and 125 C
+fresh clone, at 3dbf0df for the flow (runs/012_release.rst). Later commits
+changed only documents, pending rows and, in 123d403, the routed repair's
+scripts without changing what they do (a label moved, and an endpoint with
+no setup path is skipped); no whole run was made after them. Slow is 1.08 V and 125 C
 with 5% OCV, fast 1.32 V and -40 C.
 
 ### Base revision (run 012, 3dbf0df)
