@@ -72,8 +72,8 @@ setup repair again after hold repair. On run 011's routed database that
 repair routed 12 nets again instead of 1,088 and ended at +0.09 ns setup and
 +0.04 ns hold, with the clock script at 0.665 ns of skew.
 
-Run narrow1 took the narrow revision (a82a82c, its scripts' first run past
-placement) through global route with no overflow on any layer (22.6% of the
+Run narrow1 took the narrow revision (e484134 with the uncommitted work
+that became a82a82c, its scripts' first run past placement) through global route with no overflow on any layer (22.6% of the
 capacity in use, base 21.3%) and -0.03 ns setup and +0.02 ns hold after
 repair, then to -0.11 ns and -0.10 ns once routed. Its routed repair ran on
 the script version of the moment and stopped with a Tcl error, so the run was

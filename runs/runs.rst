@@ -189,7 +189,7 @@ clocks before the clock tree. A dash means the stage was not reached.
      - 1,061,754 (59.0%)
      - 012_release.rst
    * - narrow1
-     - a82a82c
+     - e484134 with the uncommitted work that became a82a82c
      - narrow revision to detailed route (stopped in its routed repair)
      - -0.11 (routed), -0.03 (global route)
      - -0.11
