@@ -12,22 +12,17 @@ $(BUILD)/1_synth.v: $(BASE_BUILD)/1_synth.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-# The base's netlist as it went into placement, scan chains stitched
-NETLIST_INPUTS := $(BASE_BUILD)/4_1_global_place.odb $(PLATFORM) flow/narrow_netlist.tcl
-$(BUILD)/1_stitched.stamp: $(BASE_BUILD)/4_1_global_place.odb FORCE
-	$(call stamp,$(NETLIST_INPUTS))
-$(BUILD)/1_stitched.v: $(BUILD)/1_stitched.stamp
-	$(call run,1_stitched,env IN_DB=$(BASE_BUILD)/4_1_global_place.odb OUT_NETLIST=$@ $(OPENROAD) flow/narrow_netlist.tcl)
-
-# Floorplan: narrow outline, macros by the base rules, pins copied from the base
-FLOORPLAN_INPUTS := $(BUILD)/1_stitched.v $(BASE_BUILD)/2_floorplan.odb $(BASE_BUILD)/4_1_global_place.odb \
+# Floorplan: the base's database as it left global placement, chains
+# stitched, in the narrow outline; macros by the base rules, pins copied
+# from the base
+FLOORPLAN_INPUTS := $(BASE_BUILD)/2_floorplan.odb $(BASE_BUILD)/4_1_global_place.odb \
   $(PLATFORM) $(CONSTRAINTS) flow/narrow_floorplan.tcl flow/place_macros.py flow/narrow_pins.py \
   flow/flow_settings.py flow/settings/floorplan.tcl flow/settings/narrow.tcl
-$(BUILD)/2_floorplan.stamp: $(BUILD)/1_stitched.v $(BUILD)/1_synth.v $(BASE_BUILD)/2_floorplan.odb FORCE
+$(BUILD)/2_floorplan.stamp: $(BUILD)/1_synth.v $(BASE_BUILD)/2_floorplan.odb $(BASE_BUILD)/4_1_global_place.odb FORCE
 	$(call stamp,$(FLOORPLAN_INPUTS))
 $(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.stamp
-	$(call run,2_1_floorplan,env NETLIST=$(BUILD)/1_stitched.v OUT_DB=$(BUILD)/2_1_outline.odb $(OPENROAD) flow/narrow_floorplan.tcl)
-	@grep "^outline:" $(LOGS)/2_1_floorplan.log
+	$(call run,2_1_floorplan,env IN_DB=$(BASE_BUILD)/4_1_global_place.odb OUT_DB=$(BUILD)/2_1_outline.odb $(OPENROAD) flow/narrow_floorplan.tcl)
+	@grep -E "^(outline|placement buffers|base layout)" $(LOGS)/2_1_floorplan.log
 	$(call run,2_2_macros,env IN_DB=$(BUILD)/2_1_outline.odb OUT_DB=$(BUILD)/2_2_macros.odb $(OPENROAD_PYTHON) flow/place_macros.py)
 	$(call run,2_3_pins,env IN_DB=$(BUILD)/2_2_macros.odb BASE_DB=$(BASE_BUILD)/2_floorplan.odb \
 	  BASE_NETLIST_DB=$(BASE_BUILD)/4_1_global_place.odb OUT_DB=$@ $(OPENROAD_PYTHON) flow/narrow_pins.py)

@@ -1,19 +1,56 @@
 # Stitched base netlist in the narrow outline
+#
+# The narrow revision starts from the base's database as it left global
+# placement with its scan chains stitched, so that the engines' module
+# hierarchy and every cell and net name stay as in the base. A netlist
+# written out and read back comes in flat, and the flow's SPEF reader then
+# misses cells whose flat names hold the hierarchy divider (STA-1648).
+# Everything physical is taken off here: placement, rows, tracks, pins,
+# blockages and the power grid.
 
 source flow/open.tcl
 source flow/settings/narrow.tcl
 
-# The base's flat names hold the hierarchy divider bare (u_engine/_1804_),
-# but read_verilog keeps it escaped (u_engine\/_1804_) inside an escaped
-# name. We give back the base's names so that scripts, constraints and the
-# frozen check find the same cells and nets.
 set block [ord::get_db_block]
-foreach object [concat [$block getInsts] [$block getNets]] {
-  set name [$object getName]
-  if {[string first "\\/" $name] >= 0} {
-    $object rename [string map {"\\/" "/"} $name]
+
+# The base's timing-driven placement buffers go, so that the narrow places
+# the netlist as it was stitched. Removing buffers keeps the logic.
+set cells_before [llength [$block getInsts]]
+remove_buffers
+puts "placement buffers removed: [expr {$cells_before - [llength [$block getInsts]]}]"
+
+set unplaced 0
+foreach inst [$block getInsts] {
+  $inst setPlacementStatus NONE
+  incr unplaced
+}
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+foreach obstruction [$block getObstructions] {
+  odb::dbObstruction_destroy $obstruction
+}
+set swires 0
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+    incr swires
   }
 }
+set bpins 0
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+    incr bpins
+  }
+}
+foreach row [$block getRows] {
+  odb::dbRow_destroy $row
+}
+foreach grid [$block getTrackGrids] {
+  odb::dbTrackGrid_destroy $grid
+}
+puts "base layout removed: $unplaced cells unplaced, $swires grid wires, $bpins pins"
 
 initialize_floorplan -site $site -die_area $die_area -core_area $core_area
 puts [format "outline: die %.2f x %.2f um, core %.2f x %.2f um, strip %.2f um" \

@@ -30,18 +30,24 @@ def dbu_of(name):
     return round(settings.number(name) * dbu)
 
 
-# Cells and nets of the base's stitched netlist, under the same names
+# Cells and nets of the base's stitched netlist, under the same names, less
+# the base's placement buffers, which the narrow floorplan removes
 stitched = odb.read_db(odb.dbDatabase.create(), os.environ["BASE_NETLIST_DB"]).getChip().getBlock()
 cells = {inst.getName(): inst.getMaster().getName() for inst in block.getInsts()}
 base_cells = {inst.getName(): inst.getMaster().getName() for inst in stitched.getInsts()}
-if cells != base_cells:
-    differ = sorted(name for name in cells.keys() | base_cells.keys() if cells.get(name) != base_cells.get(name))
+differ = sorted(name for name in cells if cells[name] != base_cells.get(name))
+if differ:
     sys.exit(f"narrow_pins: {len(differ)} cells differ from the base netlist, {differ[0]} first")
+dropped = sorted(name for name in base_cells if name not in cells)
+not_buffers = [name for name in dropped if not base_cells[name].startswith("sg13g2_buf_")]
+if not_buffers:
+    sys.exit(f"narrow_pins: {len(not_buffers)} cells of the base netlist missing, {not_buffers[0]} first")
 nets = {net.getName() for net in block.getNets() if net.getSigType() not in ("POWER", "GROUND")}
 base_nets = {net.getName() for net in stitched.getNets() if net.getSigType() not in ("POWER", "GROUND")}
-if nets != base_nets:
-    sys.exit(f"narrow_pins: {len(nets ^ base_nets)} nets differ from the base netlist, {sorted(nets ^ base_nets)[0]} first")
-print(f"narrow_pins: {len(cells)} cells and {len(nets)} nets as in the base netlist")
+if not nets <= base_nets or len(base_nets) - len(nets) != len(dropped):
+    sys.exit(f"narrow_pins: nets differ from the base netlist beyond the {len(dropped)} removed buffers")
+print(f"narrow_pins: {len(cells)} cells and {len(nets)} nets as in the base netlist, "
+      f"{len(dropped)} placement buffers removed")
 
 # Base outline as the settings give it, and the narrow one with the same west and south edges
 expected = [round(float(value) * dbu) for value in settings.words("base_die")]

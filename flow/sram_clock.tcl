@@ -88,6 +88,7 @@ proc own_registers {sram port} {
 }
 
 set sram_report {}
+set sram_clones {}
 foreach entry $sram_pins {
   lassign $entry sram_pin clock_net
   set sram [$sram_pin getInst]
@@ -115,12 +116,44 @@ foreach entry $sram_pins {
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   set target [expr {$mean - $sram_clock_lead}]
 
+  # A clone made for the SRAM's other port is a candidate too
+  if {[dict exists $sram_clones [$sram getName]]} {
+    set pair [dict get $sram_clones [$sram getName]]
+    dict set candidates [[lindex $pair 0] getName] $pair
+  }
   set best {}
+  set nearest {}
   dict for {name pair} $candidates {
     lassign $pair net driver
-    if {[llength [$net getITerms]] - 1 >= $sram_clock_fanout} continue
     set error [expr {abs([late_arrival $driver] - $target)}]
+    if {![llength $nearest] || $error < [lindex $nearest 0]} { set nearest [list $error $net $driver] }
+    if {[llength [$net getITerms]] - 1 >= $sram_clock_fanout} continue
     if {![llength $best] || $error < [lindex $best 0]} { set best [list $error $net] }
+  }
+
+  # No net with room arrives within the tolerance: the driver of the nearest
+  # net, a buffer, is cloned on its own input net, which gives the pin a net
+  # of its own at about that arrival
+  if {(![llength $best] || [lindex $best 0] > $sram_clock_tolerance) && [llength $nearest]} {
+    lassign $nearest error net driver
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && $input ne "NULL" && [$input getNet] ne "NULL"
+        && [llength [[$input getNet] getITerms]] - 1 < $sram_clock_fanout} {
+      set name sramclk_[dict size $sram_clones]
+      set clone [odb::dbInst_create $block [$inst getMaster] $name]
+      set clone_net [odb::dbNet_create $block ${name}_net]
+      $clone_net setSigType CLOCK
+      [$clone findITerm A] connect [$input getNet]
+      [$clone findITerm X] connect $clone_net
+      lassign [$inst getLocation] x y
+      $clone setLocation $x $y
+      $clone setPlacementStatus PLACED
+      dict set sram_clones [$sram getName] [list $clone_net [$clone findITerm X]]
+      puts [format "sram clock %s: nearest net %s is full, %s clones its driver %s" \
+        [$sram getName]/[[$sram_pin getMTerm] getName] [$net getName] $name [$inst getName]]
+      set best [list $error $clone_net]
+    }
   }
   if {![llength $best]} {
     $sram_pin connect [$block findNet $clock_net]

@@ -14,6 +14,9 @@ set clock_buffer_distance 400
 # SRAM clock pins hang on the register tree this far ahead of their own registers
 set sram_clock_lead 0.30
 set sram_clock_fanout 8
+# Beyond this arrival error (ns) of the best net with room, a tree buffer is
+# cloned for the SRAM (base leads in run 012: 0.136 to 0.295 ns, errors up to 0.164)
+set sram_clock_tolerance 0.20
 
 # Clock gates are moved onto the ungated tree of this port, to nets with
 # room for one more load within reach (um), at a cost of 0.5 ps per um of
