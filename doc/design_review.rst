@@ -311,10 +311,13 @@ The last column names the run that covers each.
        which keeps equivalence, so the narrow starts from the frozen netlist.
        The narrow aspect ratio and starting utilization, derived as above,
        are recorded as its own outline targets.
-     - not done: the narrow starts from the stitched netlist with the
-       base's timing-driven placement buffers in it, which keeps
-       equivalence; ``make REV=narrow ci-flow`` passes the floorplan check
-       at 53.2% (narrow scripts' first run)
+     - run 013: flow/narrow_floorplan.tcl removes the base's 5,185
+       timing-driven placement buffers before the narrow placement, and
+       flow/narrow_pins.py stops unless every cell left is the base's with
+       its master and every cell gone is a buffer; ``make REV=narrow
+       ci-flow`` passes the floorplan check at 53.5% after the narrow's own
+       timing-driven placement. Run 012 started with those buffers in
+       (53.2% at the same check)
    * - N5
      - The last tpc pin on the south edge and the last srch pin on the north
        edge end at x 1622.50 um, 19.58 um west of the west edges of user

@@ -292,11 +292,22 @@ Narrow revision
 
 The narrow revision is the same block in an outline that gives up a strip
 on the east side to the E-DCH demodulator. It is not synthesized again. It
-starts from the base's netlist as it went into placement, with the scan
-chains already stitched (written out of the base's globally placed
-database), and is placed and routed afresh in build/cpc_rx_narrow/ with
-``make REV=narrow``. Scan replacement and stitching are not run again.
-Repair may resize and buffer, and the clock tree is built again.
+starts from the base's database as it left global placement, with the scan
+chains already stitched (build/cpc_rx/4_1_global_place.odb), and is placed
+and routed afresh in build/cpc_rx_narrow/ with ``make REV=narrow``. Scan
+replacement and stitching are not run again. Repair may resize and buffer,
+and the clock tree is built again.
+
+The narrow floorplan step (flow/narrow_floorplan.tcl) first removes the
+buffers that the base's timing-driven placement added, which keeps the
+logic, so the narrow places the netlist as it was stitched. It then takes
+off the base's placement, rows, tracks, pins, blockages and grid, and lays
+the narrow outline. Reading the base's database, not a netlist written from
+it, keeps the engines' module hierarchy and every cell and net name of the
+base. A netlist written out and read back comes in flat, and the flow's
+SPEF reader then misses the cells whose flat names hold the hierarchy
+divider: in run 012, which started that way, it missed 1,001 of them, so
+the flow's repairs timed part of the narrow design without its wires.
 
 A twenty-fifth of the base die width is 103.22 um. We round it up to 216
 sites (103.68 um), so the east edge stays on the 0.48 um site and track
@@ -358,9 +369,10 @@ core, with RAMs 2560.3     2,155,906      52.7%    54.9%
 =============== ========== ============== ======== ========
 
 The middle rises to 48.5%, still under the placer's target density of 60%,
-and the engines' datapaths stay beside their channels' mouths. At the
-floorplan the narrow core is 53.3% full, with the buffers that the base's
-timing-driven placement left in the netlist.
+and the engines' datapaths stay beside their channels' mouths. Run 012
+started from a netlist that still held the base's timing-driven placement
+buffers, and its core was 53.3% full at the floorplan; from run 013 on,
+those 5,185 buffers are removed first.
 
 Pins are copied from the base floorplan database, not placed again:
 

@@ -7,12 +7,17 @@ source flow/settings/grt.tcl
 source flow/settings/drt.tcl
 source flow/settings/eco.tcl
 
+# Parasitics before the constraints: the port budgets stand on the register
+# nearest the clock's mean arrival, which the constraints pick when they are
+# read. Picked on placement estimates, the budgets of the narrow revision
+# stood 0.09 ns earlier than sign-off's (run 013: the flow read +0.02 ns
+# where sign-off read -0.027 ns, on the same data path).
+read_corner_spefs $::env(SPEF_PREFIX)
 set ::flow_test_ports_free 1
 set ::clock_tree_built 1
 read_sdc constraints/cpc_rx_func.sdc
 set block [ord::get_db_block]
 
-read_corner_spefs $::env(SPEF_PREFIX)
 puts "before repair:"
 report_worst_slack -max
 report_tns -max

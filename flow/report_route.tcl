@@ -2,9 +2,11 @@
 
 source flow/open.tcl
 
+# Parasitics first, so that the port budgets stand on the register nearest
+# the extracted mean clock arrival, as sign-off's do
+read_corner_spefs $::env(SPEF_PREFIX)
 set ::clock_tree_built 1
 read_sdc constraints/cpc_rx_func.sdc
-read_corner_spefs $::env(SPEF_PREFIX)
 
 report_worst_slack -max
 report_tns -max
