@@ -255,10 +255,13 @@ The last column names the run that covers each.
        an SRAM lead of at most 0.30 ns, with the tree's target skew set from
        it. The narrow insertion is quoted as the base's measured figure less
        the shorter trunk. A miss is listed as pending with its figure.
-     - run 012: sign-off's clock checks pass (register skew 0.551 ns), but
-       ``make REV=narrow clock-report`` gives 1.048 ns over every sink, with
-       engine 3's window RAM clock pins at 1.500 ns on a root delay net, and
-       insertion 2.548 ns; listed as ``narrow_clock_skew`` in signoff/pending
+     - run 013 (narrow from the base's placed database, 450a0d0 in the
+       development build): ``make REV=narrow clock-report`` gives 0.541 ns
+       over every sink with the SRAM clock pins at 2.185 to 2.449 ns, and
+       insertion 2.725 ns. Run 012 gave 1.048 ns, with engine 3's window RAM
+       clock pins at 1.500 ns on a root delay net; flow/sram_clock.tcl now
+       clones the nearest tree buffer when no net with room arrives within
+       0.2 ns of the target, which run 013 did not need
    * - N2
      - The narrow plan names no sign-off configuration, no equivalence run
        and no frozen reference, although both revisions must sign off and the
