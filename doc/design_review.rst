@@ -106,7 +106,7 @@ covers it, and says so where that run has not been made yet.
      - The crossings and both resets are bounded by one core period. A
        script of the project measures insertion and skew over every sink.
      - ``make clock-report`` on the routed database's extracted parasitics
-       in run 012: insertion 2.716 ns, skew 0.665 ns over every sink with
+       in runs 012 and 013: insertion 2.716 ns, skew 0.665 ns over every sink with
        the SRAM clock pins (run 008a: 0.756 ns on placement estimates)
    * - R11
      - Each engine channel of 685 x 250 um is asked to hold two engines of
@@ -255,8 +255,9 @@ The last column names the run that covers each.
        an SRAM lead of at most 0.30 ns, with the tree's target skew set from
        it. The narrow insertion is quoted as the base's measured figure less
        the shorter trunk. A miss is listed as pending with its figure.
-     - run 013 (narrow from the base's placed database, 450a0d0 in the
-       development build): ``make REV=narrow clock-report`` gives 0.541 ns
+     - run 013 (release build at 981e322, narrow from the base's placed
+       database; the development build narrow2 gave the same figures):
+       ``make REV=narrow clock-report`` gives 0.541 ns
        over every sink with the SRAM clock pins at 2.185 to 2.449 ns, and
        insertion 2.725 ns. Run 012 gave 1.048 ns, with engine 3's window RAM
        clock pins at 1.500 ns on a root delay net; flow/sram_clock.tcl now
@@ -281,6 +282,9 @@ The last column names the run that covers each.
        base's final database (logic and pin order, both pass), equivalence
        against the base's synthesized netlist in the renewed record run;
        the base rebuilt from a fresh clone to SIGNOFF PASS and its record
+       written. Run 013: both revisions SIGNOFF PASS in the record run and
+       the release run of one fresh-clone build, frozen check of the narrow
+       included
    * - N3
      - The plan has no power grid for the narrow outline. The strip takes
        every TopMetal1 strap east of x 2466.72 um, and these straps are the
@@ -300,6 +304,7 @@ The last column names the run that covers each.
        the west edge, so the last TopMetal1 strap lies 23.8 um from the new
        core edge; grid check passes and the static drop is 0.13% (1.51 mV)
        with the narrow feed points of signoff/cpc_rx_narrow.power.toml
+       (268 VDD and 264 VSS); run 013: 0.14% (1.62 mV)
    * - N4
      - Height, west edge and north, south and west pins are fixed, so the
        narrow outline is 1.53:1 (2476.80 by 1621.62 um) and any netlist fills
@@ -346,7 +351,8 @@ The last column names the run that covers each.
        narrow is held to zero overflow after global routing, with the
        congestion of the middle reported before detailed routing.
      - narrow global route in runs narrow1 and 012: no overflow on any
-       layer, 22.6% of the capacity in use (base 21.3%)
+       layer, 22.6% of the capacity in use (base 21.3%); run 013, from the
+       base's placed database: no overflow, 22.25% (base 21.30%)
    * - N7
      - The plan names only the narrow build folder and a pin comparison. The
        specification also asks for the narrow's GDS, extracted timing, pin
@@ -359,6 +365,6 @@ The last column names the run that covers each.
      - The view targets of the Makefile build the narrow views with
        ``REV=narrow``, the README and runs/ give both revisions, and the plan
        states the pin comparison's rule.
-     - run 012: ``make REV=narrow views`` writes all twelve views, and
-       ``make REV=narrow compare-pins`` passes; its planted fault moves one
-       west pin by one track, not an east pin
+     - runs 012 and 013: ``make REV=narrow views`` writes all twelve views,
+       and ``make REV=narrow compare-pins`` passes; its planted fault moves
+       one west pin by one track, not an east pin, and fails

@@ -7,13 +7,11 @@ base revision is the outline of record, and the narrow revision gives a
 strip of the east side to the E-DCH demodulator. Both are handed over as the
 views that ``make views`` writes from the routed database.
 
-The base revision is signed off: run 012 (a fresh clone of 3dbf0df) ended in
-SIGNOFF PASS for the base, and every figure of the base below comes from that
-run and the views that its ``make views`` wrote. The narrow revision of the
-same run is not signed off. It misses setup at the slow corner by 0.077 ns on
-five endpoints of the estimate bus and the clock skew target over every sink,
-both listed in signoff/pending, so its views are for floorplanning and
-early timing of the top only.
+Both revisions are signed off: run 013 (a fresh clone, built through
+981e322, runs/013_release.rst) ended in SIGNOFF PASS for each, in its record
+run and in its release run, and every own check passed on both. Every figure
+below comes from that run and the views that its ``make views`` wrote,
+unless another run is named.
 
 Views
 -----
@@ -95,7 +93,7 @@ max_clock_tree_path. The earliest clk_core sinks are the window RAMs' clock
 pins, which lead the registers on purpose.
 
 =================================== ========== ========== ==========
-clk_core, base (run 012 views)      slow       typical    fast
+clk_core, base (run 013 views)      slow       typical    fast
 =================================== ========== ========== ==========
 mean register arrival               2.214 ns   1.412 ns   0.961 ns
 earliest sink in the model, rising  1.589 ns   1.056 ns   0.754 ns
@@ -103,18 +101,29 @@ latest sink in the model, rising    2.222 ns   1.518 ns   1.110 ns
 clk_core pin capacitance            0.260 pF   0.238 pF   0.216 pF
 =================================== ========== ========== ==========
 
+=================================== ========== ========== ==========
+clk_core, narrow (run 013 views)    slow       typical    fast
+=================================== ========== ========== ==========
+mean register arrival               2.276 ns   1.449 ns   0.985 ns
+earliest sink in the model, rising  1.738 ns   1.135 ns   0.776 ns
+latest sink in the model, rising    2.273 ns   1.497 ns   1.074 ns
+clk_core pin capacitance            0.235 pF   0.215 pF   0.196 pF
+=================================== ========== ========== ==========
+
 The mean arrival is taken as sign-off takes it, behind an sg13g2_buf_4 at the
 pin and midway between the early and late 5% derates. The model's figures
 start from an ideal edge at the pin and carry no derate. An sg13g2_buf_4
 driving the pin adds about 0.22 ns at the slow corner to every sink, so the
 top's own driver moves the balance point. clk_radio reaches its 55 registers
-at 0.344, 0.218 and 0.147 ns.
+at 0.344, 0.218 and 0.147 ns on the base and 0.350, 0.224 and 0.153 ns on the
+narrow revision. The base's table is the same as in run 012's views.
 
-In run 012 the clock report gave 2.716 ns for the latest clk_core sink at
-the slow corner on extracted parasitics, with a skew of 0.665 ns over every
-sink, SRAM clock pins included, and sign-off measured 0.587 ns over the
-registers. On the narrow revision the same script gave 2.548 ns and 1.048
-ns, because engine 3's window RAM clock pins sit at 1.500 ns.
+In run 013 the clock report gave 2.716 ns for the latest clk_core sink of
+the base at the slow corner on extracted parasitics, with a skew of 0.665 ns
+over every sink, SRAM clock pins included (from 2.051 ns), and sign-off
+measured 0.587 ns over the registers. On the narrow revision the same script
+gave 2.725 ns and 0.541 ns (SRAM clock pins from 2.185 ns), and sign-off
+0.501 ns over the registers.
 
 Timing models
 -------------
@@ -150,7 +159,8 @@ appear in the models as pins without arcs.
 A clock-to-output arc holds the latest arrival at the output. Every output
 but srch_ready has a single path from its register, so its arc is exact.
 srch_ready is reached on several paths, and arrives up to 0.296 ns before
-its arc at the fast corner (0.480 ns at typical and 0.813 ns at slow, run 012 views).
+its arc at the fast corner on the base (0.480 ns at typical and 0.813 ns at
+slow), and 0.334, 0.552 and 0.950 ns on the narrow revision (run 013 views).
 A hold check at the top against srch_ready must allow for that, or be timed
 flat.
 ``make views`` prints this figure for every such output.
@@ -168,8 +178,9 @@ the clock's mean arrival over all three corners together.
 
 The files are corner independent. Their delays are the same at every corner,
 and the reference register's own arrival is timed at whichever corner reads
-the file. On the base the chosen registers lie within 2 ps of the mean at
-every corner (views), so port slack read with these files can differ from
+the file. The chosen registers lie within 2 ps of the mean at every corner
+on the base and within 1 ps on the narrow revision (run 013 views), so port
+slack read with these files can differ from
 sign-off's, which picks its register corner by corner, by at most that. The
 register names belong to one netlist, so each revision has its own pair of
 files. write_sdc keeps no comments, so the reason for each exception is found
@@ -205,7 +216,7 @@ In scan shift both clocks run at 25 MHz with scan_en and test_mode high, and
 no chain mixes clocks. test_mode bypasses the reset synchronizers, so the
 resets are driven from their pins during test. In functional use scan_en and
 test_mode must be held low. Every chain flushes in simulation (``make
-own-checks``, run 012, both revisions).
+own-checks``, runs 012 and 013, both revisions).
 
 Power
 -----
@@ -223,14 +234,14 @@ gives 277 VDD and 274 VSS feed points, listed in
 ``signoff/cpc_rx.power.toml`` (``make power-sources``). A top whose straps lie
 elsewhere must have the drop computed again at its own crossings.
 
-In run 012 the base's own drop was 0.29% (3.50 mV) on the worst rail, with
+In run 013 the base's own drop was 0.29% (3.50 mV) on the worst rail, with
 55.5 mW on the workload at the typical corner, on a grid with Metal5 straps
 over the cells as well as over the SRAMs. The drops of the two levels add
 within the 3% per rail, so the chip grid and what feeds it may drop at most
 2.71% (32.5 mV at 1.2 V) down to those crossings. The narrow revision keeps
 the base's strap positions, is fed at 268 VDD and 264 VSS crossings
-(``signoff/cpc_rx_narrow.power.toml``), and dropped 0.13% (1.51 mV) at
-55.6 mW in run 012.
+(``signoff/cpc_rx_narrow.power.toml``), and dropped 0.14% (1.62 mV) at
+56.0 mW in run 013. Its own share leaves the chip grid 2.86% (34.3 mV).
 
 Keep-outs
 ---------
@@ -246,8 +257,12 @@ The narrow revision
 
 The narrow revision is the base's netlist as it went into placement, scan
 chains as stitched, placed and routed again in the narrower outline with a new
-clock tree. It must stay equivalent to the frozen netlist. Cells may be
-resized or buffered, so its netlist, SPEF and models are its own.
+clock tree. It starts from the base's placed database, with the engines'
+hierarchical names kept: the base's 5,185 timing-driven placement buffers are
+removed and every other cell is unplaced before the narrow floorplan, and the
+narrow placement adds its own. It must stay equivalent to the frozen
+netlist. Cells may be resized or buffered, so its netlist, SPEF and models
+are its own.
 
 * The east edge moves 103.68 um west. The height, the west and south edges
   and the southwest clk_core corner stay.
@@ -258,8 +273,11 @@ resized or buffered, so its netlist, SPEF and models are its own.
   region loses width (doc/plan.rst, Narrow revision).
 * Its feed points are its own, in ``signoff/cpc_rx_narrow.power.toml``.
 
-Its first whole sign-off run is run 012: setup -0.077 ns at the slow corner
-on five estimate-bus endpoints, hold +0.042 ns, clock latency 2.076 ns with
-0.551 ns of register skew (sign-off), 1.048 ns over every sink with the SRAM
-clock pins (our clock script), static drop 0.13%. ``make REV=narrow views``
-writes its views from that database.
+Its first whole sign-off run, run 012, missed setup by 0.077 ns and our
+skew target. In run 013 it signed off: setup +0.022 ns at the slow corner,
+hold +0.042 ns at the fast corner, clock latency 2.276 ns with 0.501 ns of
+register skew (sign-off), 2.725 ns and 0.541 ns over every sink with the SRAM
+clock pins (our clock script), static drop 0.14%, and the frozen check
+against the base passed. ``make REV=narrow views`` writes its views from
+that database. Its setup margin is the thinner of the two revisions' (base
++0.129 ns).

@@ -198,3 +198,36 @@ clocks before the clock tree. A dash means the stage was not reached.
      - \-
      - \-
      - 010_closure.rst
+   * - narrow2
+     - 407898a, routed repair again at 450a0d0 (development build)
+     - narrow revision from the base's placed database to the routed
+       repair; ``signoff run --only timing``
+     - +0.022 (sign-off timing)
+     - 0
+     - +0.042
+     - 0
+     - 0 after the routed repair's route
+     - \-
+     - 013_release.rst
+   * - 013
+     - 407898a to 981e322 (same build, restarted)
+     - whole sign-off of the base, fresh clone: SIGNOFF PASS, release run
+       SIGNOFF PASS
+     - +0.129
+     - 0
+     - +0.041
+     - 0
+     - 0 (DRC deck)
+     - 1,053,065 (56.4%)
+     - 013_release.rst
+   * - 013 narrow
+     - 981e322
+     - whole sign-off of the narrow revision: SIGNOFF PASS, release run
+       SIGNOFF PASS
+     - +0.022
+     - 0
+     - +0.042
+     - 0
+     - 0 (DRC deck)
+     - 1,055,810 (58.8%)
+     - 013_release.rst

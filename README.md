@@ -13,42 +13,40 @@ the E-DCH demodulator.
 
 ![routed cpc_rx](runs/cpc_rx_routed.png)
 
-*The routed and filled GDS of the base in run 012 (`make picture`): window
+*The routed and filled GDS of the base in run 013 (`make picture`): window
 RAMs in the west column, engine datapaths in the middle, table RAMs in the
-east column. runs/cpc_rx_grid.png shows its supply straps, Metal5 in blue
-and TopMetal1 in red.*
+east column. runs/cpc_rx_narrow_routed.png shows the narrow revision, and
+runs/cpc_rx_grid.png the base's supply straps, Metal5 in blue and TopMetal1
+in red.*
 
-The **base revision is signed off**: run 012, `make signoff` in a fresh
-clone of 3dbf0df, ended in **SIGNOFF PASS** for `signoff/cpc_rx.toml` (29
-checks passed, DRC and LVS clean), its record run wrote `runs/signoff.csv`,
-and every own script passed on its build (clock report, scan shift, the
-four-state reset run on both netlists, the size report, each with its
-planted faults). The release run of the base on that build (`signoff run
-signoff/cpc_rx.toml --release`) also ended in **SIGNOFF PASS**, with 30
-checks passed, the record among them.
+**Both revisions are signed off, and this is release 1.0.** Run 013,
+`RECORD=1 RELEASE=1 make signoff` in a fresh clone built through commit
+981e322 (runs/013_release.rst), ended in **SIGNOFF PASS** for
+`signoff/cpc_rx.toml` (29 checks passed) and `signoff/cpc_rx_narrow.toml`
+(30 checks passed, the frozen check against the base among them), with DRC
+and LVS clean. Its record runs wrote `runs/signoff.csv`, and the release
+runs on the same build (`signoff run ... --release`) ended in **SIGNOFF
+PASS** for both, 30 and 31 checks passed, the record among them. Every own
+script passed on both builds: the clock report, scan shift, the four-state
+reset run on both netlists, the size report (each with its planted fault),
+and the pin comparison of the two revisions (15 of 15 steps).
 
-The **narrow revision is not signed off**. Its routed database of the same
-run passes DRC, LVS, the frozen check against the base (logic and pin
-order), the pin comparison, IR and electrical, but misses setup by 0.077 ns
-at the slow corner on five endpoints and our clock skew script by 0.35 ns;
-both stand in `signoff/pending` with their causes. Its release run on the
-same build fails on that setup miss, which `--release` does not let stand
-open, so release 1.0 of the block, which needs both revisions, is not made.
+The clone started at 407898a and took in 450a0d0 (the routed repair and
+report read the SPEF before the SDC) and 981e322 (documents only); make
+rebuilt every stage whose inputs had changed by content, so the build is the
+one that 981e322 makes. The release commit is 981e322; later commits change
+only documents, run records and runs/signoff.csv.
 
 ## Targets
 
-Figures are from run 012, `make signoff` with `RECORD=1 RELEASE=1` in a
-fresh clone, at 3dbf0df for the flow (runs/012_release.rst). Later commits
-changed only documents, pending rows and, in 123d403, the routed repair's
-scripts without changing what they do (a label moved, and an endpoint with
-no setup path is skipped); no whole run was made after them. Slow is 1.08 V and 125 C
+Figures are from run 013 (runs/013_release.rst). Slow is 1.08 V and 125 C
 with 5% OCV, fast 1.32 V and -40 C.
 
-### Base revision (run 012, 3dbf0df)
+### Base revision (run 013, 981e322)
 
 | target (specification) | measured | verdict |
 |---|---|---|
-| core clock 122.88 MHz (8.138 ns), setup at slow with 0.25 ns uncertainty | +0.029 ns (func, slow); typical +1.75, fast +2.65; shift +3.81 | met |
+| core clock 122.88 MHz (8.138 ns), setup at slow with 0.25 ns uncertainty | +0.129 ns (func, slow); typical +1.75, fast +2.65; shift +3.81 | met |
 | hold at every corner, 0.05 ns uncertainty | +0.041 ns (fast), +0.098 (typical), +0.153 (slow) | met |
 | radio clock 30.72 MHz asynchronous, scan shift 25 MHz | both modes timed at slow, typical and fast; crossings check passes | met |
 | insertion delay <= 3.0 ns from the SW corner pin | 2.716 ns at the latest sink, extracted, slow (`make clock-report`) | met |
@@ -63,31 +61,36 @@ with 5% OCV, fast 1.32 V and -40 C.
 | slew, capacitance, fanout limits, a buffer at every switching port | electrical check passes at every corner | met |
 | power-control latency <= 16 cycles | 12 cycles in every bench run with a TPC command | met |
 | 32 fingers per engine in real time, 12 or more bursting users | 32 fingers per engine, 16 users | met |
-| about 32,000 cells (an estimate; the plan is corrected to about 36,000 at four engines, doc/plan.rst) | 35,767 logic cells, -0.6% against the corrected plan (`make size-report`); 55,420 placed cells with buffers, ties and hold cells | met against the corrected plan |
+| about 32,000 cells (an estimate; the plan is corrected to about 36,000 at four engines, doc/plan.rst) | 35,767 logic cells, -0.6% against the corrected plan (`make size-report`); 55,418 placed cells with buffers, ties and hold cells | met against the corrected plan |
 | scan: eight chains, flushed in simulation | 55 + 7 x 1,218 flops, every chain flushes (`make own-checks`) | met |
 | no control output unknown after reset (Icarus, four-state) | none on the synthesized and the final netlist, est_valid and tpc_valid driven high | met |
 | power on the workload | 55.5 mW at the typical corner | measured |
 
-### Narrow revision (run 012, 3dbf0df)
+### Narrow revision (run 013, 981e322)
 
 | target | measured | verdict |
 |---|---|---|
 | die area at most 24/25 of the base (4,017,175 um2) | 2476.80 x 1621.62 um, 4,016,428 um2 | met |
 | same logic and pin order as the base (sign-off's frozen check) | logic and pin order unchanged | met |
 | north, south and west pins in place, east pins in order at the same y | `make REV=narrow compare-pins` passes; it fails on a moved pin | met |
-| setup at slow | -0.077 ns on 5 of 17,980 endpoints (est_ready to u_chan_est.est_data[58]) | missed |
-| hold at every corner | +0.042 ns (fast) | met |
-| insertion <= 3.0 ns, skew <= 0.7 ns | 2.548 ns; skew 1.048 ns over every sink (engine 3's window RAM clock pins at 1.500 ns), 0.551 ns over the registers (sign-off) | skew missed |
-| static IR drop 3% per rail | 0.13% (1.51 mV) | met |
-| DRC, LVS, antennas, electrical, clock slew | all pass; clock slew 80.6 ps | met |
+| setup at slow, 0.25 ns uncertainty | +0.022 ns (func); typical +1.85, fast +2.72; shift +4.11 | met |
+| hold at every corner | +0.042 ns (fast), +0.087 (typical), +0.131 (slow) | met |
+| insertion <= 3.0 ns, skew <= 0.7 ns | 2.725 ns; skew 0.541 ns over every sink with the SRAM clock pins (`make REV=narrow clock-report`), 0.501 ns over the registers (sign-off) | met |
+| clock-pin slew <= 150 ps at typical | 68.9 ps | met |
+| port budgets | port registers within 0.155 ns of the mean | met |
+| static IR drop 3% per rail | 0.14% (1.62 mV) | met |
+| DRC, LVS, antennas, electrical | all pass | met |
 | scan shift, four-state run, size report | all own checks pass (10 of 10) | met |
+| power on the workload | 56.0 mW at the typical corner, 58.8% of the core routed | measured |
 
 ## RTL freeze and outlines
 
 The RTL is frozen at 70d42ca, the last commit that changed `rtl/`. From
 there on an RTL change needs a reason from a report, a review or a failing
 test, written in its commit. The narrow revision starts from the base's
-netlist as stitched after global placement, without synthesis.
+netlist as stitched after global placement, without synthesis: it reads
+the base's placed database, removes the base's placement buffers and places
+the rest again.
 
 | revision | die (um) | die area (um2) | core (um) |
 |---|---|---|---|
@@ -96,20 +99,26 @@ netlist as stitched after global placement, without synthesis.
 
 ## What is open
 
-- The narrow revision: setup -0.077 ns at the slow corner and our clock
-  skew 1.048 ns (signoff/pending). The flow's own read of the narrow SPEF
-  does not find the cells whose flat names hold the hierarchy divider
-  (STA-1648), because the narrow netlist is read back flat from the base's
-  stitched netlist, so its repairs timed part of the design without wire and
-  read +0.05 ns where sign-off reads -0.077 ns. Keeping the engines'
-  hierarchy in the narrow netlist is the next step; the SRAM clock script
-  then also needs a register-tree net for engine 3's window RAM.
-- The release run of the narrow revision cannot pass while those rows stand.
-- The narrow revision starts from the stitched netlist with the base's
-  timing-driven placement buffers in it (design review N4).
+Nothing stands in signoff/pending. These are the known weaknesses:
+
+- Thin margins: the narrow revision's setup is +0.022 ns at the slow corner,
+  and the base's skew over every clk_core sink, SRAM clock pins included, is
+  0.665 ns against the 0.7 ns limit (`make clock-report`). A rebuild that
+  moves either could miss.
+- The clock tree step is not fully repeatable: rebuilt from the same placed
+  database with the same thread count, the base's tree in run 013 differed
+  from run 012's in the orientation of 13 cells (the tree step's mirroring
+  choice). A second fresh-clone build is the check of how far the figures
+  move (see the runs table).
 - Four mutants survive and are argued unobservable in doc/verification.rst;
   the four-state run still misses a lost reset on a flop that the running
   clocks load with zero during reset.
+- flow/slew_buffers.tcl finds its nets by parsing the text of
+  report_check_types; a line in another format is passed over, and the
+  routed repair and sign-off's electrical check are then what catches a
+  slew miss.
+- flow/signoff.sh starts the release runs after the record runs whatever
+  their result; a failed record run then shows as failed release runs too.
 
 ## Using the repository
 
