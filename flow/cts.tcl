@@ -120,10 +120,10 @@ puts "hold buffers: [expr {[llength [$block getInsts]] - $cells_before}]"
 set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement
 set_placement_padding -global -left 0 -right 0
-optimize_mirroring
 check_placement -verbose
 
-# Tree buffers and repair cells join the supplies
+# Tree buffers and repair cells join the supplies. Mirroring follows in a
+# session of its own (flow/mirror.tcl).
 global_connect
 
 estimate_parasitics -placement

@@ -34,12 +34,12 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement
 set_placement_padding -global -left 0 -right 0
-optimize_mirroring
 check_placement -verbose
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-# Cells added by timing-driven placement and repair join the supplies
+# Cells added by timing-driven placement and repair join the supplies.
+# Mirroring follows in a session of its own (flow/mirror.tcl).
 global_connect
 
 # Timing with the test ports free; setup binds at the slow corner, hold at the fast
