@@ -286,7 +286,11 @@ build/cpc_rx/: synthesis, floorplan and pins (Python on OpenDB), power grid,
 scan replacement, global placement, scan stitching, detailed placement, and
 later clock tree, routing, fill and GDS. Timing is repaired at the slow
 corner with the fast corner loaded for hold. Every run uses eight threads, so
-runs repeat exactly and two fit side by side on the machine.
+runs repeat exactly and two fit side by side on the machine. Cell mirroring
+after detailed placement and after the tree runs in a session of its own
+(flow/mirror.tcl): at the end of the tree step's session it chose another
+orientation for 8 cells in two of four runs, which run 014 showed as a
+failed record check (runs/014_repeat.rst).
 
 Narrow revision
 ---------------

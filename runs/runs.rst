@@ -231,3 +231,26 @@ clocks before the clock tree. A dash means the stage was not reached.
      - 0 (DRC deck)
      - 1,055,810 (58.8%)
      - 013_release.rst
+   * - 014
+     - d2a88a3
+     - whole sign-off of the base from a fresh clone against run 013's
+       record: SIGNOFF FAIL on the record (excepted endpoints 5,624
+       against 5,614; 8 cells mirrored otherwise in the tree step)
+     - +0.105
+     - 0
+     - +0.040
+     - 0
+     - 0 (DRC deck)
+     - 1,053,167 (56.4%)
+     - 014_repeat.rst
+   * - 014 narrow
+     - d2a88a3
+     - whole sign-off of the narrow revision against run 013's record:
+       SIGNOFF PASS, databases as in run 013 byte for byte
+     - +0.022
+     - 0
+     - +0.042
+     - 0
+     - 0 (DRC deck)
+     - 1,055,810 (58.8%)
+     - 014_repeat.rst

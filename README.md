@@ -105,11 +105,13 @@ Nothing stands in signoff/pending. These are the known weaknesses:
   and the base's skew over every clk_core sink, SRAM clock pins included, is
   0.665 ns against the 0.7 ns limit (`make clock-report`). A rebuild that
   moves either could miss.
-- The clock tree step is not fully repeatable: rebuilt from the same placed
-  database with the same thread count, the base's tree in run 013 differed
-  from run 012's in the orientation of 13 cells (the tree step's mirroring
-  choice). A second fresh-clone build is the check of how far the figures
-  move (see the runs table).
+- Up to 7b2cd64 the clock tree step was not fully repeatable: from the same
+  placed database it gave 8 base cells another orientation in some runs
+  (the mirroring step's choice in a long session), and run 014, a fresh
+  clone of d2a88a3 held to run 013's record, failed the base's record check
+  on it (runs/014_repeat.rst). Mirroring now runs in a session of its own
+  (flow/mirror.tcl), which gave run 013's databases byte for byte; run 015
+  rebuilds both revisions from a fresh clone of 7b2cd64 against the record.
 - Four mutants survive and are argued unobservable in doc/verification.rst;
   the four-state run still misses a lost reset on a flop that the running
   clocks load with zero during reset.
