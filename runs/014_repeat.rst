@@ -51,4 +51,4 @@ Run 015: the rebuild at 7b2cd64
 Run 015 is ``RELEASE=1 make signoff`` in a fresh clone of 7b2cd64, without
 ``RECORD``, so both revisions are held to run 013's record.
 
-RESULTS_015
+Run 015 was still running when this record was committed; its results are added when it ends.
