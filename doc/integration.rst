@@ -9,9 +9,11 @@ views that ``make views`` writes from the routed database.
 
 Both revisions are signed off: run 013 (a fresh clone, built through
 981e322, runs/013_release.rst) ended in SIGNOFF PASS for each, in its record
-run and in its release run, and every own check passed on both. Every figure
-below comes from that run and the views that its ``make views`` wrote,
-unless another run is named.
+run and in its release run, and every own check passed on both. Run 015,
+release 1.0 (a fresh clone of 7b2cd64, runs/014_repeat.rst), rebuilt the
+same databases and views and passed in the same way against run 013's
+record. Every figure below comes from run 013 and the views that its ``make
+views`` wrote, unless another run is named; run 015's are the same.
 
 Views
 -----

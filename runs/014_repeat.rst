@@ -51,4 +51,29 @@ Run 015: the rebuild at 7b2cd64
 Run 015 is ``RELEASE=1 make signoff`` in a fresh clone of 7b2cd64, without
 ``RECORD``, so both revisions are held to run 013's record.
 
-Run 015 was still running when this record was committed; its results are added when it ends.
+``flow/signoff.sh`` gave 15 steps passed and 0 failed in 109 minutes.
+
+=============================== ======================= =======================
+check                           base                    narrow
+=============================== ======================= =======================
+sign-off run, held to the       **SIGNOFF PASS**, 30    **SIGNOFF PASS**, 31
+record of run 013               (record 18 of 18)       (record 18 of 18)
+release run (``--release``)     **SIGNOFF PASS**, 30    **SIGNOFF PASS**, 31
+own checks                      10 of 10                10 of 10
+clock report                    2.716 ns, 0.665 ns      2.725 ns, 0.541 ns
+pin comparison                  \-                      passes; fails on its
+                                                        moved pin
+=============================== ======================= =======================
+
+Every database of both revisions was run 013's byte for byte: placed, tree
+(with the mirroring stage), global route, detailed route, routed repair and
+final, the final DEF and netlist, and the views' netlist, abstract, pin file,
+constraint files and Liberty models. The three SPEF files differ from run
+013's only in their date line. The GDS files differ in byte order, and
+KLayout's LayoutDiff found their layouts equal (338 cells in the base, 337
+in the narrow revision). Each sign-off report's figures were run 013's,
+except the time of the RTL simulation (35.0 s against 34.3 s, 28.4 s against
+29.8 s).
+
+Release 1.0 is this run: commit 7b2cd64, both revisions signed off from a
+fresh clone at one commit.

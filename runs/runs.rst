@@ -254,3 +254,26 @@ clocks before the clock tree. A dash means the stage was not reached.
      - 0 (DRC deck)
      - 1,055,810 (58.8%)
      - 014_repeat.rst
+   * - 015
+     - 7b2cd64
+     - release 1.0: whole sign-off of the base from a fresh clone against
+       run 013's record: SIGNOFF PASS, release run SIGNOFF PASS; databases
+       as in run 013 byte for byte
+     - +0.129
+     - 0
+     - +0.041
+     - 0
+     - 0 (DRC deck)
+     - 1,053,065 (56.4%)
+     - 014_repeat.rst
+   * - 015 narrow
+     - 7b2cd64
+     - release 1.0: whole sign-off of the narrow revision against run 013's
+       record: SIGNOFF PASS, release run SIGNOFF PASS
+     - +0.022
+     - 0
+     - +0.042
+     - 0
+     - 0 (DRC deck)
+     - 1,055,810 (58.8%)
+     - 014_repeat.rst

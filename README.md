@@ -19,30 +19,34 @@ east column. runs/cpc_rx_narrow_routed.png shows the narrow revision, and
 runs/cpc_rx_grid.png the base's supply straps, Metal5 in blue and TopMetal1
 in red.*
 
-**Both revisions are signed off, and this is release 1.0.** Run 013,
-`RECORD=1 RELEASE=1 make signoff` in a fresh clone built through commit
-981e322 (runs/013_release.rst), ended in **SIGNOFF PASS** for
-`signoff/cpc_rx.toml` (29 checks passed) and `signoff/cpc_rx_narrow.toml`
-(30 checks passed, the frozen check against the base among them), with DRC
-and LVS clean. Its record runs wrote `runs/signoff.csv`, and the release
-runs on the same build (`signoff run ... --release`) ended in **SIGNOFF
-PASS** for both, 30 and 31 checks passed, the record among them. Every own
-script passed on both builds: the clock report, scan shift, the four-state
-reset run on both netlists, the size report (each with its planted fault),
-and the pin comparison of the two revisions (15 of 15 steps).
+**Both revisions are signed off, and this is release 1.0: commit 7b2cd64,
+run 015.** Run 015, `RELEASE=1 make signoff` in a fresh clone of 7b2cd64
+(runs/014_repeat.rst), built both revisions from synthesis to GDS and views,
+and ended in **SIGNOFF PASS** for `signoff/cpc_rx.toml` (30 checks passed)
+and `signoff/cpc_rx_narrow.toml` (31 checks passed, the frozen check against
+the base among them), DRC and LVS clean, each held to the record of run 013
+(18 of 18 figures). The release runs on that build (`signoff run ...
+--release`) also ended in **SIGNOFF PASS** for both, with the same counts.
+Every own script passed on both builds: the clock report, scan shift, the
+four-state reset run on both netlists, the size report (each with its
+planted fault), and the pin comparison of the two revisions (15 of 15
+steps).
 
-The clone started at 407898a and took in 450a0d0 (the routed repair and
-report read the SPEF before the SDC) and 981e322 (documents only); make
-rebuilt every stage whose inputs had changed by content, so the build is the
-one that 981e322 makes. The release commit is 981e322; later commits change
-only documents, run records and runs/signoff.csv.
+Run 015 rebuilt run 013's databases byte for byte (placed, tree, routed and
+final, and the views but for the SPEF date line and the GDS byte order,
+whose layouts KLayout found equal), so the figures below, which run 013 recorded in
+`runs/signoff.csv` (`RECORD=1 RELEASE=1 make signoff` in a fresh clone built
+through 981e322, runs/013_release.rst), are run 015's as well. Commits after
+7b2cd64 change only documents and run records, and one comment in
+flow/mirror.tcl.
 
 ## Targets
 
-Figures are from run 013 (runs/013_release.rst). Slow is 1.08 V and 125 C
-with 5% OCV, fast 1.32 V and -40 C.
+Figures are from run 013 (runs/013_release.rst); run 015 at 7b2cd64 rebuilt
+the same databases and gave the same sign-off figures. Slow is 1.08 V and
+125 C with 5% OCV, fast 1.32 V and -40 C.
 
-### Base revision (run 013, 981e322)
+### Base revision (runs 013 and 015)
 
 | target (specification) | measured | verdict |
 |---|---|---|
@@ -66,7 +70,7 @@ with 5% OCV, fast 1.32 V and -40 C.
 | no control output unknown after reset (Icarus, four-state) | none on the synthesized and the final netlist, est_valid and tpc_valid driven high | met |
 | power on the workload | 55.5 mW at the typical corner | measured |
 
-### Narrow revision (run 013, 981e322)
+### Narrow revision (runs 013 and 015)
 
 | target | measured | verdict |
 |---|---|---|
@@ -110,8 +114,10 @@ Nothing stands in signoff/pending. These are the known weaknesses:
   (the mirroring step's choice in a long session), and run 014, a fresh
   clone of d2a88a3 held to run 013's record, failed the base's record check
   on it (runs/014_repeat.rst). Mirroring now runs in a session of its own
-  (flow/mirror.tcl), which gave run 013's databases byte for byte; run 015
-  rebuilds both revisions from a fresh clone of 7b2cd64 against the record.
+  (flow/mirror.tcl), and run 015 rebuilt run 013's databases byte for byte.
+  That is evidence from a few runs, not a proof that every later stage is
+  repeatable; the routed stages gave the same bytes in runs 013, 014
+  (narrow) and 015.
 - Four mutants survive and are argued unobservable in doc/verification.rst;
   the four-state run still misses a lost reset on a flop that the running
   clocks load with zero during reset.
