@@ -116,7 +116,8 @@ at the fast corner once routed (``u_sir_tpc.u_state_0`` ``A_ADDR[5]``).
 At the slow corner the macros' hold is larger: in run 012 the flow read a
 narrow window RAM address pin 0.021 ns short, where sign-off met slow-corner
 hold with +0.091 ns; in run 013 sign-off's slow-corner hold is +0.153 ns on
-the base and +0.131 ns on the narrow revision. The early clock therefore saves hold cells but is not needed for correctness,
+the base and +0.131 ns on the narrow revision. The early clock therefore
+saves hold cells but is not needed for correctness,
 and its size is set by the read budget above.
 
 Accumulator loop. Each sample is 4 bits, so a sign-flipped on-time term is at
@@ -405,5 +406,6 @@ trunk takes about 0.81 ns and the estimated insertion falls to 2.51 ns.
 The base measured 2.71 ns at its latest sink (make clock-report, run 008d),
 0.29 ns under the 3.0 ns limit, and the narrow tree has less wire to drive,
 so we expect no more. Run 013 measured 2.725 ns on the narrow revision
-against the base's 2.716 ns: the tree is built again from its own placement,
-and the 9 ps difference is within its balancing, 0.275 ns under the limit.
+against the base's 2.716 ns, 9 ps more than the base and 0.275 ns under the
+limit: the estimate above does not hold to a few picoseconds, since the
+narrow tree is built again from its own placement.

@@ -235,7 +235,8 @@ clocks before the clock tree. A dash means the stage was not reached.
      - d2a88a3
      - whole sign-off of the base from a fresh clone against run 013's
        record: SIGNOFF FAIL on the record (excepted endpoints 5,624
-       against 5,614; 8 cells mirrored otherwise in the tree step)
+       against 5,614; 8 cells mirrored otherwise in the tree step);
+       release runs stopped once the cause was found
      - +0.105
      - 0
      - +0.040
