@@ -1,6 +1,10 @@
 """Four-state reset check of a gate-level netlist.
 
-Usage: xcheck.py NETLIST MODELS_DIR WORK_DIR NAME
+Usage: xcheck.py NETLIST MODELS_DIR WORK_DIR NAME [clocks-stopped]
+
+With clocks-stopped both clocks stay low through the reset and start on its
+release, which leaves a flop without a working reset unknown even where the
+running clocks would load it with 0.
 """
 import os
 import re
@@ -12,6 +16,7 @@ import simulate
 MEMORY_CLEAR = 256
 STATUS_LATENCY = 8
 CONTROL = ("ctl_ready", "srch_ready", "est_valid", "tpc_valid")
+RESET_CYCLES = 32
 TIMEOUT = 1800
 
 # Stimulus of verify/xcheck_tb.sv: one path report out of range, one unknown
@@ -19,11 +24,16 @@ TIMEOUT = 1800
 FINAL_COUNTS = {"refused": 0, "rejected": 1, "bad packets": 2, "dropped": 0}
 
 netlist_path, models_dir, work_dir, name = sys.argv[1:5]
+clocks_stopped = sys.argv[5:] == ["clocks-stopped"]
 
 
 def fail(message):
     print(f"xcheck {name}: FAIL {message}")
     sys.exit(1)
+
+
+if sys.argv[5:] not in ([], ["clocks-stopped"]):
+    fail(f"unknown option {' '.join(sys.argv[5:])}")
 
 
 def numbers(pattern, output):
@@ -37,7 +47,7 @@ if not os.path.isfile(netlist_path):
     fail(f"no netlist {netlist_path}")
 try:
     output, seconds = simulate.run(f"xcheck_{name}", "verify/xcheck_tb.sv", netlist_path, models_dir, work_dir,
-                                   [], TIMEOUT)
+                                   ["clocks_stopped"] if clocks_stopped else [], TIMEOUT)
 except (simulate.SimulationError, OSError) as error:
     fail(str(error))
 
@@ -51,6 +61,19 @@ est_valid, est_data_x, finger, symbol, status_words = map(int, numbers(
 tpc_valid, tpc_data_x, first_tpc, detected, up = map(int, numbers(
     r"tpc_valid (\d+) tpc_data_x (\d+) first_tpc (-?\d+) detected (\d+) up (\d+)", output))
 last_status, = numbers(r"last_status (\S+)", output)
+*resets, reset_unknown = numbers(r"clocks_stopped ([01]) reset_edges (\d+) reset_samples (\d+) "
+                                 r"reset_unknown ([01]{4})", output)
+stopped_seen, reset_edges, reset_samples = map(int, resets)
+
+# The mode asked for must be the one simulated
+if stopped_seen != clocks_stopped:
+    fail(f"testbench ran with clocks_stopped {stopped_seen}, {int(clocks_stopped)} asked for")
+if clocks_stopped and reset_edges:
+    fail(f"{reset_edges} rising clock edges in the reset with the clocks stopped")
+if not clocks_stopped and not reset_edges:
+    fail("no rising clock edge in the reset with the clocks running")
+if reset_samples != RESET_CYCLES:
+    fail(f"{reset_samples} samples in the reset, {RESET_CYCLES} expected")
 
 # Reset, then the rest only on a run that went the whole way
 problems = []
@@ -59,6 +82,9 @@ if reset_not_low:
 if control_x:
     names = [port for bit, port in zip(unknown, CONTROL) if bit == "1"]
     problems.append(f"control outputs unknown from cycle {first_control_x} ({' '.join(names)}), run stopped")
+elif reset_unknown != "0000":
+    names = [port for bit, port in zip(reset_unknown, CONTROL) if bit == "1"]
+    problems.append(f"control outputs unknown in the reset ({' '.join(names)}), run stopped at cycle {cycles}")
 elif cycles < last_cycle:
     problems.append(f"run ended at cycle {cycles} of {last_cycle}")
 else:
@@ -98,11 +124,12 @@ else:
     elif status_words:
         problems.append(f"closing status word {last_status} not known")
 
+mode = "clocks stopped in the reset; " if clocks_stopped else ""
 if control_x or cycles < last_cycle:
-    figures = f"{seconds:.0f} s"
+    figures = f"{mode}{seconds:.0f} s"
 else:
-    figures = (f"{cycles} cycles after release; ready at cycle {ready}; {finger} finger, {symbol} symbol and "
-               f"{status_words} status words in {est_valid} cycles with est_valid high (data X in {est_data_x}); "
+    figures = (f"{mode}{cycles} cycles after release; ready at cycle {ready}; {finger} finger, {symbol} symbol "
+               f"and {status_words} status words in {est_valid} cycles with est_valid high (data X in {est_data_x}); "
                f"{tpc_valid} TPC commands from cycle {first_tpc}, {detected} detected, {up} up "
                f"(data X in {tpc_data_x}); {seconds:.0f} s")
 if problems:

@@ -7,6 +7,7 @@ module xcheck_tb;
   localparam real RADIO_PERIOD = 4 * CORE_PERIOD;
   localparam real RADIO_OFFSET = 3.1;
   localparam real RESET_TIME = 8 * RADIO_PERIOD;
+  localparam integer RESET_CYCLES = 32;
   localparam integer PERIOD = 2048;
 
   // Schedule in core cycles after the reset release. Samples start after the
@@ -44,6 +45,12 @@ module xcheck_tb;
   reg srch_valid = 1'b0;
   reg [31:0] srch_data = 32'bx;
   reg est_ready = 1'b0;
+
+  // With +clocks_stopped both clocks stay low until the resets are released,
+  // so every flop whose reset is lost stays X instead of being loaded through
+  // its D input during the reset
+  bit clocks_stopped = $test$plusargs("clocks_stopped");
+
   wire ctl_ready, srch_ready, est_valid, tpc_valid;
   wire [95:0] est_data;
   wire [15:0] tpc_data;
@@ -75,12 +82,29 @@ module xcheck_tb;
   );
 
   // Clocks
-  initial forever #(CORE_PERIOD / 2) clk_core = ~clk_core;
+  initial begin
+    if (clocks_stopped)
+      wait (rst_core_n === 1'b1);
+    forever #(CORE_PERIOD / 2) clk_core = ~clk_core;
+  end
 
   initial begin
+    if (clocks_stopped)
+      wait (rst_radio_n === 1'b1);
     #(RADIO_OFFSET);
     forever #(RADIO_PERIOD / 2) clk_radio = ~clk_radio;
   end
+
+  // Rising clock edges seen while a reset is asserted
+  integer reset_edges = 0;
+
+  always @(posedge clk_core)
+    if (rst_core_n !== 1'b1)
+      reset_edges = reset_edges + 1;
+
+  always @(posedge clk_radio)
+    if (rst_radio_n !== 1'b1)
+      reset_edges = reset_edges + 1;
 
   // Both resets low from time zero for exactly the minimum length
   integer cycle = -1;
@@ -225,17 +249,41 @@ module xcheck_tb;
   reg [95:0] last_status = 96'bx;
   reg [3:0] control;
   reg [3:0] first_unknown = 4'b0;
+  integer reset_samples = 0;
+  reg [3:0] reset_unknown = 4'b0;
+
+  // Outputs low in reset
+  task automatic reset_sample;
+    begin
+      control = {ctl_ready, srch_ready, est_valid, tpc_valid};
+      reset_samples = reset_samples + 1;
+      if (control !== 4'b0000) begin
+        reset_not_low = reset_not_low + 1;
+        reset_unknown = reset_unknown | {^control[3] === 1'bx, ^control[2] === 1'bx, ^control[1] === 1'bx,
+                                         ^control[0] === 1'bx};
+        if (reset_not_low == 1)
+          $display("xcheck_tb: in reset ctl_ready %b srch_ready %b est_valid %b tpc_valid %b",
+                   ctl_ready, srch_ready, est_valid, tpc_valid);
+      end
+    end
+  endtask
+
+  // Stopped clocks give no falling edge in the reset, so the samples are
+  // timed instead, half a core period away from where those edges would be
+  initial
+    if (clocks_stopped) begin
+      #(CORE_PERIOD / 2);
+      repeat (RESET_CYCLES) begin
+        reset_sample;
+        #(CORE_PERIOD);
+      end
+    end
 
   always @(negedge clk_core) begin
     control = {ctl_ready, srch_ready, est_valid, tpc_valid};
 
-    // Outputs low in reset
-    if (cycle < 0 && control !== 4'b0000) begin
-      reset_not_low = reset_not_low + 1;
-      if (reset_not_low == 1)
-        $display("xcheck_tb: in reset ctl_ready %b srch_ready %b est_valid %b tpc_valid %b",
-                 ctl_ready, srch_ready, est_valid, tpc_valid);
-    end
+    if (cycle < 0 && !clocks_stopped)
+      reset_sample;
 
     // Inputs for the next edge
     est_ready = cycle >= READY_AFTER_RESET && !(cycle % HOLDOFF_EVERY >= HOLDOFF_EVERY - HOLDOFF_LENGTH);
@@ -307,8 +355,9 @@ module xcheck_tb;
         $fflush;
       end
 
-      // A run with an unknown control output stops there
-      if (cycle == LAST_CYCLE || control_x > 0)
+      // A run with an unknown control output stops there, and at cycle 0 for
+      // one that was unknown in the reset
+      if (cycle == LAST_CYCLE || control_x > 0 || reset_unknown != 4'b0)
         finish_run;
     end
   end
@@ -325,6 +374,8 @@ module xcheck_tb;
       $display("xcheck_tb: tpc_valid %0d tpc_data_x %0d first_tpc %0d detected %0d up %0d",
                tpc_valid_cycles, tpc_data_x, first_tpc, tpc_detected, tpc_up);
       $display("xcheck_tb: last_status %h", last_status);
+      $display("xcheck_tb: clocks_stopped %0d reset_edges %0d reset_samples %0d reset_unknown %b",
+               clocks_stopped, reset_edges, reset_samples, reset_unknown);
       $finish;
     end
   endtask
