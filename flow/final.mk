@@ -110,6 +110,18 @@ $(VIEW_LIBS): $(VIEWS)/$(TOP)_%.lib: $(BUILD)/7_lib_%.stamp
 	@grep -E "^(worst slack|tns)" $(LOGS)/7_lib_$*.log | paste -sd " " | sed "s/^/$*: /"
 	@grep "^model:" $(LOGS)/7_lib_$*.log || true
 
+# The three worst setup paths at the slow corner and hold paths at the fast
+# corner in mode func, on the view parasitics, for the run records
+.PHONY: worst-paths
+WORST_PATHS := $(BUILD)/reports/worst_paths.txt
+worst-paths: $(BUILD)/6_final.odb $(VIEW_SPEFS)
+	@mkdir -p $(LOGS) $(BUILD)/reports
+	@rm -f $(WORST_PATHS)
+	$(call run,7_worst_paths,env IN_DB=$(BUILD)/6_final.odb SPEF_PREFIX=$(VIEWS)/$(TOP) OUT_REPORT=$(WORST_PATHS) \
+	  $(OPENROAD) flow/worst_paths.tcl)
+	$(call written,$(WORST_PATHS))
+	@grep -E "^worst (setup|hold) [0-9]+:" $(WORST_PATHS)
+
 # Picture of the routed layout, as committed under runs/
 picture: $(BUILD)/6_final.gds
 	env IN_GDS=$< OUT_PNG=$(BUILD)/6_final.png $(PYTHON_EXE) flow/gds_png.py

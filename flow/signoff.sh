@@ -2,8 +2,9 @@
 # The steps of `make signoff`: both revisions to GDS and views, the whole
 # sign-off run of each and the project's own checks, each counted as passed
 # or failed. RECORD=1 renews runs/signoff.csv from this run, and RELEASE=1
-# adds a release run of each, under which nothing may be open. The two
-# revisions run side by side once the base's stitched netlist exists.
+# adds a release run of each once both sign-off runs have passed, under
+# which nothing may be open. The two revisions run side by side once the
+# base's stitched netlist exists.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/logs
@@ -11,10 +12,11 @@ mkdir -p build/logs
 passed=0
 failed=0
 failures=()
-declare -A running
+declare -A running statuses
 
 count() {
   local name=$1 status=$2
+  statuses[$name]=$status
   if [ "$status" -eq 0 ]; then
     echo "PASS $name"
     passed=$((passed + 1))
@@ -80,7 +82,20 @@ start signoff signoff run signoff/cpc_rx.toml -j 8 --out build/signoff/cpc_rx "$
 start narrow_signoff signoff run signoff/cpc_rx_narrow.toml -j 8 --out build/signoff/cpc_rx_narrow "${options[@]}"
 finish signoff
 finish narrow_signoff
+
+# A release run is held to the record, so none starts after a failed
+# sign-off or record run
 if [ "${RELEASE:-0}" = 1 ]; then
+  stopped=()
+  [ "${statuses[signoff]}" -eq 0 ] || stopped+=(cpc_rx)
+  [ "${statuses[narrow_signoff]}" -eq 0 ] || stopped+=(cpc_rx_narrow)
+  if [ "${#stopped[@]}" -ne 0 ]; then
+    for design in "${stopped[@]}"; do
+      echo "signoff: release runs not started, the sign-off run of $design failed"
+    done
+    echo "signoff steps: $passed passed, $failed failed ${failures[*]}"
+    exit 1
+  fi
   start release signoff run signoff/cpc_rx.toml -j 8 --out build/signoff/cpc_rx_release --release
   start narrow_release signoff run signoff/cpc_rx_narrow.toml -j 8 --out build/signoff/cpc_rx_narrow_release --release
   finish release
@@ -90,6 +105,8 @@ start own_checks make own-checks
 start narrow_own_checks make REV=narrow own-checks
 step clock_report make clock-report
 step narrow_clock_report make REV=narrow clock-report
+step worst_paths make worst-paths
+step narrow_worst_paths make REV=narrow worst-paths
 finish own_checks
 finish narrow_own_checks
 
