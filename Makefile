@@ -22,7 +22,7 @@ OPENROAD_PYTHON := openroad -python -exit -threads $(THREADS)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 PLATFORM := flow/settings/platform.tcl flow/open.tcl flow/set_rc.tcl flow/settings/layer_rc.tcl
 
-.PHONY: synth floorplan pdn place cts clock-report clock-report-cts layer-rc grt route eco signoff power-sources check-power-sources ci-flow ci place-report cases check-floorplan-fault FORCE
+.PHONY: synth floorplan pdn place cts clock-report clock-report-cts layer-rc grt route eco signoff power-sources check-power-sources ci-flow ci place-report cases check-floorplan-fault spare-check spare-check-fault FORCE
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
@@ -88,12 +88,21 @@ $(BUILD)/4_1_global_place.odb: $(BUILD)/4_1_global_place.stamp
 	$(call run,4_2_scan_stitch,env IN_DB=$(BUILD)/4_1_unstitched.odb OUT_DB=$@ $(OPENROAD_PYTHON) flow/scan_stitch.py)
 endif
 
+# Spare-cell islands, legalized with the logic in the next stage
+SPARES_INPUTS := $(BUILD)/4_1_global_place.odb $(PLATFORM) flow/spares.py flow/flow_settings.py flow/netlist_query.py \
+  flow/settings/floorplan.tcl flow/settings/spares.tcl
+$(BUILD)/4_2_spares.stamp: $(BUILD)/4_1_global_place.odb FORCE
+	$(call stamp,$(SPARES_INPUTS))
+$(BUILD)/4_2_spares.odb: $(BUILD)/4_2_spares.stamp
+	$(call run,4_2_spares,env IN_DB=$(BUILD)/4_1_global_place.odb OUT_DB=$@ $(OPENROAD_PYTHON) flow/spares.py)
+	@grep -E "^spares: ([0-9]+ islands|farthest)" $(LOGS)/4_2_spares.log
+
 # Repair and detailed placement
-PLACE_INPUTS := $(BUILD)/4_1_global_place.odb $(PLATFORM) $(CONSTRAINTS) flow/detail_place.tcl flow/mirror.tcl flow/sram_buffers.tcl flow/settings/place.tcl
-$(BUILD)/4_place.stamp: $(BUILD)/4_1_global_place.odb FORCE
+PLACE_INPUTS := $(BUILD)/4_2_spares.odb $(PLATFORM) $(CONSTRAINTS) flow/detail_place.tcl flow/mirror.tcl flow/sram_buffers.tcl flow/settings/place.tcl
+$(BUILD)/4_place.stamp: $(BUILD)/4_2_spares.odb FORCE
 	$(call stamp,$(PLACE_INPUTS))
 $(BUILD)/4_place.odb: $(BUILD)/4_place.stamp
-	$(call run,4_3_detail_place,env IN_DB=$(BUILD)/4_1_global_place.odb OUT_DB=$(BUILD)/4_3_unmirrored.odb $(OPENROAD) flow/detail_place.tcl)
+	$(call run,4_3_detail_place,env IN_DB=$(BUILD)/4_2_spares.odb OUT_DB=$(BUILD)/4_3_unmirrored.odb $(OPENROAD) flow/detail_place.tcl)
 	@grep -E "^(worst slack|tns|Design area)" $(LOGS)/4_3_detail_place.log
 	$(call run,4_4_mirror,env IN_DB=$(BUILD)/4_3_unmirrored.odb OUT_DB=$@ $(OPENROAD) flow/mirror.tcl)
 	@grep -E "DPL-002[0-3]" $(LOGS)/4_4_mirror.log
@@ -160,7 +169,7 @@ $(BUILD)/6_3_eco.odb: $(BUILD)/6_3_eco.stamp
 
 # CI: synthesis through global placement, held to the constraints, macros,
 # supplies, floorplan and scan targets
-ci-flow: $(BUILD)/4_1_global_place.odb
+ci-flow: $(BUILD)/4_2_spares.odb
 	$(call run,ci_checks,env IN_DB=$< $(OPENROAD) flow/ci_checks.tcl)
 	@cat $(LOGS)/ci_checks.log | grep "^ci:"
 	$(call run,check_floorplan,env IN_DB=$< $(OPENROAD_PYTHON) flow/check_floorplan.py)
@@ -192,12 +201,34 @@ cases:
 ci:
 	flow/ci.sh
 
-# The floorplan check must fail on a database with one window RAM mirrored
-check-floorplan-fault: $(BUILD)/4_1_global_place.odb
+# The floorplan check must fail on a database with one window RAM mirrored,
+# and on one with a spare island removed
+check-floorplan-fault: $(BUILD)/4_2_spares.odb
 	@env IN_DB=$< OUT_DB=$(BUILD)/fault_rotated.odb $(OPENROAD_PYTHON) tests/faults/rotate_window_ram.py > $(LOGS)/fault_rotated.log 2>&1
 	@if env IN_DB=$(BUILD)/fault_rotated.odb $(OPENROAD_PYTHON) flow/check_floorplan.py > $(LOGS)/check_floorplan_fault.log 2>&1; then \
 	  echo "check_floorplan passed a mirrored window RAM"; exit 1; fi
-	@grep "^check_floorplan" $(LOGS)/check_floorplan_fault.log
+	@grep "^check_floorplan: FAIL" $(LOGS)/check_floorplan_fault.log
+	@env IN_DB=$< OUT_DB=$(BUILD)/fault_island.odb $(OPENROAD_PYTHON) tests/faults/remove_island.py > $(LOGS)/fault_island.log 2>&1 \
+	  || { tail -5 $(LOGS)/fault_island.log; exit 1; }
+	@grep "^removed island" $(LOGS)/fault_island.log
+	@if env IN_DB=$(BUILD)/fault_island.odb $(OPENROAD_PYTHON) flow/check_floorplan.py > $(LOGS)/check_floorplan_island.log 2>&1; then \
+	  echo "check_floorplan passed a missing spare island"; exit 1; fi
+	@grep "^check_floorplan: FAIL" $(LOGS)/check_floorplan_island.log
+
+# Spare islands on the final database: contents, ties, fixed places, reach.
+# The check must fail once an island is removed.
+spare-check: $(BUILD)/6_final.odb
+	@mkdir -p $(BUILD)/reports
+	$(call run,spare_check,env IN_DB=$< OUT_CSV=$(BUILD)/reports/spare_islands.csv $(OPENROAD_PYTHON) flow/spare_check.py)
+	@grep "^spare_check:" $(LOGS)/spare_check.log
+
+spare-check-fault: $(BUILD)/6_final.odb
+	@env IN_DB=$< OUT_DB=$(BUILD)/fault_island_final.odb $(OPENROAD_PYTHON) tests/faults/remove_island.py > $(LOGS)/fault_island_final.log 2>&1 \
+	  || { tail -5 $(LOGS)/fault_island_final.log; exit 1; }
+	@grep "^removed island" $(LOGS)/fault_island_final.log
+	@if env IN_DB=$(BUILD)/fault_island_final.odb $(OPENROAD_PYTHON) flow/spare_check.py > $(LOGS)/spare_check_fault.log 2>&1; then \
+	  echo "spare_check passed a missing spare island"; exit 1; fi
+	@grep "^spare_check: FAIL" $(LOGS)/spare_check_fault.log
 
 # Fill, GDS and hand-off views; own checks
 -include flow/final.mk

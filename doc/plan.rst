@@ -279,6 +279,98 @@ chains are stitched by location after global placement. No chain ends on a
 synchronizer's first stage. Clock gates are sg13g2_slgcp_1 with scan_en on
 their test enable.
 
+Spare cells
+-----------
+
+A late fix that has to be made in metal alone needs unused cells near the
+logic it changes. Such a fix adds a few gates and a flop or two in one unit,
+so the block carries islands of spare cells spread over the standard-cell
+area. Each island holds what such a fix needs:
+
+================= ===== ==========================================================
+cell              count use
+================= ===== ==========================================================
+sg13g2_inv_1      2     polarity, or a buffer as a pair
+sg13g2_buf_2      1     a repeater on a new or longer wire
+sg13g2_nand2_1    1     gating terms
+sg13g2_nor2_1     1
+sg13g2_and2_1     1
+sg13g2_or2_1      1
+sg13g2_xor2_1     1     a compare or a parity bit
+sg13g2_a21oi_1    1     an and-or term in one cell
+sg13g2_mux2_1     1     a select, or a register with a hold path
+sg13g2_sdfrbpq_1  1     the design's own scan flop with reset
+sg13g2_tielo      2     the inputs held low, a constant for the fix
+sg13g2_tiehi      1     the inputs held high, a constant for the fix
+================= ===== ==========================================================
+
+An island is 14 cells and 179.6 um2. Its flop's reset and the inputs of the
+NAND, AND and AOI gates are tied high, so that the reset is inactive, and
+every other input is tied low, the flop's clock, scan enable and scan input
+among them. That splits the 24 inputs into 8 high and 16 low, so one tiehi
+and two tielo cells serve an island within the fanout limit of 8. Outputs
+are left open, and no design net reaches an island.
+
+Every logic cell should have an island within 150 um, so that an ECO wire
+stays short at 122.88 MHz. On a square
+grid the farthest point of a cell is half a diagonal from its island, so
+the pitch can be at most 212 um. The cells have about 2.48 mm2 of the core
+(the core less the macros and the full blockages), which such a grid covers
+with about 55 islands. The islands must keep out of the places where cells
+do not stand or where they would be in the way, and the reach is then met
+with more:
+
+* 10 um from the core edges, where the pins and their port buffers are,
+* 30 um from every macro, which covers the halo, the SRAM buffers 7 um in
+  front of the pins and the fan-out of the pin wires,
+* outside the full blockages between non-pin edges,
+* 30 um, plus half the island's diagonal, from the clock trunk, the line
+  from the clk_core pin to the middle of its registers where the tree
+  builder puts its root.
+
+The channels between face-to-face SRAMs hold the address, capture and write
+registers of each engine and unit, whose cells need a spare as much as any.
+The rule of 30 um from every macro keeps the islands out of the channels'
+pin strips, and an island in a channel stands in its middle (an east
+channel of 120 um leaves a band of 60 um, a window channel of 250 um one of
+190 um). The lanes between the macro columns and the core edges are too
+narrow for an island beside a macro, so the cells there (port registers of
+the estimate bus) lie up to about 165 um from the nearest island. The
+check allows 175 um.
+
+flow/spares.py runs after global placement and scan stitching, on the
+cells as placed there and on the pins, where the port buffers will stand.
+It bins the core in 10 um squares and puts each island in turn on the
+allowed bin that reaches the most cells still out of reach. Islands are
+then added beside the busiest one until none serves more than 900 cells,
+and each island moves to the middle of the cells it serves, so islands
+stand closer where the logic is denser. Cells left out of reach by a move
+get islands of their own. The islands are packed in three rows at their
+sites, and the detailed placer legalizes them with the logic. The stage is
+the same for both revisions, each on its own placement:
+
+=========== ======= ===== ========= =========================== ===========
+revision    islands cells area      share of placed cells       farthest
+=========== ======= ===== ========= =========================== ===========
+base        95      1,330 17,064 um2 3.1% at global placement   160.5 um
+narrow      85      1,190 15,268 um2 2.8% at global placement   159.0 um
+=========== ======= ===== ========= =========================== ===========
+
+The reach needs 78 islands on the base for the cells alone, the served
+limit adds 17 in the middle, where the islands then stand about 150 to 190
+um apart against about 210 um elsewhere. Once repair, the tree and hold
+cells have been added the share falls to about 2.3%, above the usual 1 to
+2% because the reach of 150 um, not the cell count, sets the number.
+
+The spare cells and their tie nets are dont_touch, except the flop, since
+the tree builder stops on a dont_touch register. After detailed placement
+every spare cell is fixed, so the later placement, mirroring and fill pass
+over them, and the repair steps leave dont_touch cells and nets alone.
+flow/spare_check.py holds the final database to these rules: contents and
+ties of each island, fixed places, open outputs, and the reach. The
+floorplan check in CI runs the same rules on the stage's output, except
+the fixed places.
+
 Flow
 ----
 

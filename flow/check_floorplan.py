@@ -10,6 +10,7 @@ from openroad import Design, Tech
 sys.path.insert(0, os.path.dirname(__file__))
 from flow_settings import Settings
 from netlist_query import clock_source
+from spare_check import check_spares, spare_name
 
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 UTILIZATION = (0.45, 0.60)
@@ -24,7 +25,7 @@ revision = os.environ.get("REV", "base")
 if revision not in floorplan_settings:
     sys.exit(f"check_floorplan: no revision {revision}")
 settings = Settings(design, "flow/settings/platform.tcl", floorplan_settings[revision],
-                    "flow/settings/scan.tcl", "flow/settings/pdn.tcl")
+                    "flow/settings/scan.tcl", "flow/settings/pdn.tcl", "flow/settings/spares.tcl")
 block = design.getBlock()
 dbu = block.getDbUnitsPerMicron()
 die = block.getDieArea()
@@ -207,7 +208,8 @@ for net in block.getNets():
 
 # Scan chains
 scan_masters = set(settings.words("scan_twins")[1::2])
-flops = {inst.getName(): inst for inst in insts if inst.getMaster().getName() in scan_masters}
+flops = {inst.getName(): inst for inst in insts
+         if inst.getMaster().getName() in scan_masters and not spare_name(inst.getName())}
 plain = [inst.getName() for inst in insts if inst.getMaster().getName() in settings.words("scan_twins")[0::2]]
 if plain:
     fail(f"{len(plain)} flip-flops without scan, {plain[0]} first")
@@ -271,6 +273,9 @@ if unchained:
     fail(f"{len(unchained)} scan flip-flops on no chain, {unchained[0]} first")
 if len(lengths) == CHAINS and max(lengths[1:]) - min(lengths[1:]) > 2:
     fail(f"core chains are unbalanced: {lengths[1:]}")
+
+# Spare islands
+print(f"check_floorplan: {check_spares(block, settings, fail)}")
 
 print(f"check_floorplan: utilization {utilization:.1%}, {len(macros)} macros, "
       f"{len(block.getBTerms())} pins, chains {lengths}")

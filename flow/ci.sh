@@ -22,7 +22,7 @@ step() {
 step function signoff run signoff/cpc_rx.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/ci_function
 step flow make ci-flow
 step floorplan_fault make check-floorplan-fault
-step early signoff run signoff/cpc_rx.toml --early build/cpc_rx/4_1_global_place.odb --out build/signoff/ci_early
+step early signoff run signoff/cpc_rx.toml --early build/cpc_rx/4_2_spares.odb --out build/signoff/ci_early
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -20,12 +20,29 @@ foreach line [split $text "\n"] {
 # Every endpoint constrained, every register clocked. An endpoint that only
 # an asynchronous port reaches is timed by its set_max_delay, which check_setup
 # does not count, so such an endpoint passes when a timed path reaches it.
+#
+# A spare flop's clock pin is tied low through its island's tie cell, so it
+# is an unclocked register by design; it passes only when so tied.
+proc tied_spare_clock {pin_name} {
+  if {![regexp {^(spare_\d+_flop_\d+)/CLK$} $pin_name -> inst_name]} { return 0 }
+  set net [[[ord::get_db_block] findInst $inst_name] findITerm CLK]
+  set net [$net getNet]
+  if {$net eq "NULL"} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq [lindex $::tie_low 0]} { return 1 }
+  }
+  return 0
+}
+
 utl::redirectStringBegin
 check_setup -verbose -unconstrained_endpoints -no_clock -loops
 set text [utl::redirectStringEnd]
 puts $text
+set spare_clocks 0
 foreach line [split $text "\n"] {
-  if {[regexp {^\s+(\S+/\S+)$} $line -> pin_name]} {
+  if {[regexp {^\s+(\S+/\S+)$} $line -> pin_name] && [tied_spare_clock $pin_name]} {
+    incr spare_clocks
+  } elseif {[regexp {^\s+(\S+/\S+)$} $line -> pin_name]} {
     set paths [find_timing_paths -to [get_pins $pin_name]]
     if {[llength $paths] == 0 || [$paths slack] > 1e29} {
       lappend failures "constraints: unconstrained endpoint $pin_name"
@@ -93,4 +110,4 @@ if {[llength $failures] > 0} {
   puts "ci: [llength $failures] failures"
   exit 1
 }
-puts "ci: constraints, macros and supplies pass ([llength $macros] macros)"
+puts "ci: constraints, macros and supplies pass ([llength $macros] macros, $spare_clocks spare flop clocks tied low)"

@@ -35,6 +35,17 @@ set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement
 set_placement_padding -global -left 0 -right 0
 check_placement -verbose
+
+# Spare cells stay where they were legalized: later placement, mirroring
+# and fill pass over fixed cells
+set spares 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    incr spares
+  }
+}
+puts "spare cells fixed: $spares"
 check_power_grid -net VDD
 check_power_grid -net VSS
 

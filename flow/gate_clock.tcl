@@ -106,14 +106,15 @@ proc location {iterm} {
   list $x $y
 }
 
-# Buffers left without loads by a move are removed, up the tree
+# Buffers left without loads by a move are removed, up the tree. Spare
+# buffers and inverters, whose outputs are open too, are dont_touch.
 proc remove_idle_repeaters {block} {
   set removed {}
   set again 1
   while {$again} {
     set again 0
     foreach inst [$block getInsts] {
-      if {![is_repeater $inst]} continue
+      if {![is_repeater $inst] || [$inst isDoNotTouch]} continue
       set output NULL
       set input NULL
       foreach iterm [$inst getITerms] {

@@ -1,7 +1,7 @@
 # Own checks: scan shift, four-state reset and size, each with a planted fault
 
-.PHONY: placed-netlist scan-shift xcheck size-report scan-shift-fault xcheck-fault xcheck-fault-est \
-  size-report-fault verify-faults own-checks
+.PHONY: placed-netlist scan-shift xcheck xcheck-stopped size-report scan-shift-fault xcheck-fault \
+  xcheck-fault-est xcheck-stopped-fault size-report-fault verify-faults own-checks
 
 # Each revision keeps its own results
 VERIFY := build/verify/$(notdir $(BUILD))
@@ -42,6 +42,11 @@ scan-shift: $(SIM_MODELS)/sg13g2_stdcell.v
 xcheck: $(SIM_MODELS)/sg13g2_stdcell.v
 	$(call check,xcheck_$(NETLIST_NAME),python3 verify/xcheck.py $(NETLIST) $(SIM_MODELS) $(VERIFY)/xcheck $(NETLIST_NAME))
 
+# Same run with both clocks stopped until the resets are released
+xcheck-stopped: $(SIM_MODELS)/sg13g2_stdcell.v
+	$(call check,xcheck_stopped_$(NETLIST_NAME),python3 verify/xcheck.py $(NETLIST) $(SIM_MODELS) $(VERIFY)/xcheck \
+	  stopped_$(NETLIST_NAME) clocks-stopped)
+
 size-report:
 	$(call check,size_report,python3 verify/size_report.py $(BUILD)/1_synth.v doc/plan.rst $(BUILD)/reports/1_synth_units.txt)
 
@@ -71,6 +76,21 @@ xcheck-fault: $(SIM_MODELS)/sg13g2_stdcell.v
 xcheck-fault-est: $(SIM_MODELS)/sg13g2_stdcell.v
 	$(call xcheck_fault,_est,est_valid chan_est.est_valid)
 
+# The tpc_valid flop loads tpc_step[4], which is 0 in the reset, so with its
+# reset tied inactive the run with running clocks passes. With the clocks
+# stopped it must see tpc_valid unknown in the reset.
+xcheck-stopped-fault: $(SIM_MODELS)/sg13g2_stdcell.v
+	@mkdir -p $(XCHECK_FAULTS)
+	@python3 tests/faults/unreset_flop.py $(NETLIST) tpc_valid sir_tpc.tpc_valid \
+	  $(XCHECK_FAULTS)/unreset_tpc_$(NETLIST_NAME).v
+	$(call must_fail,xcheck_stopped_fault_$(NETLIST_NAME),python3 verify/xcheck.py \
+	  $(XCHECK_FAULTS)/unreset_tpc_$(NETLIST_NAME).v $(SIM_MODELS) $(XCHECK_FAULTS) \
+	  stopped_unreset_tpc_$(NETLIST_NAME) clocks-stopped,xcheck)
+	@grep -q "FAIL.*control outputs unknown in the reset (tpc_valid)" \
+	  $(FAULTS)/xcheck_stopped_fault_$(NETLIST_NAME).log \
+	  || { echo "xcheck_stopped_fault_$(NETLIST_NAME): failed for another reason than tpc_valid unknown in the reset"; \
+	       exit 1; }
+
 size-report-fault:
 	@mkdir -p $(FAULTS)
 	@python3 tests/faults/resize_netlist.py $(BUILD)/1_synth.v 33000 $(FAULTS)/synth_33000.v
@@ -93,12 +113,18 @@ own-checks:
 	for item in "scan_shift scan-shift NETLIST=$(NETLIST)" \
 	            "xcheck_$(NETLIST_NAME) xcheck NETLIST=$(NETLIST)" \
 	            "xcheck_1_synth xcheck NETLIST=$(BUILD)/1_synth.v" \
+	            "xcheck_stopped_$(NETLIST_NAME) xcheck-stopped NETLIST=$(NETLIST)" \
+	            "xcheck_stopped_1_synth xcheck-stopped NETLIST=$(BUILD)/1_synth.v" \
 	            "size_report size-report" \
 	            "scan_shift_fault scan-shift-fault NETLIST=$(NETLIST)" \
 	            "xcheck_fault_$(NETLIST_NAME) xcheck-fault NETLIST=$(NETLIST)" \
 	            "xcheck_fault_1_synth xcheck-fault NETLIST=$(BUILD)/1_synth.v" \
 	            "xcheck_fault_est_$(NETLIST_NAME) xcheck-fault-est NETLIST=$(NETLIST)" \
 	            "xcheck_fault_est_1_synth xcheck-fault-est NETLIST=$(BUILD)/1_synth.v" \
+	            "xcheck_stopped_fault_$(NETLIST_NAME) xcheck-stopped-fault NETLIST=$(NETLIST)" \
+	            "xcheck_stopped_fault_1_synth xcheck-stopped-fault NETLIST=$(BUILD)/1_synth.v" \
+	            "spare_check spare-check" \
+	            "spare_check_fault spare-check-fault" \
 	            "size_report_fault size-report-fault"; do \
 	  set -- $$item; name=$$1; shift; \
 	  start=$$(date +%s); \

@@ -1,0 +1,42 @@
+# Spare cells
+
+# Every logic cell has an island within this distance (um, straight line).
+# Cells in the pin lanes beside the RAMs, where no island may stand, lie a
+# little further, so the check allows the limit below.
+set spare_reach 150
+set spare_reach_limit 175
+
+# An island serves this many logic cells at most, counted at global
+# placement; where the logic is denser, islands stand closer
+set spare_served_cells 900
+
+# Clearances (um) from the core edges with their pin strips and port buffers,
+# from every macro with its halo, pin buffers and pin wires, and from the
+# line of the clock trunk
+set spare_edge_clearance 10
+set spare_macro_clearance 30
+set spare_trunk_clearance 30
+
+# Contents of one island: function, master, count
+set spare_cells {
+  inv   sg13g2_inv_1     2
+  buf   sg13g2_buf_2     1
+  nand2 sg13g2_nand2_1   1
+  nor2  sg13g2_nor2_1    1
+  and2  sg13g2_and2_1    1
+  or2   sg13g2_or2_1     1
+  xor2  sg13g2_xor2_1    1
+  aoi21 sg13g2_a21oi_1   1
+  mux2  sg13g2_mux2_1    1
+  flop  sg13g2_sdfrbpq_1 1
+}
+
+# Inputs tied high: the flop's reset, held inactive, and the inputs of the
+# NAND, AND and AOI gates. Every other input, the flop's clock and scan pins
+# included, is tied low. A tie cell drives at most the Liberty fanout limit,
+# so three tie cells serve an island.
+set spare_high_pins {flop/RESET_B nand2/* and2/* aoi21/*}
+set spare_tie_fanout 8
+
+# Islands fill this many rows
+set spare_island_rows 3
