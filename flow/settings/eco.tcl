@@ -1,8 +1,10 @@
 # Repair on the routed database
 
 # The extraction is sign-off's, scaled per corner as sign-off scales it,
-# so the margins only cover the nets that the router lays again
-set eco_setup_margin 0.03
+# so the margins only cover the nets that the router lays again. At 0.03 the
+# narrow revision left repair at +0.036 ns and signed off at +0.022 ns once
+# those nets were routed again (run 013), so setup aims higher.
+set eco_setup_margin 0.08
 set eco_hold_margin 0.04
 set eco_repair_passes 6
 
