@@ -368,3 +368,93 @@ The last column names the run that covers each.
      - runs 012 and 013: ``make REV=narrow views`` writes all twelve views,
        and ``make REV=narrow compare-pins`` passes; its planted fault moves
        one west pin by one track, not an east pin, and fails
+
+The spare-cell plan (the Spare cells section of doc/plan.rst) was checked in
+the same way, against the specification and the plan alone, on the base and
+narrow databases placed with the first island layout of 14 cells (run 016).
+Its island area, free core area, tie split, fixed places, leakage (9 nW an
+island at the slow corner) and the unclocked spare flops were recomputed and
+found sound. The rows below are the cases that the first spare plan got
+wrong. The plan now carries each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - verify/scan_shift.py counts every scan flop and fails when one is on
+       no chain. On a netlist of the base's placed database it finds 8,676
+       scan flops against 8,581 on chains: the 95 spare flops, so the scan
+       check fails on both revisions.
+     - serious
+     - The scan check counts spare flops apart, as the floorplan check does.
+     - run 017: ``make own-checks`` scan shift on both final netlists
+   * - S2
+     - An island holds one flop, but a fix may add a flop or two in one unit.
+       For 17% of the base's logic cells the second-nearest island is more
+       than 150 um away (worst 262 um), so a two-bit register reaches out of
+       range.
+     - serious
+     - Two flops and two muxes an island (17 cells, 268.5 um2).
+     - run 017: ``make spare-check`` on both final databases
+   * - S3
+     - Every tie drives 8 inputs, the fanout limit, and the AOI's three
+       inputs are tied high. A fix that uses the AOI as a NAND moves B1 to a
+       tie-low, which then drives 9 loads and fails the electrical check.
+     - minor
+     - Every input is tied at the value that does not control its gate in
+       its intended use (AOI B1 low), so a fix only takes loads off a tie.
+     - plan and doc/integration.rst; no fix has been made yet
+   * - S4
+     - The reach check allows 175 um for every cell, though only the lanes
+       beside the macros need it. A cell 170 um from an island in the middle
+       would pass.
+     - minor
+     - 160 um in general (legalized and repair cells), 175 um in the lanes
+       between the macro columns and the core edges.
+     - ``make spare-check`` and the CI floorplan check, each failing on a
+       removed island
+   * - S5
+     - The islands were still movable at detailed placement, which spread
+       one over 10 rows and put spare cells 2.4 um from the west pins and
+       into the east lane, and no check looked at the keep-outs after
+       placement.
+     - minor
+     - Islands are packed on the site grid and fixed when they are laid,
+       and the check holds each island's shape and keep-outs.
+     - ``make spare-check`` on both final databases of run 017
+   * - S6
+     - Each revision lays its own islands. The frozen logic check against the
+       base passes only while the narrow revision has fewer: one more island
+       would be an added register.
+     - minor
+     - ``except = ["spare_*"]`` in the narrow revision's [frozen] table, with
+       the reason.
+     - run 017: the narrow revision's frozen check
+   * - S7
+     - The floorplan section gives the macros as 1,257,860 um2; four of
+       150,650 and seven of 93,180 make 1,254,860 um2. The share of spare
+       cells after repair was given as 2.3%, where 1,330 of 52,472 placed
+       cells is 2.5%.
+     - minor
+     - Both figures corrected; the share is given with each run.
+     - doc/plan.rst
+   * - S8
+     - The clock tree estimate names a double-width Metal4 and Metal5 trunk,
+       but the tree is built without a wide rule on Metal3 to Metal5.
+     - minor
+     - The row names the wire as built.
+     - doc/plan.rst
+   * - S9
+     - Two islands of the base have no scan-enable net with a free load
+       within 150 um, so their flops cannot join a chain in metal without a
+       buffer.
+     - minor
+     - None. A spare flop joins no chain unless the fix stitches it, which
+       doc/integration.rst says.
+     - not covered by a run

@@ -220,6 +220,48 @@ resets are driven from their pins during test. In functional use scan_en and
 test_mode must be held low. Every chain flushes in simulation (``make
 own-checks``, runs 012 and 013, both revisions).
 
+Spare cells
+-----------
+
+Both revisions carry islands of spare cells for a change in metal alone.
+doc/plan.rst gives the contents of an island and how the islands are laid
+out. runs/spare_islands_base.csv and runs/spare_islands_narrow.csv list
+every island with its middle and its cells, written by ``make spare-check``
+(flow/spare_check.py) from each final database. The two revisions lay their
+islands on their own placements, so an island of one revision has no twin
+of the same number in the other: a fix made in both picks its islands in
+each from that revision's list.
+
+Every spare cell is named ``spare_NNN_FUNCTION_K``, where NNN is the island
+(counted from south to north, then west to east), FUNCTION one of ``inv``,
+``buf``, ``nand2``, ``nor2``, ``and2``, ``or2``, ``xor2``, ``aoi21``,
+``mux2``, ``flop``, ``tielow`` and ``tiehigh``, and K the count within the
+island. The tie nets are ``spare_NNN_low_K`` and ``spare_NNN_high_0``. A
+later [frozen] table can name the cells a fix takes by these names.
+
+A metal-only fix on the final database keeps every cell where it stands:
+
+1. Pick the island nearest the logic to be changed from the list.
+2. Clear dont_touch on each spare cell taken and on its tie net. The cells
+   and their tie nets are dont_touch so that no repair step moves or uses
+   them. The flops are not, because the tree builder stops on a dont_touch
+   register.
+3. Disconnect the inputs that the fix needs from the tie net and connect
+   them to the design nets, then connect the output. A gate's tied inputs
+   are at the value that does not control it (the NAND, AND and the AOI's
+   A1 and A2 high, the rest low), so an unused input can stay on its tie.
+   A tie cell then drives fewer loads than before, never more.
+4. A spare flop takes its clock from a clock-tree leaf net with a free
+   load (a leaf drives at most 8) and its reset from the unit's reset net.
+   Its scan enable and scan input stay tied low, so it joins no chain unless
+   the fix also stitches it in metal, and the scan checks then count it on
+   its chain.
+5. Destroy the wires of every net whose pins changed, route them again
+   incrementally, and keep the base layers, fill included, as they are.
+
+The islands take no part in the views' timing, since their outputs are
+open. The final netlist (cpc_rx.v) contains them.
+
 Power
 -----
 

@@ -189,7 +189,7 @@ Floorplan
 ---------
 
 The outline is a rectangle of about 1.6:1 with cells and macros at 50% of the
-core at the first floorplan. The eleven macros take 1,257,860 um2 (four of
+core at the first floorplan. The eleven macros take 1,254,860 um2 (four of
 150,650 and seven of 93,180). The first estimate of the logic was about 0.64
 mm2, for a core of about 3.8 mm2 (2,470 x 1,540 um). The outline of record
 is computed from the first synthesis and given in the README.
@@ -237,7 +237,7 @@ with the latency of the farthest. Our estimate of that latency:
 part                                                   delay
 ====================================================== ========
 port driver sg13g2_buf_4                               0.18 ns
-trunk, 4 mm of double-width Metal4/Metal5, buf_16      0.85 ns
+trunk, 4 mm of Metal3 to Metal5, buf_16                0.85 ns
 clock gate sg13g2_slgcp_1 and the buffer after it      0.60 ns
 leaf levels, fanout 8 at most                          0.80 ns
 5% derate                                              0.12 ns
@@ -297,46 +297,51 @@ sg13g2_nor2_1     1
 sg13g2_and2_1     1
 sg13g2_or2_1      1
 sg13g2_xor2_1     1     a compare or a parity bit
-sg13g2_a21oi_1    1     an and-or term in one cell
-sg13g2_mux2_1     1     a select, or a register with a hold path
-sg13g2_sdfrbpq_1  1     the design's own scan flop with reset
-sg13g2_tielo      2     the inputs held low, a constant for the fix
+sg13g2_a21oi_1    1     an and-or term in one cell, or a NAND with B1 left low
+sg13g2_mux2_1     2     a select, or a register with a hold path
+sg13g2_sdfrbpq_1  2     the design's own scan flop with reset
+sg13g2_tielo      3     the inputs held low, a constant for the fix
 sg13g2_tiehi      1     the inputs held high, a constant for the fix
 ================= ===== ==========================================================
 
-An island is 14 cells and 179.6 um2. Its flop's reset and the inputs of the
-NAND, AND and AOI gates are tied high, so that the reset is inactive, and
-every other input is tied low, the flop's clock, scan enable and scan input
-among them. That splits the 24 inputs into 8 high and 16 low, so one tiehi
-and two tielo cells serve an island within the fanout limit of 8. Outputs
-are left open, and no design net reaches an island.
+An island is 17 cells and 268.5 um2. Two flops and two muxes let a fix add
+a two-bit register in one place, since the next island is often more than
+150 um away. Each gate waits with its inputs at the value that does not
+control it in the use it is there for: the flops' resets and the inputs of
+the NAND, the AND and the AOI's AND term are tied high, and every other
+input is tied low, the flops' clocks, scan enables and scan inputs among
+them. A fix then only takes loads off the ties, never adds one. The 32
+inputs split into 8 high and 24 low, so one tiehi and three tielo cells
+serve an island, each at the fanout limit of 8. Outputs are left open, and
+no design net reaches an island.
 
 Every logic cell should have an island within 150 um, so that an ECO wire
-stays short at 122.88 MHz. On a square
-grid the farthest point of a cell is half a diagonal from its island, so
-the pitch can be at most 212 um. The cells have about 2.48 mm2 of the core
-(the core less the macros and the full blockages), which such a grid covers
-with about 55 islands. The islands must keep out of the places where cells
-do not stand or where they would be in the way, and the reach is then met
-with more:
+stays short at 122.88 MHz. On a square grid the farthest point of a cell is
+half a diagonal from its island, so the pitch can be at most 212 um. The
+cells have about 2.48 mm2 of the core (the core less the macros and the
+full blockages), which such a grid covers with about 55 islands. The
+islands must keep out of the places where cells do not stand or where they
+would be in the way, and the reach is then met with more:
 
-* 10 um from the core edges, where the pins and their port buffers are,
+* 8 um from the core edges, where the pins and their port buffers are,
 * 30 um from every macro, which covers the halo, the SRAM buffers 7 um in
   front of the pins and the fan-out of the pin wires,
 * outside the full blockages between non-pin edges,
 * 30 um, plus half the island's diagonal, from the clock trunk, the line
   from the clk_core pin to the middle of its registers where the tree
-  builder puts its root.
+  builder puts its root,
+* 40 um between the middles of two islands.
 
 The channels between face-to-face SRAMs hold the address, capture and write
 registers of each engine and unit, whose cells need a spare as much as any.
 The rule of 30 um from every macro keeps the islands out of the channels'
 pin strips, and an island in a channel stands in its middle (an east
 channel of 120 um leaves a band of 60 um, a window channel of 250 um one of
-190 um). The lanes between the macro columns and the core edges are too
-narrow for an island beside a macro, so the cells there (port registers of
-the estimate bus) lie up to about 165 um from the nearest island. The
-check allows 175 um.
+190 um). The lanes between the macro columns and the core edges are 40 and
+50 um wide, too narrow for an island beside a macro, so the port registers
+of the estimate bus there lie up to 170 um from the nearest island. The
+check allows 160 um in general, for cells that legalization moves and that
+repair adds after the islands are laid, and 175 um in the lanes.
 
 flow/spares.py runs after global placement and scan stitching, on the
 cells as placed there and on the pins, where the port buffers will stand.
@@ -345,31 +350,33 @@ allowed bin that reaches the most cells still out of reach. Islands are
 then added beside the busiest one until none serves more than 900 cells,
 and each island moves to the middle of the cells it serves, so islands
 stand closer where the logic is denser. Cells left out of reach by a move
-get islands of their own. The islands are packed in three rows at their
-sites, and the detailed placer legalizes them with the logic. The stage is
-the same for both revisions, each on its own placement:
+get islands of their own. Each island is packed in four rows on the site
+grid and fixed before detailed placement, so the placer moves the logic
+around it. The stage is the same for both revisions, each on its own
+placement:
 
-=========== ======= ===== ========= =========================== ===========
-revision    islands cells area      share of placed cells       farthest
-=========== ======= ===== ========= =========================== ===========
-base        95      1,330 17,064 um2 3.1% at global placement   160.5 um
-narrow      85      1,190 15,268 um2 2.8% at global placement   159.0 um
-=========== ======= ===== ========= =========================== ===========
+=========== ======= ===== ========== ======================= ===========
+revision    islands cells area       share at global place   farthest
+=========== ======= ===== ========== ======================= ===========
+base        90      1,530 24,168 um2 3.6%                    169.9 um
+narrow      83      1,411 22,288 um2 3.3%                    164.5 um
+=========== ======= ===== ========== ======================= ===========
 
-The reach needs 78 islands on the base for the cells alone, the served
-limit adds 17 in the middle, where the islands then stand about 150 to 190
-um apart against about 210 um elsewhere. Once repair, the tree and hold
-cells have been added the share falls to about 2.3%, above the usual 1 to
-2% because the reach of 150 um, not the cell count, sets the number.
+The reach needs 79 islands on the base for the cells alone, and the served
+limit adds 11 in the middle, where the islands then stand about 150 to 190
+um apart against about 210 um elsewhere. The share of cells is above the
+usual 1 to 2%, because the reach of 150 um, not the cell count, sets the
+number of islands, and each carries two flops. The share once the tree,
+repair and hold cells are placed is given with each run.
 
-The spare cells and their tie nets are dont_touch, except the flop, since
-the tree builder stops on a dont_touch register. After detailed placement
-every spare cell is fixed, so the later placement, mirroring and fill pass
-over them, and the repair steps leave dont_touch cells and nets alone.
-flow/spare_check.py holds the final database to these rules: contents and
-ties of each island, fixed places, open outputs, and the reach. The
-floorplan check in CI runs the same rules on the stage's output, except
-the fixed places.
+The spare cells and their tie nets are dont_touch, except the flops, since
+the tree builder stops on a dont_touch register. The later placement,
+mirroring and fill pass over fixed cells, and the repair steps leave
+dont_touch cells and nets alone. A spare flop is a scan flop on no chain,
+so the scan checks count it apart. flow/spare_check.py holds the final
+database to these rules: contents and ties of each island, its shape and
+keep-outs, fixed places, open outputs, and the reach. The floorplan check
+in CI runs the same rules on the stage's output.
 
 Flow
 ----
@@ -394,7 +401,8 @@ starts from the base's database as it left global placement, with the scan
 chains already stitched (build/cpc_rx/4_1_global_place.odb), and is placed
 and routed afresh in build/cpc_rx_narrow/ with ``make REV=narrow``. Scan
 replacement and stitching are not run again. Repair may resize and buffer,
-and the clock tree is built again.
+and the clock tree is built again. Its spare islands are laid on its own
+placement by the same stage as the base's.
 
 The narrow floorplan step (flow/narrow_floorplan.tcl) first removes the
 buffers that the base's timing-driven placement added, which keeps the

@@ -21,6 +21,10 @@ def check_spares(block, settings, fail, final=False, table=None):
     tie_masters = {"tielow": settings.words("tie_low")[0], "tiehigh": settings.words("tie_high")[0]}
     tie_fanout = int(settings.number("spare_tie_fanout"))
     limit = settings.number("spare_reach_limit")
+    lane_limit = settings.number("spare_lane_reach_limit")
+    edge = settings.number("spare_edge_clearance") * dbu
+    macro_clearance = settings.number("spare_macro_clearance")
+    island_rows = int(settings.number("spare_island_rows"))
 
     # Islands by name
     islands = {}
@@ -82,6 +86,27 @@ def check_spares(block, settings, fail, final=False, table=None):
             if found.get(function, 0) != count:
                 fail(f"island {island} holds {found.get(function, 0)} {function}, not {count}")
 
+    # Island shape and keep-outs
+    core = block.getCoreArea()
+    macros = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()]
+    for island, members in sorted(islands.items()):
+        boxes = [inst.getBBox() for _, inst in members]
+        low_x, low_y = min(b.xMin() for b in boxes), min(b.yMin() for b in boxes)
+        high_x, high_y = max(b.xMax() for b in boxes), max(b.yMax() for b in boxes)
+        width = sum(b.xMax() - b.xMin() for b in boxes)
+        widest = max(b.xMax() - b.xMin() for b in boxes)
+        row_height = boxes[0].yMax() - boxes[0].yMin()
+        if high_y - low_y > island_rows * row_height or high_x - low_x > width / island_rows + widest:
+            fail(f"island {island} is spread over {(high_x - low_x) / dbu:.1f} x {(high_y - low_y) / dbu:.1f} um")
+        if min(low_x - core.xMin(), low_y - core.yMin(), core.xMax() - high_x, core.yMax() - high_y) < edge:
+            fail(f"island {island} is within {edge / dbu:.0f} um of the core edge")
+        for macro in macros:
+            dx = max(macro.xMin() - high_x, low_x - macro.xMax(), 0)
+            dy = max(macro.yMin() - high_y, low_y - macro.yMax(), 0)
+            if math.hypot(dx, dy) < macro_clearance * dbu:
+                fail(f"island {island} is within {macro_clearance:.0f} um of a macro")
+                break
+
     # Reach from every logic cell. A cell still inside a macro or a full
     # blockage at global placement is left out, since legalization moves it.
     centres = []
@@ -92,7 +117,11 @@ def check_spares(block, settings, fail, final=False, table=None):
     blocked = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()]
     blocked += [blockage.getBBox() for blockage in block.getBlockages()
                 if blockage.getMaxDensity() == 0 or blockage.getMaxDensity() >= 100]
+    # The lanes lie between the macro columns and the core edges
+    lane_west = min(m.xMin() for m in macros) if macros else core.xMin()
+    lane_east = max(m.xMax() for m in macros) if macros else core.xMax()
     farthest = (0.0, None)
+    over = (0.0, None)
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.isBlock() or spare_name(inst.getName()) or master.getType() != "CORE":
@@ -104,8 +133,11 @@ def check_spares(block, settings, fail, final=False, table=None):
         distance = min(math.hypot(x / dbu - cx, y / dbu - cy) for cx, cy in centres)
         if distance > farthest[0]:
             farthest = (distance, inst.getName())
-    if farthest[0] > limit:
-        fail(f"logic cell {farthest[1]} is {farthest[0]:.1f} um from the nearest spare island, limit {limit:.0f} um")
+        allowed = lane_limit if x < lane_west or x > lane_east else limit
+        if distance - allowed > over[0]:
+            over = (distance - allowed, inst.getName(), distance, allowed)
+    if over[1] is not None:
+        fail(f"logic cell {over[1]} is {over[2]:.1f} um from the nearest spare island, limit {over[3]:.0f} um")
 
     if table is not None:
         table.append("island,x_um,y_um,cells")

@@ -84,7 +84,6 @@ grid_x, grid_y = numpy.meshgrid(centre_x, centre_y)
 
 # Island footprint
 row_height = block.getRows()[0].getSite().getHeight() / dbu
-cell_width = sum(master.getWidth() * count for _, master, count in contents) / dbu
 
 
 def tied_high(function, pin_name):
@@ -101,11 +100,27 @@ high_loads = sum(count * sum(tied_high(function, name) for name in tied_inputs(m
 low_loads = sum(count * len(tied_inputs(master)) for _, master, count in contents) - high_loads
 low_ties = math.ceil(low_loads / tie_fanout)
 high_ties = math.ceil(high_loads / tie_fanout)
-tie_width = (low_ties * db.findMaster(tie_low_master).getWidth()
-             + high_ties * db.findMaster(tie_high_master).getWidth()) / dbu
-island_width = (cell_width + tie_width) / island_rows
+
+
+def pack(widths):
+    """Lane and offset of each cell, each going to the shortest lane"""
+    cursor = [0] * island_rows
+    places = []
+    for width in widths:
+        lane = min(range(island_rows), key=lambda lane_index: (cursor[lane_index], lane_index))
+        places.append((lane, cursor[lane]))
+        cursor[lane] += width
+    return places, max(cursor)
+
+
+island_masters = [master for _, master, count in contents for _ in range(count)]
+island_masters += [db.findMaster(tie_low_master)] * low_ties + [db.findMaster(tie_high_master)] * high_ties
+island_width = pack([master.getWidth() for master in island_masters])[1] / dbu
+island_height = island_rows * row_height
+
+# Half sizes for the keep-outs, with a site and a row for the snap to the grid
 half_width = island_width / 2 + 1.0
-half_height = island_rows * row_height / 2
+half_height = island_height / 2 + row_height
 
 
 def box_distance(box):
@@ -175,12 +190,18 @@ def reached(weights):
     return numpy.rint(total[radius:radius + rows, radius:radius + columns]).astype(numpy.int64)
 
 
-allowed_rows, allowed_columns = numpy.nonzero(allowed)
-allowed_x = centre_x[allowed_columns]
-allowed_y = centre_y[allowed_rows]
-
-
 bin_rows, bin_columns = numpy.meshgrid(numpy.arange(rows), numpy.arange(columns), indexing="ij")
+spacing_bins = (settings.number("spare_island_spacing") / bin_size) ** 2
+
+
+def free(islands, leave_out=None):
+    """Allowed bins clear of every island but the one left out"""
+    clear = allowed.copy()
+    for index, (row, column) in enumerate(islands):
+        if index != leave_out:
+            clear &= (bin_rows - row) ** 2 + (bin_columns - column) ** 2 >= spacing_bins
+    return clear
+
 
 
 def near_bins(row, column):
@@ -195,7 +216,7 @@ def cover(islands):
     for row, column in islands:
         uncovered[near_bins(row, column)] = 0
     while uncovered.any():
-        score = numpy.where(allowed, reached(uncovered), -1)
+        score = numpy.where(free(islands), reached(uncovered), -1)
         best = int(numpy.argmax(score))
         if score.flat[best] <= 0:
             break
@@ -210,9 +231,11 @@ def nearest(sites):
     return numpy.argmin(distance, axis=1), numpy.min(distance, axis=1)
 
 
-def allowed_bin(x, y):
-    index = int(numpy.argmin(numpy.hypot(allowed_x - x, allowed_y - y)))
-    return int(allowed_rows[index]), int(allowed_columns[index])
+def free_bin(x, y, islands, leave_out=None):
+    """The free bin nearest to (x, y) um"""
+    free_rows, free_columns = numpy.nonzero(free(islands, leave_out))
+    index = int(numpy.argmin(numpy.hypot(centre_x[free_columns] - x, centre_y[free_rows] - y)))
+    return int(free_rows[index]), int(free_columns[index])
 
 
 islands = []
@@ -225,14 +248,13 @@ def relax(islands):
     """Each island moved to the middle of the cells it serves"""
     for _ in range(30):
         owner, _ = nearest(islands)
-        moved = []
+        before = list(islands)
         for number in range(len(islands)):
             mine = cells[owner == number]
-            moved.append(allowed_bin(*mine.mean(axis=0)) if len(mine) else islands[number])
-        moved = list(dict.fromkeys(moved))
-        if moved == islands:
+            if len(mine):
+                islands[number] = free_bin(*mine.mean(axis=0), islands, leave_out=number)
+        if islands == before:
             break
-        islands[:] = moved
 
 
 # Where the logic is dense, the busiest island gets a neighbour at its
@@ -247,7 +269,7 @@ for _ in range(len(cells)):
         break
     mine = numpy.nonzero(owner == heavy)[0]
     far = mine[int(numpy.argmax(distance[mine]))]
-    islands.append(allowed_bin(*cells[far]))
+    islands.append(free_bin(*cells[far], islands))
 print(f"spares: {covering} islands cover the logic cells, {len(islands)} once each serves "
       f"{served_limit} cells at most")
 
@@ -266,7 +288,7 @@ rows_by_y = {row.getOrigin()[1]: row for row in block.getRows()}
 def row_at(y):
     """Lowest of island_rows rows near y, in DBU."""
     origins = sorted(rows_by_y)
-    wanted = y - half_height * dbu
+    wanted = y - island_height / 2 * dbu
     return min(origins, key=lambda origin: (abs(origin - wanted), origin))
 
 
@@ -300,20 +322,18 @@ for number, (row, column) in enumerate(islands):
             net.setDoNotTouch(True)
             insts.append(tie)
 
-    # Packed in rows around the site, for the detailed placer to legalize
-    # with the logic
+    # Packed in rows at the site and fixed, so that the detailed placer
+    # moves the logic around them
     x = round((centre_x[column] - island_width / 2 - x0) * dbu / site_width) * site_width + core.xMin()
     origin_y = row_at(centre_y[row] * dbu)
     ordered = sorted(rows_by_y)
     first_row = ordered.index(origin_y)
-    cursor = [x] * island_rows
-    for inst in insts:
-        lane = min(range(island_rows), key=lambda lane_index: (cursor[lane_index], lane_index))
-        target_row = rows_by_y[ordered[min(first_row + lane, len(ordered) - 1)]]
+    places, _ = pack([inst.getMaster().getWidth() for inst in insts])
+    for inst, (lane, offset) in zip(insts, places):
+        target_row = rows_by_y[ordered[first_row + lane]]
         inst.setOrient(target_row.getOrient())
-        inst.setLocation(cursor[lane], target_row.getOrigin()[1])
-        inst.setPlacementStatus("PLACED")
-        cursor[lane] += inst.getMaster().getWidth()
+        inst.setLocation(x + offset, target_row.getOrigin()[1])
+        inst.setPlacementStatus("FIRM")
         created += 1
 
 # Supplies first: global_connect passes over dont_touch cells

@@ -61,5 +61,7 @@ def trace(top, count=8, limit=100000):
             error = f"no scan_in within {limit} cells"
         flops.reverse()
         chains.append(Chain(number, flops, inverted, error))
-    scan_flops = sum(1 for instance in top.instances if SCAN_FLOP.match(instance.cell_type))
+    # Spare flops sit outside the chains until a metal fix uses them
+    scan_flops = sum(1 for instance in top.instances
+                     if SCAN_FLOP.match(instance.cell_type) and not instance.name.startswith("spare_"))
     return chains, scan_flops

@@ -87,7 +87,10 @@ for chain in chains:
                         f"{found_lengths[-1]} shifts (first known bit at shift {first_known})")
     print(f"scan_shift: chain {chain.number} pattern back after {found_lengths[-1]} shifts, traced {expected}")
 
-figures = (f"chains {' '.join(found_lengths)}; {on_chains} of {scan_flops} scan flops on chains; "
+spares = sum(1 for instance in top.instances
+             if scan_chains.SCAN_FLOP.match(instance.cell_type) and instance.name.startswith("spare_"))
+figures = (f"chains {' '.join(found_lengths)}; {on_chains} of {scan_flops} scan flops on chains, "
+           f"{spares} spare flops apart; "
            f"{shifts} shifts in {seconds:.0f} s")
 if on_chains != scan_flops:
     problems.append(f"{scan_flops - on_chains} scan flops on no chain")
