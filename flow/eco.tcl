@@ -60,6 +60,7 @@ repair_timing -hold -hold_margin $eco_hold_margin -skip_buffer_removal
 repair_timing -setup -setup_margin $eco_setup_margin -max_passes $eco_repair_passes -skip_buffer_removal
 source flow/hold_cells.tcl
 source flow/slew_buffers.tcl
+source flow/cap_buffers.tcl
 
 # Only new and resized cells move. When the legalizer also shifted their
 # neighbours, such as antenna diodes, those nets were routed again and one

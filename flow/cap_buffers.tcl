@@ -1,0 +1,88 @@
+# A buffer in front of the far loads of each net that still breaks a
+# capacitance limit on the routed wires. The repair at global route passes
+# over a net that its estimate puts just under the limit (run 016: the
+# narrow revision's est_data[0] register drove 1.1 mm to its port buffer,
+# 309 fF against 300 fF once routed).
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set added 0
+
+# Every line of the report is read, and the pins read must come to
+# OpenSTA's own count
+sta::redirect_string_begin
+set report_failed [catch { report_check_types -max_capacitance -violators } message]
+set violators [sta::redirect_string_end]
+if {$report_failed} {
+  error "max capacitance report failed: $message"
+}
+set number {-?[0-9]+(?:\.[0-9]+)?}
+set nets {}
+set pin_count 0
+set line_number 0
+foreach line [split $violators "\n"] {
+  incr line_number
+  if {[regexp {^(|max capacitance|Pin +Limit +Cap +Slack|-+)$} $line]} continue
+  if {![regexp "^(\\S+) +$number +$number +$number \\(VIOLATED\\)$" $line -> pin_name]} {
+    error "max capacitance report line $line_number not understood: '$line'"
+  }
+  incr pin_count
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq "" && [$block findBTerm $pin_name] ne "NULL"} {
+    puts "cap buffers: port $pin_name over its limit, left unbuffered"
+    continue
+  }
+  if {[llength $pin] != 1} {
+    error "max capacitance report line $line_number names no single pin or port: '$pin_name'"
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    error "max capacitance violator $pin_name is on no net"
+  }
+  dict set nets [get_full_name $net] 1
+}
+set engine_count [sta::max_capacitance_violation_count]
+if {$pin_count != $engine_count} {
+  error "max capacitance report names $pin_count pins, OpenSTA counts $engine_count violators"
+}
+
+# The loads beyond half the farthest one's distance go behind a buffer a
+# third of the way out to them, which leaves the driver the near loads and
+# a short wire
+foreach net_name [dict keys $nets] {
+  set db_net [$block findNet $net_name]
+  if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL" || [$db_net isDoNotTouch]} continue
+  set driver NULL
+  set loads {}
+  foreach iterm [$db_net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {$driver eq "NULL" || ![llength $loads] || [[[$driver getInst] getMaster] isBlock]} continue
+  lassign [$driver getAvgXY] ok x0 y0
+  set reach 0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] ok x y
+    set reach [expr {max($reach, abs($x - $x0) + abs($y - $y0))}]
+  }
+  set far {}
+  set x 0
+  set y 0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] ok load_x load_y
+    if {abs($load_x - $x0) + abs($load_y - $y0) < $reach / 2} continue
+    set load_pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {[llength $load_pin] != 1} {
+      error "cap buffers: no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    lappend far $load_pin
+    incr x $load_x
+    incr y $load_y
+  }
+  set x [expr {($x0 + ($x / [llength $far] - $x0) / 3.0) / $dbu}]
+  set y [expr {($y0 + ($y / [llength $far] - $y0) / 3.0) / $dbu}]
+  insert_buffer -load_pins $far -buffer_cell $slew_buffer -location [list $x $y] \
+    -buffer_name cap_buffer_$added -net_name cap_buffer_${added}_net
+  puts [format "cap buffer on %s for %d of %d loads at (%.1f, %.1f)" $net_name [llength $far] [llength $loads] $x $y]
+  incr added
+}
+puts "cap buffers: $added"
