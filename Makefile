@@ -22,7 +22,7 @@ OPENROAD_PYTHON := openroad -python -exit -threads $(THREADS)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 PLATFORM := flow/settings/platform.tcl flow/open.tcl flow/set_rc.tcl flow/settings/layer_rc.tcl
 
-.PHONY: synth floorplan pdn place cts clock-report clock-report-cts layer-rc grt route eco signoff power-sources check-power-sources ci-flow ci place-report cases check-floorplan-fault spare-check spare-check-fault FORCE
+.PHONY: synth floorplan pdn place cts clock-report clock-report-cts layer-rc grt route eco signoff power-sources check-power-sources ci-flow ci place-report cases check-floorplan-fault spare-check spare-check-fault buffer-faults FORCE
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
@@ -214,6 +214,14 @@ check-floorplan-fault: $(BUILD)/4_2_spares.odb
 	@if env IN_DB=$(BUILD)/fault_island.odb $(OPENROAD_PYTHON) flow/check_floorplan.py > $(LOGS)/check_floorplan_island.log 2>&1; then \
 	  echo "check_floorplan passed a missing spare island"; exit 1; fi
 	@grep "^check_floorplan: FAIL" $(LOGS)/check_floorplan_island.log
+
+# The routed repair's slew and capacitance buffers must stop on every planted
+# fault in their reports
+buffer-faults: $(BUILD)/6_2_route.odb
+	$(call run,slew_faults,env IN_DB=$< SPEF_PREFIX=$(BUILD)/6_2_route CHECK=slew $(OPENROAD) tests/faults/slew_report.tcl)
+	@grep "^slew fault" $(LOGS)/slew_faults.log
+	$(call run,capacitance_faults,env IN_DB=$< SPEF_PREFIX=$(BUILD)/6_2_route CHECK=capacitance $(OPENROAD) tests/faults/slew_report.tcl)
+	@grep "^capacitance fault" $(LOGS)/capacitance_faults.log
 
 # Spare islands on the final database: contents, ties, fixed places, reach.
 # The check must fail once an island is removed.

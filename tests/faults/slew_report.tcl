@@ -1,8 +1,9 @@
 # flow/slew_buffers.tcl must stop on a max slew report that it cannot read
-# whole. Each case below plants one fault in the report of a routed database.
+# whole, and flow/cap_buffers.tcl on a max capacitance report (CHECK=capacitance).
+# Each case below plants one fault in the report of a routed database.
 #
 # Usage: env IN_DB=build/cpc_rx/6_2_route.odb SPEF_PREFIX=build/cpc_rx/6_2_route \
-#   openroad -exit -no_init -threads 4 tests/faults/slew_report.tcl
+#   [CHECK=capacitance] openroad -exit -no_init -threads 4 tests/faults/slew_report.tcl
 
 source flow/open.tcl
 source flow/settings/eco.tcl
@@ -11,14 +12,21 @@ set ::flow_test_ports_free 1
 set ::clock_tree_built 1
 read_sdc constraints/cpc_rx_func.sdc
 
+set check [expr {[info exists ::env(CHECK)] ? $::env(CHECK) : "slew"}]
+set script [dict get {slew flow/slew_buffers.tcl capacitance flow/cap_buffers.tcl} $check]
+
 # A tighter limit than the design's, so that any routed database has rows to spoil
-set_max_transition 1.0 [current_design]
+if {$check eq "slew"} {
+  set_max_transition 1.0 [current_design]
+} else {
+  set_max_capacitance 0.05 [current_design]
+}
 sta::redirect_string_begin
-sta::report_check_types -max_slew -violators
+sta::report_check_types -max_$check -violators
 set report [sta::redirect_string_end]
 set rows [lsearch -all -inline -regexp [split $report "\n"] {\(VIOLATED\)$}]
 if {[llength $rows] < 2} {
-  error "only [llength $rows] slew violators to plant faults in"
+  error "only [llength $rows] $check violators to plant faults in"
 }
 set first_row [lindex $rows 0]
 set last_row [lindex $rows end]
@@ -53,27 +61,27 @@ set wrong 0
 foreach {name text} $cases {
   set ::planted $text
   set ::buffers 0
-  set failed [catch { uplevel #0 { source flow/slew_buffers.tcl } } message]
+  set failed [catch { uplevel #0 [list source $script] } message]
   if {$name eq "control"} {
     if {$failed} {
-      puts "slew fault $name: FAIL, stopped on the real report: $message"
+      puts "$check fault $name: FAIL, stopped on the real report: $message"
       incr wrong
     } else {
-      puts "slew fault $name: read [llength $rows] violators, $::buffers buffers"
+      puts "$check fault $name: read [llength $rows] violators, $::buffers buffers"
     }
   } elseif {!$failed} {
-    puts "slew fault $name: FAIL, passed with $::buffers buffers"
+    puts "$check fault $name: FAIL, passed with $::buffers buffers"
     incr wrong
   } elseif {$::buffers} {
-    puts "slew fault $name: FAIL, stopped after $::buffers buffers"
+    puts "$check fault $name: FAIL, stopped after $::buffers buffers"
     incr wrong
   } else {
-    puts "slew fault $name: stopped: $message"
+    puts "$check fault $name: stopped: $message"
   }
 }
 
 if {$wrong} {
-  puts "slew faults: $wrong cases wrong"
+  puts "$check faults: $wrong cases wrong"
   exit 1
 }
-puts "slew faults: every planted fault stopped the script"
+puts "$check faults: every planted fault stopped the script"
