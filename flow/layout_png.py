@@ -1,6 +1,7 @@
 # Picture of a placed database, cells coloured by unit and macros in grey,
 # run as: openroad -python -exit flow/layout_png.py (IN_DB, OUT_PNG); with
-# GRID=1 the Metal5 and TopMetal1 supply straps are drawn over the cells
+# GRID=1 the Metal5 and TopMetal1 supply straps are drawn over the cells, and
+# with SPARES=1 each spare island is marked by a red square
 import os
 import struct
 import zlib
@@ -75,6 +76,19 @@ if os.environ.get("GRID") == "1":
                 for shape in swire.getWires():
                     if not shape.isVia() and shape.getTechLayer().getName() == layer:
                         paint(shape, straps[(layer, net.getName())])
+
+# Spare islands, each marked larger than it is so that it shows at this scale
+if os.environ.get("SPARES") == "1":
+    islands = {}
+    for inst in block.getInsts():
+        if inst.getName().startswith("spare_"):
+            islands.setdefault(inst.getName().split("_")[1], []).append(inst.getBBox())
+    marker = int(8 / scale)
+    for boxes in islands.values():
+        x = (min(b.xMin() for b in boxes) + max(b.xMax() for b in boxes)) // 2
+        y = (min(b.yMin() for b in boxes) + max(b.yMax() for b in boxes)) // 2
+        paint(odb.Rect(x - marker, y - marker, x + marker, y + marker), (220, 0, 0))
+        paint(odb.Rect(x - marker // 2, y - marker // 2, x + marker // 2, y + marker // 2), (255, 255, 255))
 
 # Die outline
 image[0, :] = 0

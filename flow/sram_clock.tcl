@@ -1,6 +1,7 @@
 # SRAM clock pins on the register tree, sourced by flow/cts.tcl after the tree
 # is legal. Each pin joins the ungated tree net above its own registers whose
-# arrival is nearest to their mean less sram_clock_lead.
+# arrival is nearest to their mean less sram_clock_lead, but no earlier than
+# sram_clock_window before the tree's latest register.
 
 set_propagated_clock [all_clocks]
 
@@ -87,6 +88,15 @@ proc own_registers {sram port} {
   dict values $registers
 }
 
+# The tree's latest register sets how early an SRAM clock pin may arrive
+set latest_register 0.0
+foreach clock_pin [all_registers -clock_pins] {
+  set arrival [get_property $clock_pin arrival_max_rise]
+  if {$arrival ne "" && $arrival > $latest_register} { set latest_register $arrival }
+}
+set earliest_sram [expr {$latest_register - $sram_clock_window}]
+puts [format "sram clock: latest register %.3f ns, SRAM pins from %.3f ns" $latest_register $earliest_sram]
+
 set sram_report {}
 set sram_clones {}
 foreach entry $sram_pins {
@@ -114,7 +124,7 @@ foreach entry $sram_pins {
     continue
   }
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  set target [expr {$mean - $sram_clock_lead}]
+  set target [expr {max($mean - $sram_clock_lead, $earliest_sram)}]
 
   # A clone made for the SRAM's other port is a candidate too
   if {[dict exists $sram_clones [$sram getName]]} {

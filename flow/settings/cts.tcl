@@ -13,6 +13,12 @@ set clock_buffer_distance 400
 
 # SRAM clock pins hang on the register tree this far ahead of their own registers
 set sram_clock_lead 0.30
+# Nor earlier than this before the latest register, so that the skew over
+# every sink stays under 0.65 ns. The window RAMs' pins near the root took
+# the whole lead and arrived at 1.967 ns against the latest register's
+# 2.684 ns, 0.716 ns of skew (run 017); their read paths had 0.39 to 0.53 ns
+# of setup slack to give.
+set sram_clock_window 0.60
 set sram_clock_fanout 8
 # Beyond this arrival error (ns) of the best net with room, a tree buffer is
 # cloned for the SRAM (base leads in run 012: 0.136 to 0.295 ns, errors up to 0.164)
