@@ -393,7 +393,7 @@ wrong. The plan now carries each fix.
        check fails on both revisions.
      - serious
      - The scan check counts spare flops apart, as the floorplan check does.
-     - run 017: ``make own-checks`` scan shift on both final netlists
+     - run 018: ``make own-checks`` scan shift on both final netlists
    * - S2
      - An island holds one flop, but a fix may add a flop or two in one unit.
        For 17% of the base's logic cells the second-nearest island is more
@@ -401,7 +401,7 @@ wrong. The plan now carries each fix.
        range.
      - serious
      - Two flops and two muxes an island (17 cells, 268.5 um2).
-     - run 017: ``make spare-check`` on both final databases
+     - run 018: ``make spare-check`` on both final databases
    * - S3
      - Every tie drives 8 inputs, the fanout limit, and the AOI's three
        inputs are tied high. A fix that uses the AOI as a NAND moves B1 to a
@@ -427,15 +427,18 @@ wrong. The plan now carries each fix.
      - minor
      - Islands are packed on the site grid and fixed when they are laid,
        and the check holds each island's shape and keep-outs.
-     - ``make spare-check`` on both final databases of run 017
+     - ``make spare-check`` on both final databases of run 018
    * - S6
      - Each revision lays its own islands. The frozen logic check against the
        base passes only while the narrow revision has fewer: one more island
        would be an added register.
      - minor
-     - ``except = ["spare_*"]`` in the narrow revision's [frozen] table, with
-       the reason.
-     - run 017: the narrow revision's frozen check
+     - None yet. An except entry for ``spare_*`` fails the frozen check
+       while it matches no change (run 018), and the narrow revision lays
+       fewer islands (83 against 90). A narrow outline that needed more
+       islands than the base would fail, and would then take that entry.
+     - run 018: the except entry failed the frozen check; run 019 passes
+       without it
    * - S7
      - The floorplan section gives the macros as 1,257,860 um2; four of
        150,650 and seven of 93,180 make 1,254,860 um2. The share of spare
@@ -458,3 +461,15 @@ wrong. The plan now carries each fix.
      - None. A spare flop joins no chain unless the fix stitches it, which
        doc/integration.rst says.
      - not covered by a run
+
+Rows R13 and R14 rest on every SRAM being clocked about 0.3 ns ahead of its
+own registers. From run 018 on, no SRAM clock pin may arrive more than 0.6
+ns before the tree's latest register (doc/plan.rst, Clock tree), because the
+window RAMs nearest the clock root took the whole lead and broke the skew
+limit over every sink in run 017. Those RAMs now lead their registers by
+0.08 to 0.20 ns on the base (0.14 to 0.23 ns on the narrow revision). Their
+read paths had 0.39 to 0.53 ns of setup slack in run 017, and the hold
+repair covers their inputs: the tree step placed 1,159 hold buffers on the
+base against 1,090 in release 1.0, and 1,170 on the narrow revision against
+1,188. Run 018's sign-off timing covers both rows.
+

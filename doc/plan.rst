@@ -245,7 +245,12 @@ total                                                  2.55 ns
 ====================================================== ========
 
 That is under the 3.0 ns insertion limit, with skew held to 0.7 ns. SRAM
-clock pins hang on the register tree, with their branches cut 0.3 ns shorter.
+clock pins hang on the register tree, with their branches cut 0.3 ns shorter,
+but no SRAM pin arrives more than 0.6 ns before the tree's latest register.
+Without that floor the window RAMs' pins, whose registers sit near the root,
+took the whole lead and gave 0.716 ns of skew over every sink (run 017). Their
+read paths had 0.39 to 0.53 ns of setup slack, so a smaller lead there costs
+nothing, and hold repair covers their inputs.
 Registers on port paths get their own arrival budget of 0.5 ns around the
 clock's mean. Insertion and skew are measured over every sink, SRAM clock pins
 included, by a script of the project, because the sign-off figures count only
