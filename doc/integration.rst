@@ -7,13 +7,12 @@ base revision is the outline of record, and the narrow revision gives a
 strip of the east side to the E-DCH demodulator. Both are handed over as the
 views that ``make views`` writes from the routed database.
 
-Both revisions are signed off: run 013 (a fresh clone, built through
-981e322, runs/013_release.rst) ended in SIGNOFF PASS for each, in its record
-run and in its release run, and every own check passed on both. Run 015,
-release 1.0 (a fresh clone of 7b2cd64, runs/014_repeat.rst), rebuilt the
-same databases and views and passed in the same way against run 013's
-record. Every figure below comes from run 013 and the views that its ``make
-views`` wrote, unless another run is named; run 015's are the same.
+Both revisions are signed off. Release 1.1 adds islands of spare cells for
+changes in metal only. Run 019 (a fresh clone of f839d98,
+runs/017_release.rst) ended in SIGNOFF PASS for each revision, in its record
+run and in its release run, and every own check passed on both. Every figure
+below comes from run 019 and the views that its ``make views`` wrote, unless
+another run is named. Release 1.0 (7b2cd64, run 015) had no spare cells.
 
 Views
 -----
@@ -95,21 +94,21 @@ max_clock_tree_path. The earliest clk_core sinks are the window RAMs' clock
 pins, which lead the registers on purpose.
 
 =================================== ========== ========== ==========
-clk_core, base (run 013 views)      slow       typical    fast
+clk_core, base (run 019 views)      slow       typical    fast
 =================================== ========== ========== ==========
-mean register arrival               2.214 ns   1.412 ns   0.961 ns
-earliest sink in the model, rising  1.589 ns   1.056 ns   0.754 ns
-latest sink in the model, rising    2.222 ns   1.518 ns   1.110 ns
-clk_core pin capacitance            0.260 pF   0.238 pF   0.216 pF
+mean register arrival               2.187 ns   1.397 ns   0.951 ns
+earliest sink in the model, rising  1.592 ns   1.047 ns   0.740 ns
+latest sink in the model, rising    2.185 ns   1.496 ns   1.095 ns
+clk_core pin capacitance            0.245 pF   0.225 pF   0.204 pF
 =================================== ========== ========== ==========
 
 =================================== ========== ========== ==========
-clk_core, narrow (run 013 views)    slow       typical    fast
+clk_core, narrow (run 019 views)    slow       typical    fast
 =================================== ========== ========== ==========
-mean register arrival               2.276 ns   1.449 ns   0.985 ns
-earliest sink in the model, rising  1.738 ns   1.135 ns   0.776 ns
-latest sink in the model, rising    2.273 ns   1.497 ns   1.074 ns
-clk_core pin capacitance            0.235 pF   0.215 pF   0.196 pF
+mean register arrival               2.304 ns   1.467 ns   0.996 ns
+earliest sink in the model, rising  1.757 ns   1.147 ns   0.793 ns
+latest sink in the model, rising    2.285 ns   1.532 ns   1.097 ns
+clk_core pin capacitance            0.251 pF   0.230 pF   0.209 pF
 =================================== ========== ========== ==========
 
 The mean arrival is taken as sign-off takes it, behind an sg13g2_buf_4 at the
@@ -117,15 +116,15 @@ pin and midway between the early and late 5% derates. The model's figures
 start from an ideal edge at the pin and carry no derate. An sg13g2_buf_4
 driving the pin adds about 0.22 ns at the slow corner to every sink, so the
 top's own driver moves the balance point. clk_radio reaches its 55 registers
-at 0.344, 0.218 and 0.147 ns on the base and 0.350, 0.224 and 0.153 ns on the
-narrow revision. The base's table is the same as in run 012's views.
+at 0.353, 0.224 and 0.151 ns on the base and 0.356, 0.226 and 0.153 ns on the narrow revision.
 
-In run 013 the clock report gave 2.716 ns for the latest clk_core sink of
-the base at the slow corner on extracted parasitics, with a skew of 0.665 ns
-over every sink, SRAM clock pins included (from 2.051 ns), and sign-off
-measured 0.587 ns over the registers. On the narrow revision the same script
-gave 2.725 ns and 0.541 ns (SRAM clock pins from 2.185 ns), and sign-off
-0.501 ns over the registers.
+In run 019 the clock report gave 2.655 ns for the latest clk_core sink of
+the base at the slow corner on extracted parasitics, with a skew of 0.623 ns
+over every sink, SRAM clock pins included (from 2.120 ns), and sign-off
+measured 0.594 ns over the registers. On the narrow revision the same
+script gave 2.776 ns and 0.555 ns (SRAM clock pins from 2.266 ns), and
+sign-off 0.529 ns over the registers. No SRAM clock pin arrives more
+than 0.6 ns before the latest register (doc/plan.rst, Clock tree).
 
 Timing models
 -------------
@@ -160,9 +159,9 @@ appear in the models as pins without arcs.
 
 A clock-to-output arc holds the latest arrival at the output. Every output
 but srch_ready has a single path from its register, so its arc is exact.
-srch_ready is reached on several paths, and arrives up to 0.296 ns before
-its arc at the fast corner on the base (0.480 ns at typical and 0.813 ns at
-slow), and 0.334, 0.552 and 0.950 ns on the narrow revision (run 013 views).
+srch_ready is reached on several paths, and arrives up to 0.325 ns before
+its arc at the fast corner on the base (0.529 ns at typical and 0.895 ns at
+slow), and 0.357, 0.594 and 1.033 ns on the narrow revision (run 019 views).
 A hold check at the top against srch_ready must allow for that, or be timed
 flat.
 ``make views`` prints this figure for every such output.
@@ -181,7 +180,7 @@ the clock's mean arrival over all three corners together.
 The files are corner independent. Their delays are the same at every corner,
 and the reference register's own arrival is timed at whichever corner reads
 the file. The chosen registers lie within 2 ps of the mean at every corner
-on the base and within 1 ps on the narrow revision (run 013 views), so port
+on the base and on the narrow revision (run 019 views), so port
 slack read with these files can differ from
 sign-off's, which picks its register corner by corner, by at most that. The
 register names belong to one netlist, so each revision has its own pair of
@@ -218,7 +217,8 @@ In scan shift both clocks run at 25 MHz with scan_en and test_mode high, and
 no chain mixes clocks. test_mode bypasses the reset synchronizers, so the
 resets are driven from their pins during test. In functional use scan_en and
 test_mode must be held low. Every chain flushes in simulation (``make
-own-checks``, runs 012 and 013, both revisions).
+own-checks``, runs 012, 013 and 019, both revisions). The spare flops are
+on no chain.
 
 Spare cells
 -----------
@@ -278,14 +278,14 @@ gives 277 VDD and 274 VSS feed points, listed in
 ``signoff/cpc_rx.power.toml`` (``make power-sources``). A top whose straps lie
 elsewhere must have the drop computed again at its own crossings.
 
-In run 013 the base's own drop was 0.29% (3.50 mV) on the worst rail, with
+In run 019 the base's own drop was 0.29% (3.50 mV) on the worst rail, with
 55.5 mW on the workload at the typical corner, on a grid with Metal5 straps
 over the cells as well as over the SRAMs. The drops of the two levels add
 within the 3% per rail, so the chip grid and what feeds it may drop at most
 2.71% (32.5 mV at 1.2 V) down to those crossings. The narrow revision keeps
 the base's strap positions, is fed at 268 VDD and 264 VSS crossings
-(``signoff/cpc_rx_narrow.power.toml``), and dropped 0.14% (1.62 mV) at
-56.0 mW in run 013. Its own share leaves the chip grid 2.86% (34.3 mV).
+(``signoff/cpc_rx_narrow.power.toml``), and dropped 0.21% (2.52 mV) at
+56.1 mW in run 019. Its own share leaves the chip grid 2.79% (33.5 mV).
 
 Keep-outs
 ---------
@@ -318,10 +318,10 @@ are its own.
 * Its feed points are its own, in ``signoff/cpc_rx_narrow.power.toml``.
 
 Its first whole sign-off run, run 012, missed setup by 0.077 ns and our
-skew target. In run 013 it signed off: setup +0.022 ns at the slow corner,
-hold +0.042 ns at the fast corner, clock latency 2.276 ns with 0.501 ns of
-register skew (sign-off), 2.725 ns and 0.541 ns over every sink with the SRAM
-clock pins (our clock script), static drop 0.14%, and the frozen check
-against the base passed. ``make REV=narrow views`` writes its views from
-that database. Its setup margin is the thinner of the two revisions' (base
-+0.129 ns).
+skew target. It signed off in run 013 (release 1.0) and again in run 019
+(release 1.1): setup +0.127 ns at the slow corner, hold +0.043 ns at the
+fast corner, clock latency 2.304 ns with 0.529 ns of register skew
+(sign-off), 2.776 ns and 0.555 ns over every sink with the SRAM clock
+pins (our clock script), static drop 0.21%, and the frozen check against
+the base passed. ``make REV=narrow views`` writes its views from that
+database. The base signed off with +0.048 ns of setup.

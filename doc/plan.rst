@@ -344,7 +344,7 @@ pin strips, and an island in a channel stands in its middle (an east
 channel of 120 um leaves a band of 60 um, a window channel of 250 um one of
 190 um). The lanes between the macro columns and the core edges are 40 and
 50 um wide, too narrow for an island beside a macro, so the port registers
-of the estimate bus there lie up to 170 um from the nearest island. The
+of the estimate bus there lie up to 172 um from the nearest island. The
 check allows 160 um in general, for cells that legalization moves and that
 repair adds after the islands are laid, and 175 um in the lanes.
 

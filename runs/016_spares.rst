@@ -26,11 +26,10 @@ now passes over dont_touch cells (afa15b2). The restart ran through.
 Results
 -------
 
-The islands came through detailed placement, the tree, routing, the routed
-repair and fill with their ties, dont_touch and fixed places intact
-(flow/spare_check.py on the tree databases, both revisions), and
-optimize_mirroring changed no spare cell (0 of 1,316 before and after the
-mirroring stage).
+The islands came through detailed placement and the tree with their ties,
+dont_touch and fixed places intact (flow/spare_check.py on both tree
+databases), and optimize_mirroring changed no spare cell (0 of 1,316 in an
+earlier start of this build, before and after the mirroring stage).
 
 ==================================== =================== ===================
 figure                               base                narrow

@@ -278,3 +278,61 @@ clocks before the clock tree. A dash means the stage was not reached.
      - 0 (DRC deck)
      - 1,055,810 (58.8%)
      - 014_repeat.rst
+   * - 016
+     - afa15b2
+     - routed and filled, both revisions; first spare islands (14 cells);
+       narrow sign-off of structure, equivalence, gate simulation, LVS,
+       routing and electrical: one capacitance miss (309 fF)
+     - +0.05 base, +0.10 narrow (flow's routed report)
+     - 0
+     - +0.04 base, +0.05 narrow
+     - 0
+     - narrow: routing check passes
+     - 1,070,580 base, 1,070,505 narrow (cells less macros)
+     - 016_spares.rst
+   * - 017
+     - da90e04, 0cb578a
+     - routed and filled, both revisions; second spare islands (17 cells);
+       clock report 0.716 ns of skew on the base, over the 0.7 ns limit;
+       stopped in the views
+     - +0.11 base, +0.09 narrow (flow)
+     - 0
+     - +0.04 both (flow)
+     - 0
+     - \-
+     - 1,077,865 base, 1,078,699 narrow (cells less macros)
+     - 017_release.rst
+   * - 018
+     - 612f68c
+     - whole sign-off of both revisions; SRAM clock floor, skew 0.623 and
+       0.555 ns; narrow frozen check failed on an unmatched exception;
+       stopped in DRC
+     - +0.05 base, +0.13 narrow (flow)
+     - 0
+     - +0.04 both (flow)
+     - 0
+     - not finished
+     - 1,077,708 base, 1,078,687 narrow (cells less macros)
+     - 017_release.rst
+   * - 019
+     - f839d98
+     - release 1.1: whole sign-off of the base from a fresh clone,
+       record and release runs
+     - +0.048
+     - 0
+     - +0.040
+     - 0
+     - 0 (DRC deck)
+     - 1,077,708 (57.0%)
+     - 017_release.rst
+   * - 019 narrow
+     - f839d98
+     - release 1.1: whole sign-off of the narrow revision, record and
+       release runs
+     - +0.127
+     - 0
+     - +0.043
+     - 0
+     - 0 (DRC deck)
+     - 1,078,686 (59.4%)
+     - 017_release.rst
