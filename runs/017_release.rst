@@ -193,9 +193,8 @@ four-state run with running clocks and with the clocks stopped during reset
 on the final and the synthesized netlists, the size report, the spare
 check, and the planted faults of each (scan enable open on chain 3, lost
 resets on the memory-clear flag behind srch_ready and on est_valid's flop,
-a lost reset on tpc_valid
-that only the stopped-clock run catches, a removed spare island, a netlist
-trimmed to 30,000 cells). The narrow pin comparison passed and failed on
+a lost reset on tpc_valid that only the stopped-clock run catches, a
+removed spare island, a netlist trimmed to 30,000 cells). The narrow pin comparison passed and failed on
 its moved pin.
 
 Not run in run 019: ``make buffer-faults`` (run on run 016's routed base,
