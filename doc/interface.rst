@@ -345,7 +345,15 @@ After finger 7 of block 31, with S and the detection from the tracker:
   the user's filtered noise from its previous slot
 * the command is up when no burst was detected or ``16 S < target N'``, and
   down otherwise
+* with tpc_hold set, a slot that is not the first after a gap and in which no
+  burst was detected gives the hold code instead of up
 * Nf is replaced by N'.
+
+tpc_hold is bit 8 of parameter register 1, written together with the restart
+target and zero after a core reset. A status clear leaves it as it is. Hold
+(01) tells the transmitter to repeat the user's last command. With tpc_hold
+clear the field is only ever 11 or 00. Release 1.1 has no tpc_hold: it
+ignores bit 8 and never gives 01.
 
 The TPC word leaves on tpc_valid for one cycle. It must reach the pins within
 16 cycles of the dump of finger 7 of block 31 (in the design it takes fewer).
@@ -359,7 +367,7 @@ bits      field
 ========= ================================================
 [15:8]    user
 [7:4]     slot in the user's frame (0 to 14)
-[3:2]     TPC field: 11 up, 00 down
+[3:2]     TPC field: 11 up, 00 down, 01 hold
 [1]       burst detected
 [0]       first slot after a gap
 ========= ================================================
@@ -451,7 +459,7 @@ opcode packet         index  payload   effect
 ====== ============== ====== ========= ===================================================
 0x01   user config    user   6 words   DTX pattern, frame offset, code number and code state
 0x02   pilot pattern  slot   1 word    [7:0] pilot bits of symbols 0 to 7 of slot 0..14
-0x03   parameter      reg    1 word    0 SIR target [7:0], 1 restart target [7:0],
+0x03   parameter      reg    1 word    0 SIR target [7:0], 1 restart target [7:0] and tpc_hold [8],
                                        2 detection threshold [21:0], 3 tracking threshold [15:0]
 0x04   status request        none      queue a status word
 0x05   status clear          none      clear the sticky bits and the counters

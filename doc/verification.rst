@@ -40,7 +40,7 @@ that meets it. The checked cases are listed below.
   entry, when the outcome would depend on their order.
 * A controller or path-report write near the decision, fetch or end of pilot
   of the same user, or near a period boundary (256 cycles of slack for
-  ``ctl_ready``).
+  ``ctl_ready``), and a parameter write near the end of pilot of any user.
 * A status request within eight cycles of a period boundary, in a period with
   refusals, or next to a counted event.
 * A queue outcome that differs between a word leaving one or two cycles after
@@ -155,11 +155,14 @@ resets      core and radio reset alone at each cycle of a word's crossing    R6,
             write; after the last clear a user with paths and no
             configuration and one with a configuration and no paths stay
             silent, and four earlier users return bit-exact with cleared
-            estimates once configured again
+            estimates once configured again; tpc_hold cleared by the last
+            core reset (see TPC hold cases)
 track       a path stepping from 126 to 128 half-chips and back to 127, one  R7
             from 258 to 256, tracker steps past both ends of the span, a
             report at 600 half-chips, and a user that returns after a gap
-            with its old estimates
+            with its old estimates; two users that burst without a signal,
+            with tpc_hold set, kept through a status clear and cleared
+            again (see TPC hold cases)
 codewrite   a user config write that changes the code in 24 consecutive      R8, R17
             periods, its last word at each cycle from 12 before to 11 after
             the sweep's read of that user; then a state one block behind,
@@ -187,11 +190,54 @@ realign     eight users of one slot phase burst one slot in four; a drift    R16
 Every run also ends with a status request, so the counters and the block
 number are compared at least once in each.
 
+TPC hold cases
+--------------
+
+Release 1.2 adds tpc_hold, bit 8 of parameter register 1. Its cases are placed
+in the track and resets runs of release 1.2's bench, which eco/tpc_hold.patch
+makes from release 1.1's (doc/plan.rst, Release 1.2). Release 1.1's bench
+and cases pass unchanged on release 1.2's RTL, where tpc_hold stays clear,
+and release 1.2's track run fails on release 1.1's RTL at its fifth TPC word
+(``got 180c expected 1804``, the hold code missing). In track, tpc_hold is set with the settings
+before the arming. Users 24 and 27 have paths and burst by their pattern, but
+they never transmit, so none of their slots is detected. A status clear
+follows in period 47, and register 1 is written again with bit 8 clear in
+period 125, between the pilot ends in blocks 115 and 123. In resets, register
+1 is written with bit 8 set before the last core reset, and the settings after
+that reset leave register 1 out, so the restart target is also 0. The four
+traffic users stop transmitting at block 84 and burst one more slot.
+
+Each case is named by the block in which its slot's pilot field ends, counted
+from the arming:
+
+====== ============= ===== ============================================ =====
+run    users         block slot, tpc_hold                               field
+====== ============= ===== ============================================ =====
+track  20            75    first, detected, set                         00
+track  22, 24        75    first, not detected, set                     11
+track  27            83    first, not detected, set                     11
+track  20            115   continued, detected, set                     11
+track  24            115   continued, not detected, set and kept by the 01
+                           status clear
+track  27            123   continued, not detected, cleared by a write  11
+resets 8, 17, 30, 31 115   continued, not detected, cleared by the core 11
+                           reset
+====== ============= ===== ============================================ =====
+
+User 20's detected slot in block 115 must be up. A detected slot that is down
+gives 00 with or without a hold code, so it can't show a hold code that
+ignores the detection. The generator checks every word of the table, and it
+stops when a change to a run moves one of them. It was seen to stop with a
+model that gives the hold code in first slots too, and with one that keeps
+tpc_hold through a core reset.
+
 Results
 -------
 
-Verilator 5.046 with ``--binary --timing``, against the kit's behavioural SRAM
-models and a small model of ``sg13g2_slgcp_1``, on this machine. The times
+Release 1.2's bench on its RTL, with Verilator 5.046 and ``--binary
+--timing``, against the kit's behavioural SRAM models and a small model of
+``sg13g2_slgcp_1``, on this machine. Release 1.1's bench differs only in the
+resets run, which was 548,164 cycles long. The times
 vary with the load on the machine.
 
 =========== ======= ====== ======= ============================================
@@ -205,18 +251,19 @@ slip        244,264 2.1 s  pass    tpc_latency_cycles 12
 swap        229,928 2.3 s  pass    tpc_latency_cycles 12
 frame       211,496 2.2 s  pass    tpc_latency_cycles 12
 holdoff     156,200 1.6 s  pass
-track       277,032 2.1 s  pass    tpc_latency_cycles 12
+track       277,032 2.0 s  pass    tpc_latency_cycles 12
 codewrite   197,160 2.2 s  pass    tpc_latency_cycles 12
 overload    197,160 2.8 s  pass    tpc_latency_cycles 12
-resets      548,164 5.4 s  pass    tpc_latency_cycles 12
+resets      630,084 5.3 s  pass    tpc_latency_cycles 12
 realign     438,824 5.3 s  pass    tpc_latency_cycles 12
 =========== ======= ====== ======= ============================================
 
-The set takes 23 to 32 seconds together. Every estimate, status and TPC word
-matches the model, and no deviation from the interface specification has been
-seen. The checks were each seen to fail on a corrupted copy of a case (one
-bit of an estimate, status or TPC word, a missing word, a TPC dump edge, a
-latency and a slot window).
+The set takes 23 to 33 seconds together. The tpc_hold cases add about a
+second, most of it in the 40 periods added to the resets run. Every estimate,
+status and TPC word matches the model, and no deviation from the interface
+specification has been seen. The checks were each seen to fail on a corrupted
+copy of a case (one bit of an estimate, status or TPC word, a missing word, a
+TPC dump edge, a latency and a slot window).
 
 The runs added for the second plan reading were each seen to fail on a copy of
 the RTL with one fault, while the committed RTL passes:
@@ -240,11 +287,41 @@ estimate history not written during the clear                       resets
 a controller write-back lost to a code fetch is not repeated        codewrite
 =================================================================== ==========
 
+The tpc_hold faults below are patches in ``eco/faults``, made against the
+patched copy of the RTL in build/eco/src. signoff/cpc_rx_eco.toml lists each
+as a [[fault]] that must fail the bench, so sign-off plants them in every
+run of that configuration, CI's included. Each was also seen to fail the
+bench in a copy of the project before they were listed:
+
+=================================================================== ==========
+fault in the copy                                                   run fails
+=================================================================== ==========
+tpc_hold stuck at 0 in the TPC field (``tpc_hold_stuck_0``)         track
+tpc_hold stuck at 1 in the TPC field (``tpc_hold_stuck_1``)         track,
+                                                                    resets
+hold code also in a first slot (``hold_in_first_slot``)             track
+hold code also in a detected slot (``hold_when_detected``)          track
+hold given as 10 (``hold_code_on_bit_2``)                           track
+tpc_hold kept through a core reset (``tpc_hold_not_reset``)         resets
+tpc_hold cleared by a status clear (``tpc_hold_status_clear``)      track
+tpc_hold taken from bit 9 (``tpc_hold_from_bit_9``)                 track
+tpc_hold set by register 1 but never cleared                        track
+(``tpc_hold_never_cleared``)
+tpc_hold written by register 0 (``tpc_hold_in_register_0``)         track
+tpc_hold written by every parameter packet                          track
+(``tpc_hold_any_register``)
+=================================================================== ==========
+
+On release 1.1's RTL the track run fails at user 24's word in block 115
+(``TPC word 5: got 180c expected 1804``), and the other eleven runs pass.
+The release 1.1 testbench and cases, which never set bit 8, pass on the 1.2
+RTL.
+
 The realign generator stops with an error when a user has no results after
 the realignment, as it did with a model whose sweep steps every state on by
 one block whatever its block number.
 
-Coverage over all runs is 99.7% of lines (1,240 of 1,244) and 98.5% of
+Coverage over all runs is 99.7% of lines (1,242 of 1,246) and 98.5% of
 branches (518 of 526). Left out are the counters' saturation, the period
 counter's wrap from 599 to 0 (see below), ``test_mode`` in the reset
 synchronizer, a scheduler write to the second table half that meets an engine

@@ -1,0 +1,12 @@
+deliberate test bug: tpc_hold keeps its value through a core reset
+
+--- a/build/eco/src/rtl/ctl_decode.sv
++++ b/build/eco/src/rtl/ctl_decode.sv
+@@ -344,7 +344,6 @@
+   always_ff @(posedge restart_target_clk or negedge rst_n) begin
+     if (!rst_n) begin
+       restart_target <= '0;
+-      tpc_hold       <= 1'b0;
+     end else begin
+       restart_target <= ctl_data[7:0];
+       tpc_hold       <= ctl_data[8];
