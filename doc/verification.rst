@@ -449,7 +449,11 @@ four-state      Icarus from an all-unknown start, both resets held for eight
                 ``tpc_valid``) must be low in every cycle of the reset and never
                 X or Z after it, data outputs may be X only while their valid is
                 low, and finger, combined-symbol, status and TPC words must all
-                be seen; run on the synthesized and the final netlist
+                be seen; run on the synthesized and the final netlist with
+                running clocks, with both clocks stopped through the reset, and
+                up to cycle 512 with the clocks stopped and ``test_mode`` high,
+                so that the core leaves its reset without the synchronizers' two
+                clock edges
 size report     logic cells of the synthesized netlist (buffers, ties, fillers,
                 decaps and antenna cells apart) against the corrected plan of
                 about 36,000 within 10%, and the SRAM count against 11

@@ -1,7 +1,7 @@
 # Own checks: scan shift, four-state reset and size, each with a planted fault
 
-.PHONY: placed-netlist scan-shift xcheck xcheck-stopped size-report scan-shift-fault xcheck-fault \
-  xcheck-fault-est xcheck-stopped-fault size-report-fault verify-faults own-checks
+.PHONY: placed-netlist scan-shift xcheck xcheck-stopped xcheck-bypass size-report scan-shift-fault xcheck-fault \
+  xcheck-fault-est xcheck-stopped-fault xcheck-bypass-fault size-report-fault verify-faults own-checks
 
 # Each revision keeps its own results
 VERIFY := build/verify/$(notdir $(BUILD))
@@ -47,6 +47,12 @@ xcheck-stopped: $(SIM_MODELS)/sg13g2_stdcell.v
 	$(call check,xcheck_stopped_$(NETLIST_NAME),python3 verify/xcheck.py $(NETLIST) $(SIM_MODELS) $(VERIFY)/xcheck \
 	  stopped_$(NETLIST_NAME) clocks-stopped)
 
+# Short run with the clocks stopped and test_mode high, which bypasses the
+# reset synchronizers
+xcheck-bypass: $(SIM_MODELS)/sg13g2_stdcell.v
+	$(call check,xcheck_bypass_$(NETLIST_NAME),python3 verify/xcheck.py $(NETLIST) $(SIM_MODELS) $(VERIFY)/xcheck \
+	  bypass_$(NETLIST_NAME) reset-bypass)
+
 size-report:
 	$(call check,size_report,python3 verify/size_report.py $(BUILD)/1_synth.v doc/plan.rst $(BUILD)/reports/1_synth_units.txt)
 
@@ -91,6 +97,22 @@ xcheck-stopped-fault: $(SIM_MODELS)/sg13g2_stdcell.v
 	  || { echo "xcheck_stopped_fault_$(NETLIST_NAME): failed for another reason than tpc_valid unknown in the reset"; \
 	       exit 1; }
 
+# tpc_step[4], in front of the tpc_valid flop, loads tpc_step[3] at the two
+# edges in which the synchronizers still hold the core in reset, so with its
+# reset tied inactive the stopped-clock run passes. With the synchronizers
+# bypassed tpc_valid must be unknown after the release.
+xcheck-bypass-fault: $(SIM_MODELS)/sg13g2_stdcell.v
+	@mkdir -p $(XCHECK_FAULTS)
+	@python3 tests/faults/unreset_flop.py $(NETLIST) tpc_valid "sir_tpc.tpc_step[4]" \
+	  $(XCHECK_FAULTS)/unreset_tpc_step_$(NETLIST_NAME).v 2
+	$(call must_fail,xcheck_bypass_fault_$(NETLIST_NAME),python3 verify/xcheck.py \
+	  $(XCHECK_FAULTS)/unreset_tpc_step_$(NETLIST_NAME).v $(SIM_MODELS) $(XCHECK_FAULTS) \
+	  bypass_unreset_tpc_step_$(NETLIST_NAME) reset-bypass,xcheck)
+	@grep -q "FAIL.*control outputs unknown from cycle [0-9]* (tpc_valid)" \
+	  $(FAULTS)/xcheck_bypass_fault_$(NETLIST_NAME).log \
+	  || { echo "xcheck_bypass_fault_$(NETLIST_NAME): failed for another reason than tpc_valid unknown after the release"; \
+	       exit 1; }
+
 size-report-fault:
 	@mkdir -p $(FAULTS)
 	@python3 tests/faults/resize_netlist.py $(BUILD)/1_synth.v 33000 $(FAULTS)/synth_33000.v
@@ -115,6 +137,8 @@ own-checks:
 	            "xcheck_1_synth xcheck NETLIST=$(BUILD)/1_synth.v" \
 	            "xcheck_stopped_$(NETLIST_NAME) xcheck-stopped NETLIST=$(NETLIST)" \
 	            "xcheck_stopped_1_synth xcheck-stopped NETLIST=$(BUILD)/1_synth.v" \
+	            "xcheck_bypass_$(NETLIST_NAME) xcheck-bypass NETLIST=$(NETLIST)" \
+	            "xcheck_bypass_1_synth xcheck-bypass NETLIST=$(BUILD)/1_synth.v" \
 	            "size_report size-report" \
 	            "scan_shift_fault scan-shift-fault NETLIST=$(NETLIST)" \
 	            "xcheck_fault_$(NETLIST_NAME) xcheck-fault NETLIST=$(NETLIST)" \
@@ -123,6 +147,8 @@ own-checks:
 	            "xcheck_fault_est_1_synth xcheck-fault-est NETLIST=$(BUILD)/1_synth.v" \
 	            "xcheck_stopped_fault_$(NETLIST_NAME) xcheck-stopped-fault NETLIST=$(NETLIST)" \
 	            "xcheck_stopped_fault_1_synth xcheck-stopped-fault NETLIST=$(BUILD)/1_synth.v" \
+	            "xcheck_bypass_fault_$(NETLIST_NAME) xcheck-bypass-fault NETLIST=$(NETLIST)" \
+	            "xcheck_bypass_fault_1_synth xcheck-bypass-fault NETLIST=$(BUILD)/1_synth.v" \
 	            "spare_check spare-check" \
 	            "spare_check_fault spare-check-fault" \
 	            "size_report_fault size-report-fault"; do \

@@ -51,6 +51,18 @@ module xcheck_tb;
   // its D input during the reset
   bit clocks_stopped = $test$plusargs("clocks_stopped");
 
+  // With +reset_bypass test_mode is high for the whole run, so the core
+  // leaves its reset at the release itself rather than two clock edges later.
+  // A flop that has lost its reset then keeps its unknown start even where
+  // those two edges would load it from flops still held in reset.
+  bit reset_bypass = $test$plusargs("reset_bypass");
+
+  integer last_cycle;
+
+  initial
+    if (!$value$plusargs("last_cycle=%d", last_cycle))
+      last_cycle = LAST_CYCLE;
+
   wire ctl_ready, srch_ready, est_valid, tpc_valid;
   wire [95:0] est_data;
   wire [15:0] tpc_data;
@@ -76,7 +88,7 @@ module xcheck_tb;
     .tpc_valid   (tpc_valid),
     .tpc_data    (tpc_data),
     .scan_en     (1'b0),
-    .test_mode   (1'b0),
+    .test_mode   (reset_bypass),
     .scan_in     (8'b0),
     .scan_out    (scan_out)
   );
@@ -357,7 +369,7 @@ module xcheck_tb;
 
       // A run with an unknown control output stops there, and at cycle 0 for
       // one that was unknown in the reset
-      if (cycle == LAST_CYCLE || control_x > 0 || reset_unknown != 4'b0)
+      if (cycle == last_cycle || control_x > 0 || reset_unknown != 4'b0)
         finish_run;
     end
   end
@@ -365,7 +377,7 @@ module xcheck_tb;
   task automatic finish_run;
     begin
       $display("xcheck_tb: cycles %0d of %0d control_x %0d first_control_x %0d reset_not_low %0d ready %0d request %0d status %0d unknown %b",
-               cycle, LAST_CYCLE, control_x, first_control_x, reset_not_low, ready_cycle, request_cycle,
+               cycle, last_cycle, control_x, first_control_x, reset_not_low, ready_cycle, request_cycle,
                status_cycle, first_unknown);
       $display("xcheck_tb: ctl %0d of %0d srch %0d of %0d samples %0d users %0d",
                ctl_index, ctl_count, srch_index, srch_count, sample_count, USERS);
@@ -374,8 +386,8 @@ module xcheck_tb;
       $display("xcheck_tb: tpc_valid %0d tpc_data_x %0d first_tpc %0d detected %0d up %0d",
                tpc_valid_cycles, tpc_data_x, first_tpc, tpc_detected, tpc_up);
       $display("xcheck_tb: last_status %h", last_status);
-      $display("xcheck_tb: clocks_stopped %0d reset_edges %0d reset_samples %0d reset_unknown %b",
-               clocks_stopped, reset_edges, reset_samples, reset_unknown);
+      $display("xcheck_tb: clocks_stopped %0d reset_bypass %0d reset_edges %0d reset_samples %0d reset_unknown %b",
+               clocks_stopped, reset_bypass, reset_edges, reset_samples, reset_unknown);
       $finish;
     end
   endtask
