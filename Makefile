@@ -97,6 +97,12 @@ $(BUILD)/4_2_spares.odb: $(BUILD)/4_2_spares.stamp
 	$(call run,4_2_spares,env IN_DB=$(BUILD)/4_1_global_place.odb OUT_DB=$@ $(OPENROAD_PYTHON) flow/spares.py)
 	@grep -E "^spares: ([0-9]+ islands|farthest)" $(LOGS)/4_2_spares.log
 
+# Mirroring in a session of its own: $(call mirror,LOG,IN_DB)
+define mirror
+	$(call run,$(1),env IN_DB=$(2) OUT_DB=$@ $(OPENROAD) flow/mirror.tcl)
+	@grep -E "DPL-002[0-3]" $(LOGS)/$(1).log
+endef
+
 # Repair and detailed placement
 PLACE_INPUTS := $(BUILD)/4_2_spares.odb $(PLATFORM) $(CONSTRAINTS) flow/detail_place.tcl flow/mirror.tcl flow/sram_buffers.tcl flow/settings/place.tcl
 $(BUILD)/4_place.stamp: $(BUILD)/4_2_spares.odb FORCE
@@ -104,8 +110,7 @@ $(BUILD)/4_place.stamp: $(BUILD)/4_2_spares.odb FORCE
 $(BUILD)/4_place.odb: $(BUILD)/4_place.stamp
 	$(call run,4_3_detail_place,env IN_DB=$(BUILD)/4_2_spares.odb OUT_DB=$(BUILD)/4_3_unmirrored.odb $(OPENROAD) flow/detail_place.tcl)
 	@grep -E "^(worst slack|tns|Design area)" $(LOGS)/4_3_detail_place.log
-	$(call run,4_4_mirror,env IN_DB=$(BUILD)/4_3_unmirrored.odb OUT_DB=$@ $(OPENROAD) flow/mirror.tcl)
-	@grep -E "DPL-002[0-3]" $(LOGS)/4_4_mirror.log
+	$(call mirror,4_4_mirror,$(BUILD)/4_3_unmirrored.odb)
 
 # Clock tree, SRAM clock pins on it, setup and hold repair
 CTS_INPUTS := $(BUILD)/4_place.odb $(PLATFORM) $(CONSTRAINTS) flow/cts.tcl flow/mirror.tcl flow/gate_clock.tcl flow/sram_clock.tcl flow/clock_leaves.tcl \
@@ -115,8 +120,7 @@ $(BUILD)/5_cts.stamp: $(BUILD)/4_place.odb FORCE
 $(BUILD)/5_cts.odb: $(BUILD)/5_cts.stamp
 	$(call run,5_cts,env IN_DB=$(BUILD)/4_place.odb OUT_DB=$(BUILD)/5_1_cts_unmirrored.odb $(OPENROAD) flow/cts.tcl)
 	@grep -E "^(after|worst slack|tns|hold buffers)" $(LOGS)/5_cts.log
-	$(call run,5_2_mirror,env IN_DB=$(BUILD)/5_1_cts_unmirrored.odb OUT_DB=$@ $(OPENROAD) flow/mirror.tcl)
-	@grep -E "DPL-002[0-3]" $(LOGS)/5_2_mirror.log
+	$(call mirror,5_2_mirror,$(BUILD)/5_1_cts_unmirrored.odb)
 
 # Insertion and skew over every sink at the slow corner; the limits can be
 # lowered with CLOCK_INSERTION_LIMIT and CLOCK_SKEW_LIMIT

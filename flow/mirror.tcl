@@ -15,5 +15,4 @@ set_thread_count $thread_count
 read_db $::env(IN_DB)
 optimize_mirroring
 check_placement -verbose
-global_connect
 write_db $::env(OUT_DB)
