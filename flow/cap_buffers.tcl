@@ -8,48 +8,13 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set added 0
 
-# Every line of the report is read, and the pins read must come to
-# OpenSTA's own count
-sta::redirect_string_begin
-set report_failed [catch { report_check_types -max_capacitance -violators } message]
-set violators [sta::redirect_string_end]
-if {$report_failed} {
-  error "max capacitance report failed: $message"
-}
-set number {-?[0-9]+(?:\.[0-9]+)?}
-set nets {}
-set pin_count 0
-set line_number 0
-foreach line [split $violators "\n"] {
-  incr line_number
-  if {[regexp {^(|max capacitance|Pin +Limit +Cap +Slack|-+)$} $line]} continue
-  if {![regexp "^(\\S+) +$number +$number +$number \\(VIOLATED\\)$" $line -> pin_name]} {
-    error "max capacitance report line $line_number not understood: '$line'"
-  }
-  incr pin_count
-  set pin [get_pins -quiet $pin_name]
-  if {$pin eq "" && [$block findBTerm $pin_name] ne "NULL"} {
-    puts "cap buffers: port $pin_name over its limit, left unbuffered"
-    continue
-  }
-  if {[llength $pin] != 1} {
-    error "max capacitance report line $line_number names no single pin or port: '$pin_name'"
-  }
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net eq ""} {
-    error "max capacitance violator $pin_name is on no net"
-  }
-  dict set nets [get_full_name $net] 1
-}
-set engine_count [sta::max_capacitance_violation_count]
-if {$pin_count != $engine_count} {
-  error "max capacitance report names $pin_count pins, OpenSTA counts $engine_count violators"
-}
+source flow/check_report.tcl
+set nets [violating_nets max_capacitance]
 
 # The loads beyond half the farthest one's distance go behind a buffer a
 # third of the way out to them, which leaves the driver the near loads and
 # a short wire
-foreach net_name [dict keys $nets] {
+foreach net_name $nets {
   set db_net [$block findNet $net_name]
   if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL" || [$db_net isDoNotTouch]} continue
   set driver NULL

@@ -7,49 +7,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set added 0
 
-# OpenSTA counts the slew violators but names them only in its report, so
-# every line of the report must be read and the pins read must come to its
-# count. with_output_to_variable would swallow an error of the report.
-sta::redirect_string_begin
-set report_failed [catch { report_check_types -max_slew -violators } message]
-set violators [sta::redirect_string_end]
-if {$report_failed} {
-  error "max slew report failed: $message"
-}
-set number {-?[0-9]+(?:\.[0-9]+)?}
-set nets {}
-set pin_count 0
-set line_number 0
-foreach line [split $violators "\n"] {
-  incr line_number
-  if {[regexp {^(|max slew|Pin +Limit +Slew +Slack|-+)$} $line]} continue
-  if {![regexp "^(\\S+) +$number +$number +$number \\(VIOLATED\\)$" $line -> pin_name]} {
-    error "max slew report line $line_number not understood: '$line'"
-  }
-  incr pin_count
-
-  # Nets with a port are never buffered here
-  set pin [get_pins -quiet $pin_name]
-  if {$pin eq "" && [$block findBTerm $pin_name] ne "NULL"} {
-    puts "slew buffers: port $pin_name over its limit, left unbuffered"
-    continue
-  }
-  if {[llength $pin] != 1} {
-    error "max slew report line $line_number names no single pin or port: '$pin_name'"
-  }
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net eq ""} {
-    error "max slew violator $pin_name is on no net"
-  }
-  dict set nets [get_full_name $net] 1
-}
-set engine_count [sta::max_slew_violation_count]
-if {$pin_count != $engine_count} {
-  error "max slew report names $pin_count pins, OpenSTA counts $engine_count violators"
-}
+source flow/check_report.tcl
+set nets [violating_nets max_slew]
 
 # Buffers
-foreach net_name [dict keys $nets] {
+foreach net_name $nets {
   set db_net [$block findNet $net_name]
   if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL" || [$db_net isDoNotTouch] || [llength [$db_net getBTerms]]} continue
   set driver NULL
