@@ -383,6 +383,82 @@ database to these rules: contents and ties of each island, its shape and
 keep-outs, fixed places, open outputs, and the reach. The floorplan check
 in CI runs the same rules on the stage's output.
 
+Release 1.2: TPC hold in metal
+------------------------------
+
+Release 1.2 adds tpc_hold (doc/interface.rst, SIR and TPC) to release 1.1
+after its base layers are made, so the change goes in by metal and via
+masks alone. Release 1.1's RTL, bench and flow stay as they are, and make
+still rebuilds its two databases from them. The change to the RTL, the
+model, the case generator and the bench is one patch, eco/tpc_hold.patch,
+which make applies to a copy of those files in build/eco/src. The
+synthesis of that copy is the reference of the equivalence check, and the
+copy's design file is the one that sign-off's RTL checks and benches read.
+We keep the patch rather than move rtl/ on because 1.1 is the database
+that the metal change is laid on: its sources must keep building it byte
+for byte, and a reader sees the whole functional change in one file.
+
+In release 1.1, synthesis merged tpc_data[3] and tpc_data[2] into one flop
+(u_sir_tpc.tpc_data[3]), which drives both output buffers. Bit 3 now
+differs from bit 2, so the change needs two flops and a little logic:
+
+============== ================= ==================================================
+new cell       function          connections
+============== ================= ==================================================
+hold flop      tpc_hold          D from ctl_data[8], the restart target's gated
+                                 clock, the core reset, scan enable
+nor2           no burst, later   tpc_first, detected
+nand2          not hold          tpc_hold, the nor2
+inv            not loading       u_sir_tpc.tpc_step[4]
+or2            keep bit 3        the nand2, the inverter
+and2           bit 3 next state  the old next state of tpc_data[3], the or2
+mux2           bit 2 next state  the old next state, or the bit 2 flop itself
+                                 while not loading (select from the inverter)
+bit 2 flop     tpc_data[2]       the mux2, clk_core, the core reset, scan enable;
+                                 drives the tpc_data[2] output buffer
+============== ================= ==================================================
+
+The old next state of tpc_data[3] equals the new command bit whenever
+tpc_step[4] loads the register and the register's own value otherwise. The
+AND keeps that value except in a loading cycle with the hold code, so bit 3
+gets one gate more on its path, which had 1.10 ns of setup slack at the slow
+corner in run 019. Bit 2 has its own flop again, loaded through the mux as
+synthesis would give it. tpc_step[4] loads only the inverter, since its
+nets have room for one more load at most.
+
+The stage (flow/eco_tpc_hold.py, then flow/metal_route.sh) finds every net
+by its RTL name or by a pin of a register named in the RTL, and takes the
+nearest free spare cells: the bit 2 flop and the gates come from the island
+nearest tpc_data[3], the hold flop from the island nearest the restart
+target registers. The hold flop takes the restart target's gated clock
+because it is written by the same packet. It needs no enable mux, and the
+equivalence check proves the gate as an enable, as for the other parameter
+registers. Both new flops go on a scan chain by metal, each right next to a
+register of its own clock in the chain (a restart target register, and
+tpc_data[3]), so that the chains stay full and the new shift paths have the
+skew of links that exist already. Both land on chain 1, which grows from
+1,218 to 1,220 flops in both revisions.
+
+Liberty's fanout limit of 8 holds on every net, clocks included, and most
+nets near tpc_data[3] are full: its clock leaf, its reset and scan enable
+nets and tpc_step[4] each drive 8 loads. So every new load goes on the
+nearest net that carries the same signal and has room: another leaf of the
+same clock tree, another net of the reset or scan enable buffer tree, or a
+buffered copy of the register output. The stage stops where no such net
+exists, and checks the fanout of every net it changed.
+
+Every net keeps the wires it has. A net that gives up a pin loses only the
+stub that led to it (flow/wire_edit.py cuts the paths left open and
+shortens a segment to its last contact). A net that gains a pin gets a
+branch from the new pin to its nearest existing pin, and the new nets are
+routed whole. The routes use Metal1 to Metal3 alone, in a scratch session
+where every other net stands as fixed shapes, and are spliced into the
+database, so that no wire above Metal3 changes. No cell is added, moved or
+resized, fill included. [frozen] in signoff/cpc_rx_eco.toml and
+signoff/cpc_rx_narrow_eco.toml holds each 1.2 database to its 1.1 final
+database with base_layers, pins, pin order and outline, and lists the
+layers that stay unchanged.
+
 Flow
 ----
 

@@ -1,7 +1,9 @@
 # Picture of a placed database, cells coloured by unit and macros in grey,
 # run as: openroad -python -exit flow/layout_png.py (IN_DB, OUT_PNG); with
-# GRID=1 the Metal5 and TopMetal1 supply straps are drawn over the cells, and
-# with SPARES=1 each spare island is marked by a red square
+# GRID=1 the Metal5 and TopMetal1 supply straps are drawn over the cells,
+# with SPARES=1 each spare island is marked by a red square, and with
+# ECO_NETS (a metal fix's list of nets) the wires of those nets are drawn in
+# green and the picture shows only the area around them
 import os
 import struct
 import zlib
@@ -32,17 +34,34 @@ design = Design(tech)
 design.readDb(os.environ["IN_DB"])
 block = design.getBlock()
 die = block.getDieArea()
+
+# Wires of a metal fix's nets, and the area around them
+fix_shapes = []
+if os.environ.get("ECO_NETS"):
+    import sys
+    sys.path.insert(0, os.path.dirname(__file__))
+    import wire_edit
+    with open(os.environ["ECO_NETS"]) as listing:
+        names = [line.split()[1] for line in listing if line.strip()]
+    for name in names:
+        net = block.findNet(name)
+        for path in wire_edit.elements(net.getWire()) or []:
+            fix_shapes += [box for _, box in wire_edit.shapes(path)]
+    margin = int(60 * block.getDbUnitsPerMicron())
+    die = odb.Rect(min(box[0] for box in fix_shapes) - margin, min(box[1] for box in fix_shapes) - margin,
+                   max(box[2] for box in fix_shapes) + margin, max(box[3] for box in fix_shapes) + margin)
 scale = width / die.dx()
 height = int(die.dy() * scale) + 1
 image = numpy.full((height, width, 3), 255, dtype=numpy.uint8)
 
 
 def paint(box, colour):
-    x0 = int((box.xMin() - die.xMin()) * scale)
-    x1 = max(x0 + 1, int((box.xMax() - die.xMin()) * scale))
-    y0 = int((die.yMax() - box.yMax()) * scale)
-    y1 = max(y0 + 1, int((die.yMax() - box.yMin()) * scale))
-    image[y0:y1, x0:x1] = colour
+    x0 = max(0, int((box.xMin() - die.xMin()) * scale))
+    x1 = min(width, max(x0 + 1, int((box.xMax() - die.xMin()) * scale)))
+    y0 = max(0, int((die.yMax() - box.yMax()) * scale))
+    y1 = min(height, max(y0 + 1, int((die.yMax() - box.yMin()) * scale)))
+    if x0 < x1 and y0 < y1:
+        image[y0:y1, x0:x1] = colour
 
 
 for inst in block.getInsts():
@@ -89,6 +108,11 @@ if os.environ.get("SPARES") == "1":
         y = (min(b.yMin() for b in boxes) + max(b.yMax() for b in boxes)) // 2
         paint(odb.Rect(x - marker, y - marker, x + marker, y + marker), (220, 0, 0))
         paint(odb.Rect(x - marker // 2, y - marker // 2, x + marker // 2, y + marker // 2), (255, 255, 255))
+
+# A metal fix's wires, two pixels wide at least
+for box in fix_shapes:
+    pad = int(1 / scale)
+    paint(odb.Rect(box[0] - pad, box[1] - pad, box[2] + pad, box[3] + pad), (0, 170, 0))
 
 # Die outline
 image[0, :] = 0

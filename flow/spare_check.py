@@ -1,4 +1,5 @@
 """Spare-cell islands held to their settings: contents, ties, isolation and reach."""
+import csv
 import fnmatch
 import math
 import os
@@ -11,9 +12,10 @@ def spare_name(name):
     return name.startswith(PREFIX)
 
 
-def check_spares(block, settings, fail, final=False, table=None):
+def check_spares(block, settings, fail, final=False, table=None, taken=()):
     """Appends each fault through fail() and, given a list, one line per
-    island to table; returns the summary line."""
+    island to table; returns the summary line. The cells named in taken
+    serve a metal fix and are held to that instead."""
     dbu = block.getDbUnitsPerMicron()
     words = settings.words("spare_cells")
     contents = {words[index]: (words[index + 1], int(words[index + 2])) for index in range(0, len(words), 3)}
@@ -41,6 +43,23 @@ def check_spares(block, settings, fail, final=False, table=None):
         fail("no spare cells")
         return "spares: none"
 
+    # A fix takes cells out of an island, and a tie cell whose loads it took
+    # all is left open
+    taken = set(taken)
+    used = {name.split("_")[1] for name in taken}
+    for name in sorted(taken):
+        inst = block.findInst(name)
+        if inst is None or not spare_name(name):
+            fail(f"taken cell {name} is not a spare cell")
+            continue
+        outputs = [iterm.getNet() for iterm in inst.getITerms() if iterm.isOutputSignal()]
+        if not any(net is not None and any(other.isInputSignal() for other in net.getITerms()) for net in outputs):
+            fail(f"taken cell {name} drives nothing")
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if iterm.isInputSignal() and (net is None or net.getName().startswith(PREFIX)):
+                fail(f"taken cell {name} has {iterm.getMTerm().getName()} on {net.getName() if net else 'nothing'}")
+
     types = {}
     for island, members in sorted(islands.items()):
         found = {}
@@ -55,6 +74,8 @@ def check_spares(block, settings, fail, final=False, table=None):
                 fail(f"{inst.getName()} is {inst.getPlacementStatus()}, not fixed")
             if not inst.isPlaced():
                 fail(f"{inst.getName()} is not placed")
+            if inst.getName() in taken:
+                continue
 
             # Inputs on a tie of the same island, outputs open
             for iterm in inst.getITerms():
@@ -69,9 +90,11 @@ def check_spares(block, settings, fail, final=False, table=None):
                         fail(f"{inst.getName()}/{term.getName()} drives {net.getName()}")
                     continue
                 if net is None:
-                    fail(f"{inst.getName()}/{term.getName()} is open")
+                    if not (function in tie_masters and island in used):
+                        fail(f"{inst.getName()}/{term.getName()} is open")
                     continue
-                others = [other.getInst().getName() for other in net.getITerms()]
+                others = [other.getInst().getName() for other in net.getITerms()
+                          if other.getInst().getName() not in taken]
                 if list(net.getBTerms()) or not all(other.startswith(f"{PREFIX}{island}_") for other in others):
                     fail(f"net {net.getName()} of {inst.getName()} reaches beyond island {island}")
                 if term.getIoType() == "INPUT":
@@ -120,7 +143,9 @@ def check_spares(block, settings, fail, final=False, table=None):
     # The lanes lie between the macro columns and the core edges
     lane_west = min(m.xMin() for m in macros) if macros else core.xMin()
     lane_east = max(m.xMax() for m in macros) if macros else core.xMax()
+    free_centres = [centre for (island, _), centre in zip(sorted(islands.items()), centres) if island not in used]
     farthest = (0.0, None)
+    farthest_free = (0.0, None)
     over = (0.0, None)
     for inst in block.getInsts():
         master = inst.getMaster()
@@ -133,6 +158,10 @@ def check_spares(block, settings, fail, final=False, table=None):
         distance = min(math.hypot(x / dbu - cx, y / dbu - cy) for cx, cy in centres)
         if distance > farthest[0]:
             farthest = (distance, inst.getName())
+        if used:
+            free_distance = min(math.hypot(x / dbu - cx, y / dbu - cy) for cx, cy in free_centres)
+            if free_distance > farthest_free[0]:
+                farthest_free = (free_distance, inst.getName())
         allowed = lane_limit if x < lane_west or x > lane_east else limit
         if distance - allowed > over[0]:
             over = (distance - allowed, inst.getName(), distance, allowed)
@@ -140,14 +169,20 @@ def check_spares(block, settings, fail, final=False, table=None):
         fail(f"logic cell {over[1]} is {over[2]:.1f} um from the nearest spare island, limit {over[3]:.0f} um")
 
     if table is not None:
-        table.append("island,x_um,y_um,cells")
+        table.append("island,x_um,y_um,cells,taken")
         for (island, members), (x, y) in zip(sorted(islands.items()), centres):
-            table.append(f"{PREFIX}{island},{x:.2f},{y:.2f},{' '.join(sorted(inst.getName() for _, inst in members))}")
+            names = sorted(inst.getName() for _, inst in members)
+            table.append(f"{PREFIX}{island},{x:.2f},{y:.2f},{' '.join(names)},"
+                         f"{' '.join(name for name in names if name in taken)}")
 
     cells = sum(types.values())
     listed = ", ".join(f"{count} {master}" for master, count in sorted(types.items()))
-    return (f"spares: {len(islands)} islands, {cells} cells ({listed}); "
-            f"farthest logic cell {farthest[0]:.1f} um from an island ({farthest[1]})")
+    summary = (f"spares: {len(islands)} islands, {cells} cells ({listed}); "
+               f"farthest logic cell {farthest[0]:.1f} um from an island ({farthest[1]})")
+    if used:
+        summary += (f"; {len(taken)} cells taken from {len(used)} islands ({' '.join(sorted(taken))}); "
+                    f"farthest logic cell {farthest_free[0]:.1f} um from an untouched island ({farthest_free[1]})")
+    return summary
 
 
 if __name__ == "__main__":
@@ -162,7 +197,11 @@ if __name__ == "__main__":
     settings = Settings(design, "flow/settings/platform.tcl", "flow/settings/spares.tcl")
     failures = []
     table = []
-    summary = check_spares(design.getBlock(), settings, failures.append, final=True, table=table)
+    taken = []
+    if os.environ.get("TAKEN"):
+        with open(os.environ["TAKEN"]) as text:
+            taken = [row["cell"] for row in csv.DictReader(text)]
+    summary = check_spares(design.getBlock(), settings, failures.append, final=True, table=table, taken=taken)
     print(f"spare_check: {summary}")
     if "OUT_CSV" in os.environ:
         with open(os.environ["OUT_CSV"], "w") as out:

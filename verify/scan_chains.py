@@ -61,7 +61,13 @@ def trace(top, count=8, limit=100000):
             error = f"no scan_in within {limit} cells"
         flops.reverse()
         chains.append(Chain(number, flops, inverted, error))
-    # Spare flops sit outside the chains until a metal fix uses them
+    # Spare flops sit outside the chains, their clocks tied, until a metal
+    # fix clocks them
     scan_flops = sum(1 for instance in top.instances
-                     if SCAN_FLOP.match(instance.cell_type) and not instance.name.startswith("spare_"))
+                     if SCAN_FLOP.match(instance.cell_type) and not free_spare(instance))
     return chains, scan_flops
+
+
+def free_spare(instance):
+    clock = instance.pins.get("CLK", [""])[0]
+    return instance.name.startswith("spare_") and clock.startswith("spare_")

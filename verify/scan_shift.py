@@ -88,7 +88,7 @@ for chain in chains:
     print(f"scan_shift: chain {chain.number} pattern back after {found_lengths[-1]} shifts, traced {expected}")
 
 spares = sum(1 for instance in top.instances
-             if scan_chains.SCAN_FLOP.match(instance.cell_type) and instance.name.startswith("spare_"))
+             if scan_chains.SCAN_FLOP.match(instance.cell_type) and scan_chains.free_spare(instance))
 figures = (f"chains {' '.join(found_lengths)}; {on_chains} of {scan_flops} scan flops on chains, "
            f"{spares} spare flops apart; "
            f"{shifts} shifts in {seconds:.0f} s")
