@@ -473,3 +473,75 @@ repair covers their inputs: the tree step placed 1,159 hold buffers on the
 base against 1,090 in release 1.0, and 1,170 on the narrow revision against
 1,188. Run 018's sign-off timing covers both rows.
 
+
+Release 1.2
+-----------
+
+The plan for tpc_hold in metal (doc/plan.rst, Release 1.2) was checked in
+the same way before the stage was written, against the change's
+specification (doc/interface.rst), the RTL change and release 1.1's final
+netlists and databases of both revisions. The gate table was worked
+through every combination of tpc_hold, tpc_first, the detection,
+quiet_enough and the loading cycle, with the registers between commands,
+and found to give the RTL's next state. The reset values of both new
+flops, the status clear, the restart target's clock gate in shift, and the
+new paths' slack on placement estimates were found sound. The rows below
+are the cases that the first plan got wrong.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The bit 2 flop took tpc_data[3]'s clock leaf, reset and scan enable
+       nets, and the inverter and the mux select both loaded tpc_step[4].
+       Each of those nets already drives 8 loads, Liberty's fanout limit, so
+       on the base clknet_leaf_407 and net13277 would drive 9 and
+       tpc_step[4] 10 (narrow: clknet_leaf_430 and tpc_first 9).
+     - serious
+     - Every new load goes on the nearest net that carries the same signal
+       and has room (another leaf of the same tree, another net of the reset
+       or scan enable buffer tree, a buffered copy), and the mux select takes
+       the inverter's output, so tpc_step[4] gets one load. The stage stops
+       where no net has room and checks the fanout of every net it changed.
+     - flow/eco_tpc_hold.py, seen to stop with the limit set to 6; sign-off's
+       electrical check on both 1.2 databases
+   * - E2
+     - Nets that give up a pin were to be routed again whole on Metal1 to
+       Metal3. On the narrow revision tpc_data[3]'s output net (net42217)
+       gives up the tpc_data[2] buffer and carries 183.5 um of Metal4 and
+       76.8 um of Metal5, which would vanish, so Metal4, Metal5 and their
+       vias would change.
+     - serious
+     - A net that gives up a pin keeps its wire less the stub to that pin
+       (flow/wire_edit.py): paths that touch the pin or lead nowhere are cut,
+       a via with a pad that touches nothing goes, and a segment left open
+       is shortened to its last contact.
+     - the per-layer GDS comparison of both revisions (make masks) and the
+       frozen check's layers
+   * - E3
+     - The plan's routing sentence also covered nets that only gain a pin,
+       such as ctl_data[8]'s net5554 with 1,250 um of Metal4 and 1,748 um of
+       Metal5, and tpc_step[4] and detected with Metal4.
+     - moderate
+     - Such a net keeps its wire and gets a branch from the new pin to its
+       nearby wire on Metal1 to Metal3.
+     - as E2
+   * - E4
+     - Both new flops land on scan chain 1, which grows from 1,218 to 1,220
+       flops in both revisions, so shift takes two cycles more and release
+       1.1's test patterns do not apply.
+     - minor
+     - The plan and doc/integration.rst give the new chain length.
+     - make own-checks: the scan shift simulation on both 1.2 netlists
+   * - E5
+     - The first RTL change was made in rtl/ in place, so make would no
+       longer rebuild release 1.1 byte for byte.
+     - minor
+     - The change is eco/tpc_hold.patch, applied to a copy in build/eco/src.
+     - make signoff: sha256sum -c runs/release_1_1.sha256 before the change

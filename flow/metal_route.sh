@@ -29,7 +29,7 @@ for round in $(seq 1 "$rounds"); do
   [ -f "$WORK_DIR/metal_eco_drc.rpt" ] && cp "$WORK_DIR/metal_eco_drc.rpt" "$WORK_DIR/drc_$round.rpt"
   status=0
   env IN_DB="$IN_DB" NETS="$nets" BRANCHES="$WORK_DIR/branches.txt" DRC_REPORT="$WORK_DIR/drc_$round.rpt" \
-    TOP_LAYER="$top_layer" OUT_NETS="$WORK_DIR/victims_$round.txt" \
+    TOP_LAYER="$top_layer" OUT_NETS="$WORK_DIR/nets_$((round + 1)).txt" \
     openroad -python -exit -threads "$THREADS" flow/metal_victims.py > "$WORK_DIR/victims_$round.log" 2>&1 || status=$?
   grep "^victims:" "$WORK_DIR/victims_$round.log" | sed "s/^/metal_route: round $round: /" \
     || { tail -5 "$WORK_DIR/victims_$round.log"; exit 1; }
@@ -38,7 +38,6 @@ for round in $(seq 1 "$rounds"); do
     break
   fi
   [ "$status" -eq 3 ] || { echo "metal_route: FAIL violations left that no round can mend"; exit 1; }
-  cat "$nets" "$WORK_DIR/victims_$round.txt" > "$WORK_DIR/nets_$((round + 1)).txt"
 done
 if [ "$clean" -ne 1 ]; then
   echo "metal_route: FAIL violations left after $rounds rounds"

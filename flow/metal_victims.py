@@ -19,7 +19,9 @@ tech = db.getTech()
 top_level = tech.findLayer(os.environ["TOP_LAYER"]).getRoutingLevel()
 
 with open(os.environ["NETS"]) as listing:
-    routed = {line.split()[1] for line in listing if line.strip()}
+    lines = [line.split() for line in listing if line.strip()]
+routed = {words[1] for words in lines}
+branched = {words[1] for words in lines if words[0] == "branch"}
 with open(os.environ["BRANCHES"]) as listing:
     scratch = {line.split()[0]: line.split()[1] for line in listing if line.strip()}
 
@@ -38,6 +40,10 @@ for block_text in text.split("violation type:")[1:]:
         joined += 1
         continue
     held = [name for name in nets if name not in routed]
+    # Between routed nets, a branch's own net may still be in the way near
+    # the pin that it gave up: that net is then routed whole
+    if not held:
+        held = [name for name in nets if name in branched]
     if not held:
         stuck.append("/".join(sorted(nets)) or "an obstruction")
         continue
@@ -52,7 +58,11 @@ for block_text in text.split("violation type:")[1:]:
         else:
             victims.add(name)
 
+# The next round's list: every net as before, the victims routed whole
 with open(os.environ["OUT_NETS"], "w") as out:
+    for words in lines:
+        if words[1] not in victims:
+            out.write(" ".join(words) + "\n")
     for name in sorted(victims):
         out.write(f"route {name}\n")
 print(f"victims: {violations} violations, {joined} between a branch and its own net; "

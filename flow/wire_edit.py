@@ -139,11 +139,24 @@ def trim(net, lost, new=()):
     anchored = [any(connected(geometry[index], pin) for pin in pins) for index in range(len(paths))]
 
     alive = {index for index in range(len(paths)) if not connected(geometry[index], lost)}
+
+    def open_end(index):
+        """A via with a pad that touches nothing on its layer leads nowhere."""
+        if paths[index].via is None:
+            return False
+        for layer, box in geometry[index]:
+            if layer.getRoutingLevel() == 0:
+                continue
+            others = [shape for other in neighbours[index] & alive for shape in geometry[other]]
+            if not connected([(layer, box)], others) and not any(connected([(layer, box)], pin) for pin in pins):
+                return True
+        return False
+
     changed = True
     while changed:
         changed = False
         for index in sorted(alive):
-            if not anchored[index] and len(neighbours[index] & alive) <= 1:
+            if (not anchored[index] and len(neighbours[index] & alive) <= 1) or open_end(index):
                 alive.discard(index)
                 changed = True
 
