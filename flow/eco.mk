@@ -6,6 +6,9 @@ ECO_SOURCE_FILES := design.json $(wildcard rtl/*.sv model/*.py tb/*.sv tb/models
 
 .PHONY: eco-src eco-connect
 
+# The equivalence reference is part of the result
+final: $(BUILD)/1_synth.v
+
 # Patched copy of the RTL, model, bench and cases, with its own design file
 eco-src: $(ECO_SRC)/design.json
 $(ECO_SRC).stamp: FORCE

@@ -65,14 +65,14 @@ for scratch_name, name in targets:
     if scratch_name == name and net.getWire() is not None:
         odb.dbWire_destroy(net.getWire())
         ripped.append(name)
-    wire_edit.append(net, routed.getWire())
+    joins = wire_edit.append(net, routed.getWire())
     net.setDoNotTouch(kept)
     added = sum(value for key, value in figures.items() if key.startswith("Metal"))
     total += added
     kind = "route" if scratch_name == name else f"branch ({scratch_name})"
     listed = ", ".join(f"{key} {value:.1f} um" if key.startswith("Metal") else f"{key} {value}"
                        for key, value in sorted(figures.items()))
-    report.append(f"{name} {kind}: {added:.1f} um, {listed}")
+    report.append(f"{name} {kind}: {added:.1f} um, {listed}" + (f", {joins} joins" if joins else ""))
 
 with open(os.environ["REPORT"], "w") as out:
     out.write("\n".join(report) + "\n")

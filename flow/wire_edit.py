@@ -262,9 +262,73 @@ def translate(paths, block):
 
 def append(net, source):
     """Adds the paths of another wire, a branch routed for the net in another
-    database, after the net's own."""
+    database, after the net's own, and joins the branch's ends to the wire
+    at its points. Returns the count of joins made."""
     own = elements(net.getWire()) if net.getWire() is not None else []
     new = elements(source)
     if own is None or new is None:
         raise ValueError(f"{net.getName()}: wire with opcodes beyond the router's")
-    encode(net, own + translate(new, net.getBlock()))
+    new = translate(new, net.getBlock())
+    joins = join(own, new) if own else []
+    encode(net, own + new + joins)
+    return len(joins)
+
+
+def points_on(paths):
+    """(layer, x, y) of every point of the paths, a via's on both its layers."""
+    found = set()
+    for path in paths:
+        for x, y, _ in path.points:
+            if path.via is not None:
+                found.add((path.via.getBottomLayer().getName(), x, y))
+                found.add((path.via.getTopLayer().getName(), x, y))
+            else:
+                found.add((path.layer.getName(), x, y))
+    return found
+
+
+def covered(layer, box, shapes_on):
+    """Whether the box lies within the union of the shapes of its layer, taken
+    along its longer side."""
+    axis = 0 if box[2] - box[0] >= box[3] - box[1] else 1
+    spans = sorted((shape[axis], shape[axis + 2]) for shape_layer, shape in shapes_on
+                   if shape_layer == layer and shape[1 - axis] <= box[1 - axis] and shape[3 - axis] >= box[3 - axis])
+    reach = box[axis]
+    for low, high in spans:
+        if low <= reach:
+            reach = max(reach, high)
+    return reach >= box[axis + 2]
+
+
+def join(own, new):
+    """Extraction joins a wire's paths where they share a point. A branch
+    that the router ended inside a shape of the wire, off its points, gets a
+    short path from that end to the nearest point of the wire in line with
+    it, laid within metal that is there already."""
+    own_points = points_on(own)
+    all_shapes = [(layer.getName(), box) for path in own + new for layer, box in shapes(path)]
+    joins = []
+    for path in new:
+        for x, y, _ in path.points:
+            layers = [path.layer] if path.via is None else [path.via.getBottomLayer(), path.via.getTopLayer()]
+            for layer in layers:
+                name = layer.getName()
+                if layer.getRoutingLevel() == 0 or (name, x, y) in own_points:
+                    continue
+                if not any(shape_layer == layer and shape[0] <= x <= shape[2] and shape[1] <= y <= shape[3]
+                           for own_path in own for shape_layer, shape in shapes(own_path)):
+                    continue
+                half = layer.getWidth() // 2
+                candidates = []
+                for point_layer, px, py in own_points:
+                    if point_layer != name or (px != x and py != y):
+                        continue
+                    box = (min(x, px) - half, min(y, py) - half, max(x, px) + half, max(y, py) + half)
+                    if covered(name, box, all_shapes):
+                        candidates.append((abs(px - x) + abs(py - y), px, py))
+                if candidates:
+                    _, px, py = min(candidates)
+                    connector = Element(layer, path.wire_type)
+                    connector.points = [(x, y, None), (px, py, None)]
+                    joins.append(connector)
+    return joins
