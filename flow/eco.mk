@@ -87,5 +87,5 @@ masks-fault:
 # marked
 .PHONY: eco-picture
 eco-picture: $(BUILD)/6_final.odb
-	$(call run,7_eco_picture,env IN_DB=$< ECO_NETS=$(BUILD)/reports/eco_nets.txt SPARES=1 OUT_PNG=$(BUILD)/6_final_eco.png \
+	$(call run,7_eco_picture,env IN_DB=$< ECO_ROUTES=$(BUILD)/metal_route/routed.odb SPARES=1 OUT_PNG=$(BUILD)/6_final_eco.png \
 	  $(OPENROAD_PYTHON) flow/layout_png.py)

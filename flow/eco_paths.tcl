@@ -27,6 +27,18 @@ while {[gets $cells row] >= 0} {
       [get_full_name [get_property $path endpoint]]]
   }
   lappend lines "new path: $name ($role) [join $figures {, }]"
+
+  # Into a new flop's data pin as well
+  set data [get_pins -quiet $name/D]
+  if {[llength $data]} {
+    set figures {}
+    foreach {check delay corner} {setup max slow hold min fast} {
+      set path [lindex [find_timing_paths -path_delay $delay -scenes $corner -to $data] 0]
+      lappend figures [format "%s %.3f ns from %s" $check [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]]]
+    }
+    lappend lines "new path: into $name/D ($role) [join $figures {, }]"
+  }
 }
 close $cells
 

@@ -2,8 +2,8 @@
 # run as: openroad -python -exit flow/layout_png.py (IN_DB, OUT_PNG); with
 # GRID=1 the Metal5 and TopMetal1 supply straps are drawn over the cells,
 # with SPARES=1 each spare island is marked by a red square, and with
-# ECO_NETS (a metal fix's list of nets) the wires of those nets are drawn in
-# green and the picture shows only the area around them
+# ECO_ROUTES (a metal fix's scratch route) the new wires are drawn in green
+# and the picture shows only the area around them
 import os
 import struct
 import zlib
@@ -35,16 +35,18 @@ design.readDb(os.environ["IN_DB"])
 block = design.getBlock()
 die = block.getDieArea()
 
-# Wires of a metal fix's nets, and the area around them
+# Wires of a metal fix as its scratch route left them, and the area around
+# them
 fix_shapes = []
-if os.environ.get("ECO_NETS"):
+if os.environ.get("ECO_ROUTES"):
     import sys
     sys.path.insert(0, os.path.dirname(__file__))
     import wire_edit
-    with open(os.environ["ECO_NETS"]) as listing:
-        names = [line.split()[1] for line in listing if line.strip()]
-    for name in names:
-        net = block.findNet(name)
+    routes = odb.dbDatabase.create()
+    odb.read_db(routes, os.environ["ECO_ROUTES"])
+    for net in routes.getChip().getBlock().getNets():
+        if net.isSpecial() or net.getWire() is None:
+            continue
         for path in wire_edit.elements(net.getWire()) or []:
             fix_shapes += [box for _, box in wire_edit.shapes(path)]
     margin = int(60 * block.getDbUnitsPerMicron())

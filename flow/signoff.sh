@@ -80,7 +80,9 @@ fi
 # Release 1.1's final databases as run 019 made them
 step release_1_1 sha256sum -c runs/release_1_1.sha256
 
-# Release 1.2 on each, with its views and the per-layer comparison of GDS
+# Release 1.2 on each, with its views and the per-layer comparison of GDS.
+# The patched sources and their synthesis come first, since both read them.
+step eco_synthesis make REV=eco synth
 start narrow_eco make REV=narrow_eco final views
 step eco make REV=eco final views
 finish narrow_eco
@@ -89,8 +91,9 @@ if [ "$failed" -ne 0 ]; then
   echo "signoff steps: $passed passed, $failed failed ${failures[*]}"
   exit 1
 fi
-step masks make REV=eco masks
+step masks make REV=eco masks masks-fault
 step narrow_masks make REV=narrow_eco masks
+step eco_picture make REV=eco eco-picture
 
 # Sign-off runs side by side, then the project's own checks of each
 start signoff signoff run signoff/cpc_rx_eco.toml -j 8 --out build/signoff/cpc_rx_eco "${options[@]}"
