@@ -262,6 +262,46 @@ A metal-only fix on the final database keeps every cell where it stands:
 The islands take no part in the views' timing, since their outputs are
 open. The final netlist (cpc_rx.v) contains them.
 
+Release 1.2: tpc_hold
+---------------------
+
+Release 1.2 changes release 1.1 in metal and via masks alone. Parameter
+register 1 gains bit 8, tpc_hold. With it set, a slot without a detected
+burst that is not the first after a gap gives the TPC field 01, hold, and
+the transmitter repeats the user's last command (doc/interface.rst, SIR and
+TPC). With tpc_hold clear, which is its value after a core reset, the block
+behaves as release 1.1. ``make REV=eco views`` and ``make REV=narrow_eco
+views`` write the views of the two revisions into build/cpc_rx_eco/views/
+and build/cpc_rx_narrow_eco/views/, under the same file names as above.
+
+The change took eight spare cells in two islands of each revision:
+
+=========== ============ ================= ============ =====================
+revision    island       cell              role         connections
+=========== ============ ================= ============ =====================
+base        spare_008    spare_008_flop_1  tpc_hold     restart target clock
+base        spare_011    spare_011_flop_1  tpc_data[2]  clk_core leaf 413
+base        spare_011    nor2_0, nand2_0,  hold code    tpc_first, detected,
+                         inv_1, or2_0,                  tpc_step[4]
+                         and2_0, mux2_1
+narrow      spare_014    spare_014_flop_1  tpc_hold     restart target clock
+narrow      spare_010    spare_010_flop_0  tpc_data[2]  clk_core leaf 432
+narrow      spare_010    nor2_0, nand2_0,  hold code    tpc_first, detected,
+                         inv_0, or2_0,                  tpc_step[4]
+                         and2_0, mux2_1
+=========== ============ ================= ============ =====================
+
+build/cpc_rx_eco/reports/eco_cells.csv lists each cell with its place, and
+the spare check (``make REV=eco spare-check``) lists the cells taken apart
+from the free ones. Every other island is untouched, and the two islands
+used still hold their other nine cells, inputs tied.
+
+The masks that change are Metal1, Metal2, Metal3, Via1 and Via2, with the
+metal fill of Metal1 and Metal2. Every front-end layer and Metal4 and above
+are the same as in release 1.1 in both revisions (``make REV=eco masks``, a
+per-layer XOR of the two GDS). The new flops are on scan chain 1, which
+holds 1,220 flops in release 1.2.
+
 Power
 -----
 
