@@ -7,12 +7,17 @@ base revision is the outline of record, and the narrow revision gives a
 strip of the east side to the E-DCH demodulator. Both are handed over as the
 views that ``make views`` writes from the routed database.
 
-Both revisions are signed off. Release 1.1 adds islands of spare cells for
-changes in metal only. Run 019 (a fresh clone of f839d98,
-runs/017_release.rst) ended in SIGNOFF PASS for each revision, in its record
-run and in its release run, and every own check passed on both. Every figure
-below comes from run 019 and the views that its ``make views`` wrote, unless
-another run is named. Release 1.0 (7b2cd64, run 015) had no spare cells.
+Both revisions are signed off as release 1.2, which adds tpc_hold to
+release 1.1 in metal and via masks alone (Release 1.2 below). Run 020 (a
+fresh clone of 7daeda6, runs/020_release.rst) ended in SIGNOFF PASS for
+each 1.2 revision, in its record run and in its release run, and every own
+check passed on both. Release 1.1 (f839d98, run 019) added islands of spare
+cells, and release 1.0 (7b2cd64, run 015) had none. Figures below that the
+change cannot move (outline, pins, power, keep-outs, the narrow revision)
+come from run 019 and the views that its ``make views`` wrote, and run 020
+gave the same timing and power figures to within 0.2 ps and 0.01 mW.
+Release 1.2's views come from ``make REV=eco views`` and ``make
+REV=narrow_eco views``.
 
 Views
 -----
@@ -210,15 +215,17 @@ Test
 chain            clock        scan flops     ports
 ================ ============ ============== ===========================
 0                clk_radio    55             scan_in[0], scan_out[0]
-1 to 7           clk_core     1,218 each     scan_in[n], scan_out[n]
+1                clk_core     1,220          scan_in[1], scan_out[1]
+2 to 7           clk_core     1,218 each     scan_in[n], scan_out[n]
 ================ ============ ============== ===========================
 
 In scan shift both clocks run at 25 MHz with scan_en and test_mode high, and
 no chain mixes clocks. test_mode bypasses the reset synchronizers, so the
 resets are driven from their pins during test. In functional use scan_en and
 test_mode must be held low. Every chain flushes in simulation (``make
-own-checks``, runs 012, 013 and 019, both revisions). The spare flops are
-on no chain.
+own-checks``, runs 012, 013, 019 and 020, both revisions). Release 1.2's
+two new flops are on chain 1, which held 1,218 flops in release 1.1. The
+other spare flops are on no chain.
 
 Spare cells
 -----------
@@ -274,7 +281,8 @@ behaves as release 1.1. ``make REV=eco views`` and ``make REV=narrow_eco
 views`` write the views of the two revisions into build/cpc_rx_eco/views/
 and build/cpc_rx_narrow_eco/views/, under the same file names as above.
 
-The change took eight spare cells in two islands of each revision:
+The change took eight spare cells in two islands of each revision (run
+020):
 
 =========== ============ ================= ============ =====================
 revision    island       cell              role         connections
@@ -301,6 +309,13 @@ metal fill of Metal1 and Metal2. Every front-end layer and Metal4 and above
 are the same as in release 1.1 in both revisions (``make REV=eco masks``, a
 per-layer XOR of the two GDS). The new flops are on scan chain 1, which
 holds 1,220 flops in release 1.2.
+
+The change's new paths kept their slack: run 020's sign-off gave +0.048 ns
+of setup at the slow corner on the base and +0.127 ns on the narrow
+revision, as in release 1.1, and ``make REV=eco eco-paths`` gives the slack
+through each cell taken. A later fix in metal must take its cells from the
+islands left (build/cpc_rx_eco/reports/spare_islands.csv lists them, with
+the cells taken apart).
 
 Power
 -----

@@ -336,3 +336,36 @@ clocks before the clock tree. A dash means the stage was not reached.
      - 0 (DRC deck)
      - 1,078,686 (59.4%)
      - 017_release.rst
+   * - s3
+     - 6a0a739 to 7daeda6
+     - development of release 1.2's metal change on run 019's final
+       databases; sign-off runs of the base (all checks but the record) and
+       of the narrow revision (parasitics, then DRC, LVS, routing)
+     - +0.048
+     - 0
+     - +0.040
+     - 0
+     - 0 (DRC deck)
+     - 1,077,708 (57.0%)
+     - 020_release.rst
+   * - 020 base
+     - 7daeda6
+     - release 1.2: release 1.1 rebuilt byte for byte, the change in metal,
+       whole sign-off of cpc_rx_eco, record and release runs
+     - +0.048
+     - 0
+     - +0.040
+     - 0
+     - 0 (DRC deck)
+     - 1,077,708 (57.0%)
+     - 020_release.rst
+   * - 020 narrow
+     - 7daeda6
+     - release 1.2: the same on the narrow revision, cpc_rx_narrow_eco
+     - +0.127
+     - 0
+     - +0.043
+     - 0
+     - 0 (DRC deck)
+     - 1,078,686 (59.4%)
+     - 020_release.rst

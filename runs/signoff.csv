@@ -15,6 +15,22 @@ cpc_rx,setup_slack_ns,0.047707
 cpc_rx,synth_cells,38290
 cpc_rx,timed_endpoints,41381
 cpc_rx,wire_length_um,3.51047e+06
+cpc_rx_eco,bench_bursting_users,16
+cpc_rx_eco,bench_fingers_per_engine,32
+cpc_rx_eco,bench_tpc_latency_cycles,12
+cpc_rx_eco,cell_area_um2,1.07771e+06
+cpc_rx_eco,core_area_um2,4.0938e+06
+cpc_rx_eco,die_area_um2,4.18456e+06
+cpc_rx_eco,excepted_endpoints,5624
+cpc_rx_eco,exceptions,6
+cpc_rx_eco,hold_slack_ns,0.040117
+cpc_rx_eco,max_delays_ns,8.1
+cpc_rx_eco,period_ns,8.138
+cpc_rx_eco,power_mw,55.5202
+cpc_rx_eco,setup_slack_ns,0.04772
+cpc_rx_eco,synth_cells,38308
+cpc_rx_eco,timed_endpoints,41393
+cpc_rx_eco,wire_length_um,3.51196e+06
 cpc_rx_narrow,bench_bursting_users,16
 cpc_rx_narrow,bench_fingers_per_engine,32
 cpc_rx_narrow,bench_tpc_latency_cycles,12
@@ -31,3 +47,19 @@ cpc_rx_narrow,setup_slack_ns,0.126626
 cpc_rx_narrow,synth_cells,38290
 cpc_rx_narrow,timed_endpoints,41376
 cpc_rx_narrow,wire_length_um,3.45294e+06
+cpc_rx_narrow_eco,bench_bursting_users,16
+cpc_rx_narrow_eco,bench_fingers_per_engine,32
+cpc_rx_narrow_eco,bench_tpc_latency_cycles,12
+cpc_rx_narrow_eco,cell_area_um2,1.07869e+06
+cpc_rx_narrow_eco,core_area_um2,3.92802e+06
+cpc_rx_narrow_eco,die_area_um2,4.01643e+06
+cpc_rx_narrow_eco,excepted_endpoints,5614
+cpc_rx_narrow_eco,exceptions,6
+cpc_rx_narrow_eco,hold_slack_ns,0.042549
+cpc_rx_narrow_eco,max_delays_ns,8.1
+cpc_rx_narrow_eco,period_ns,8.138
+cpc_rx_narrow_eco,power_mw,56.1365
+cpc_rx_narrow_eco,setup_slack_ns,0.126626
+cpc_rx_narrow_eco,synth_cells,38308
+cpc_rx_narrow_eco,timed_endpoints,41388
+cpc_rx_narrow_eco,wire_length_um,3.45455e+06
