@@ -225,3 +225,45 @@ them:
             clock clk_core: skew 0.555 ns, earliest 2.221 ns
 
 Release 1.1 had 8,541 sinks and the same insertion and skew.
+
+Sign-off and own checks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+=============================== ======================= =======================
+figure                          base (cpc_rx_eco)       narrow (cpc_rx_narrow_eco)
+=============================== ======================= =======================
+record run (``--record``)       **SIGNOFF PASS**, 31    **SIGNOFF PASS**, 30
+release run (``--release``)     **SIGNOFF PASS**, 32    **SIGNOFF PASS**, 31
+record figures                  18 of 18                18 of 18
+setup, func, slow / typ / fast  +0.048 / +1.69 /        +0.127 / +1.74 /
+                                +2.64 ns                +2.66 ns
+hold, func, fast / typ / slow   +0.040 / +0.072 /       +0.043 / +0.077 /
+                                +0.131 ns               +0.109 ns
+setup, shift, slow              +3.59 ns                +3.98 ns
+faults of the new logic         11 of 11 fail the bench not listed (the same RTL)
+equivalence                     8,583 registers, 116    the same
+                                outputs proved
+static drop, power (typical)    0.29%, 55.52 mW         0.21%, 56.14 mW
+DRC, LVS, antennas              clean                   clean
+=============================== ======================= =======================
+
+Both revisions passed all 20 own checks, the new run with the reset
+synchronizers bypassed and its planted fault among them. The scan shift
+simulation traced ``chains 55 1220 1218 1218 1218 1218 1218 1218; 8583 of
+8583 scan flops on chains``. The spare check passed with the cells taken
+listed apart:
+
+::
+
+    base:   8 cells taken from 2 islands (spare_008_flop_1 spare_011_and2_0 ...);
+            farthest logic cell 172.4 um from an untouched island
+    narrow: 8 cells taken from 2 islands (spare_010_and2_0 ... spare_014_flop_1);
+            farthest logic cell 166.6 um from an untouched island
+
+flow/signoff.sh ended with ``signoff steps: 24 passed, 0 failed``. Run 020
+took 2 h 32 min, of which the two builds of release 1.1 took about 50
+minutes and the metal change about 5 minutes a revision.
+
+Not checked in run 020: release 1.1 was not signed off again (its
+databases match run 019's, which was), and the narrow pin comparison was
+not repeated, since the frozen check holds the 1.2 pins to 1.1's.

@@ -40,7 +40,7 @@ against release 1.1 that no cell was added, removed, moved or resized and
 that the pins, pin order, outline and every layer from Via3 up are
 unchanged. A per-layer comparison of the GDS shows only Metal1, Metal2,
 Metal3, Via1 and Via2 changed, with their fill. Every own check passed on
-both revisions ({STEPS} steps).
+both revisions (24 of 24 steps, 20 of 20 own checks on each).
 
 Release 1.1 is commit f839d98, run 019 (runs/017_release.rst), signed off
 for both revisions with the spare islands; it stays buildable from its
@@ -103,7 +103,7 @@ Figures are from run 020 (runs/020_release.rst) and its record in
 | port budgets | port registers within 0.208 ns of the mean | met |
 | static IR drop 3% per rail | 0.21% (2.52 mV) | met |
 | DRC, LVS, antennas, electrical | all pass | met |
-| scan shift, four-state runs, spare check, size report | all own checks pass ({OWN_N}) | met |
+| scan shift, four-state runs, spare check, size report | all own checks pass (20 of 20) | met |
 | power on the workload | 56.1 mW at the typical corner, 59.4% of the core routed | measured |
 
 Release 1.1's figures (run 019, runs/017_release.rst) are the same as
