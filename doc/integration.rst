@@ -301,8 +301,10 @@ narrow      spare_010    nor2_0, nand2_0,  hold code    tpc_first, detected,
 
 build/cpc_rx_eco/reports/eco_cells.csv lists each cell with its place, and
 the spare check (``make REV=eco spare-check``) lists the cells taken apart
-from the free ones. Every other island is untouched, and the two islands
-used still hold their other nine cells, inputs tied.
+from the free ones. Every other island is untouched. The two islands used
+keep the rest of their cells with inputs tied: ten in the island of the
+gates (011 on the base, 010 on the narrow revision) and sixteen in the
+island of the hold flop (008 and 014).
 
 The masks that change are Metal1, Metal2, Metal3, Via1 and Via2, with the
 metal fill of Metal1 and Metal2. Every front-end layer and Metal4 and above
