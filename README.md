@@ -34,13 +34,15 @@ signoff` in a fresh clone of 7daeda6 (runs/020_release.rst), built both
 revisions of release 1.1, found their final databases byte for byte those
 of run 019 (runs/release_1_1.sha256), laid the change on each and ended in
 **SIGNOFF PASS** for `signoff/cpc_rx_eco.toml` and
-`signoff/cpc_rx_narrow_eco.toml` in the record runs (31 and 30 checks passed, the record written) and in the
-release runs held to that record (32 and 31 checks passed, 18 of 18 figures each). Their frozen check proves
+`signoff/cpc_rx_narrow_eco.toml` in the record runs (31 and 30 checks
+passed, the record written) and in the release runs held to that record
+(32 and 31 checks passed, 18 of 18 figures each). Their frozen check proves
 against release 1.1 that no cell was added, removed, moved or resized and
 that the pins, pin order, outline and every layer from Via3 up are
 unchanged. A per-layer comparison of the GDS shows only Metal1, Metal2,
 Metal3, Via1 and Via2 changed, with their fill. Every own check passed on
-both revisions (24 of 24 steps, 20 of 20 own checks on each).
+both revisions (24 of 24 steps, 20 of 20 own checks on each). Commits after
+7daeda6 change only documents, run records and runs/signoff.csv.
 
 Release 1.1 is commit f839d98, run 019 (runs/017_release.rst), signed off
 for both revisions with the spare islands; it stays buildable from its
@@ -117,7 +119,8 @@ aim in both releases (see What is open).
 
 The RTL is frozen at 70d42ca, the last commit that changed `rtl/`. From
 there on an RTL change needs a reason from a report, a review or a failing
-test, written in its commit. The narrow revision starts from the base's
+test, written in its commit. `rtl/` holds release 1.1's RTL, and release
+1.2's change to it is eco/tpc_hold.patch. The narrow revision starts from the base's
 netlist as stitched after global placement, without synthesis: it reads
 the base's placed database, removes the base's placement buffers and places
 the rest again.
