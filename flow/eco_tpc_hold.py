@@ -245,22 +245,30 @@ def chain_slot(flop, group):
     return min(slots, key=lambda slot: slot[:2])
 
 
-# tpc_hold: written with the restart target, on its gated clock, its reset
-# and a scan enable from the nets nearest the flop with room for a load
+def wire_flop(flop, data, q, ref, group, label):
+    """A new flop clocked, reset and scan-enabled like the register ref, from
+    the nets of those signals nearest it with room for a load, and put in
+    the scan chain next to a register of the group."""
+    clock = nearest_with_room(leaves(copies(net_of(ref, "CLK"))), flop, 1, f"{label}'s clock")
+    reset = nearest_with_room(copies(net_of(ref, "RESET_B")), flop, 1, f"{label}'s reset")
+    scan_enable = nearest_with_room(copies(net_of(ref, "SCE")), flop, 1, "scan_en")
+    _, side, chain_ref, scan_net, scan_pin = chain_slot(flop, group)
+    connect(pin(flop, "D"), data)
+    connect(pin(flop, "CLK"), clock)
+    connect(pin(flop, "RESET_B"), reset)
+    connect(pin(flop, "SCE"), scan_enable)
+    connect(pin(flop, "SCD"), scan_net)
+    connect(scan_pin, q)
+    connect(pin(flop, "Q"), q)
+    return (f"clock {clock.getName()} reset {reset.getName()} scan enable {scan_enable.getName()}, "
+            f"scan {side} {chain_ref.getName()}")
+
+
+# tpc_hold: written with the restart target, on its gated clock
 hold_flop = hold["hold_flop"]
 hold_q = new_net("eco_tpc_hold")
-clock = nearest_with_room(leaves(copies(net_of(restart[0], "CLK"))), hold_flop, 1, "the restart target's clock")
-reset = nearest_with_room(copies(net_of(restart[0], "RESET_B")), hold_flop, 1, "the restart target's reset")
-scan_enable = nearest_with_room(copies(net_of(restart[0], "SCE")), hold_flop, 1, "scan_en")
 data = nearest_with_room(copies(block.findBTerm("ctl_data[8]").getNet()), hold_flop, 1, "ctl_data[8]")
-_, hold_side, hold_ref, hold_scan_net, hold_scan_pin = chain_slot(hold_flop, restart)
-connect(pin(hold_flop, "D"), data)
-connect(pin(hold_flop, "CLK"), clock)
-connect(pin(hold_flop, "RESET_B"), reset)
-connect(pin(hold_flop, "SCE"), scan_enable)
-connect(pin(hold_flop, "SCD"), hold_scan_net)
-connect(hold_scan_pin, hold_q)
-connect(pin(hold_flop, "Q"), hold_q)
+hold_wiring = wire_flop(hold_flop, data, hold_q, restart[0], restart, "the restart target")
 
 # Bit 3: the old next state, kept back in a loading cycle with the hold code
 no_burst = new_net("eco_tpc_no_burst")
@@ -290,21 +298,11 @@ connect(pin(bit3, "D"), bit3_gated)
 bit2_flop = tpc["bit2_flop"]
 bit2_next = new_net("eco_tpc_bit2_next")
 bit2 = new_net("eco_tpc_bit2")
-bit2_clock = nearest_with_room(leaves(copies(net_of(bit3, "CLK"))), bit2_flop, 1, "tpc_data[3]'s clock")
-bit2_reset = nearest_with_room(copies(net_of(bit3, "RESET_B")), bit2_flop, 1, "tpc_data[3]'s reset")
-bit2_scan_enable = nearest_with_room(copies(net_of(bit3, "SCE")), bit2_flop, 1, "scan_en")
-_, bit2_side, bit2_ref, bit2_scan_net, bit2_scan_pin = chain_slot(bit2_flop, [bit3])
 connect(pin(tpc["bit2_next"], "A0"), bit3_next)
 connect(pin(tpc["bit2_next"], "A1"), bit2)
 connect(pin(tpc["bit2_next"], "S"), not_loading)
 connect(pin(tpc["bit2_next"], "X"), bit2_next)
-connect(pin(bit2_flop, "D"), bit2_next)
-connect(pin(bit2_flop, "CLK"), bit2_clock)
-connect(pin(bit2_flop, "RESET_B"), bit2_reset)
-connect(pin(bit2_flop, "SCE"), bit2_scan_enable)
-connect(pin(bit2_flop, "SCD"), bit2_scan_net)
-connect(bit2_scan_pin, bit2)
-connect(pin(bit2_flop, "Q"), bit2)
+bit2_wiring = wire_flop(bit2_flop, bit2_next, bit2, bit3, [bit3], "tpc_data[3]")
 connect(bit2_buffer_input, bit2)
 
 # A tie net left without loads goes, so that the tie cell's output is open
@@ -358,10 +356,8 @@ with open(os.environ["OUT_CSV"], "w", newline="") as out:
 
 print(f"eco: tpc island spare_{tpc_island} at {tpc_reach:.1f} um from {bit3.getName()}")
 print(f"eco: hold island spare_{hold_island} at {hold_reach:.1f} um from the restart target registers")
-print(f"eco: hold flop {hold_flop.getName()} clock {clock.getName()} reset {reset.getName()} "
-      f"scan enable {scan_enable.getName()} data {data.getName()}, scan {hold_side} {hold_ref.getName()}")
-print(f"eco: bit 2 flop {bit2_flop.getName()} clock {bit2_clock.getName()} reset {bit2_reset.getName()} "
-      f"scan enable {bit2_scan_enable.getName()}, scan {bit2_side} {bit2_ref.getName()}")
+print(f"eco: hold flop {hold_flop.getName()} data {data.getName()}, {hold_wiring}")
+print(f"eco: bit 2 flop {bit2_flop.getName()} {bit2_wiring}")
 for role, inst in taken.items():
     print(f"eco: taken {inst.getName()} as {role}")
 print(f"eco: {len(route)} nets to route, {len(branch)} nets with branches, {len(lost)} nets with stubs cut")

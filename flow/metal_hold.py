@@ -16,7 +16,7 @@ odb.read_db(db, os.environ["IN_DB"])
 block = db.getChip().getBlock()
 
 # Nets routed whole, and branches: a net that gained pins keeps its wire, and
-# a net of its own here joins the new pins to the nearest pin it had
+# a net of its own here joins the new pins to that wire
 routes = []
 branches = []
 with open(os.environ["NETS"]) as listing:
