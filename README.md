@@ -42,7 +42,10 @@ that the pins, pin order, outline and every layer from Via3 up are
 unchanged. A per-layer comparison of the GDS shows only Metal1, Metal2,
 Metal3, Via1 and Via2 changed, with their fill. Every own check passed on
 both revisions (24 of 24 steps, 20 of 20 own checks on each). Commits after
-7daeda6 change only documents, run records and runs/signoff.csv.
+7daeda6 change documents, run records and runs/signoff.csv, and one
+rewrite of flow/eco_tpc_hold.py (828f2ed, one procedure for the two new
+flops) whose connected databases, net and cell lists are byte for byte run
+020's on both revisions.
 
 Release 1.1 is commit f839d98, run 019 (runs/017_release.rst), signed off
 for both revisions with the spare islands; it stays buildable from its
