@@ -5,12 +5,17 @@ TOP := cpc_rx
 BUILD := build/$(TOP)
 POWER_TOML := signoff/$(TOP).power.toml
 
-# Revision: base, or narrow (REV=narrow), the outline less a strip on the east
-# side, built in its own folder from the base's stitched netlist
+# Revision: base; narrow (REV=narrow), the outline less a strip on the east
+# side; or compact (REV=compact), a smaller outline with its own floorplan.
+# The last two are built in their own folders from the base's stitched netlist.
 REV ?= base
-ifeq ($(REV),narrow)
-BUILD := build/$(TOP)_narrow
-POWER_TOML := signoff/$(TOP)_narrow.power.toml
+REFITS := narrow compact
+ifneq ($(filter-out base $(REFITS),$(REV)),)
+$(error REV must be base, narrow or compact)
+endif
+ifneq ($(filter $(REFITS),$(REV)),)
+BUILD := build/$(TOP)_$(REV)
+POWER_TOML := signoff/$(TOP)_$(REV).power.toml
 endif
 LOGS := $(BUILD)/logs
 RTL_FILES ?= rtl/cpc_pkg.sv $(filter-out rtl/cpc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -47,8 +52,8 @@ define run
 	  echo "$(1): done in $$(( $$(date +%s) - start )) s"
 endef
 
-ifeq ($(REV),narrow)
-include flow/narrow.mk
+ifneq ($(filter $(REFITS),$(REV)),)
+include flow/refit.mk
 else
 # Synthesis
 SYNTH_INPUTS := $(RTL_FILES) flow/synth.tcl flow/synth.abc flow/synth_units.py \
@@ -77,7 +82,7 @@ $(BUILD)/3_pdn.stamp: $(BUILD)/2_floorplan.odb FORCE
 $(BUILD)/3_pdn.odb: $(BUILD)/3_pdn.stamp
 	$(call run,3_pdn,env IN_DB=$(BUILD)/2_floorplan.odb OUT_DB=$@ $(OPENROAD) flow/pdn.tcl)
 
-ifneq ($(REV),narrow)
+ifeq ($(REV),base)
 # Global placement, then the scan chains by location
 GLOBAL_PLACE_INPUTS := $(BUILD)/3_pdn.odb $(PLATFORM) $(CONSTRAINTS) flow/global_place.tcl flow/scan_stitch.py \
   flow/flow_settings.py flow/settings/place.tcl flow/settings/scan.tcl
@@ -208,10 +213,12 @@ power-breakdown:
 	  > $(BUILD)/reports/power_breakdown.rst
 	@grep -A12 "^Power groups" $(BUILD)/reports/power_breakdown.rst | tail -9
 
-# Against release 1.2's breakdown of run 020 (runs/power_020_*.csv)
-POWER_BEFORE := runs/power_020_$(if $(filter narrow,$(REV)),narrow,base).csv
+# Against release 1.2's breakdown of run 020 (runs/power_020_*.csv); the
+# compact against the base of release 1.3 (run 022)
+POWER_BEFORE := $(if $(filter compact,$(REV)),runs/power_022_base.csv,runs/power_020_$(REV).csv)
+POWER_NAMES := $(if $(filter compact,$(REV)),base compact,1.2 1.3)
 power-compare:
-	python3 flow/power_compare.py $(POWER_BEFORE) $(BUILD)/reports/power_breakdown.csv --names 1.2 1.3 \
+	python3 flow/power_compare.py $(POWER_BEFORE) $(BUILD)/reports/power_breakdown.csv --names $(POWER_NAMES) \
 	  > $(BUILD)/reports/power_compare.rst
 	@tail -1 $(BUILD)/reports/power_compare.rst
 

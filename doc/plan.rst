@@ -656,3 +656,128 @@ so we expect no more. Run 013 measured 2.725 ns on the narrow revision
 against the base's 2.716 ns, 9 ps more than the base and 0.275 ns under the
 limit: the estimate above does not hold to a few picoseconds, since the
 narrow tree is built again from its own placement.
+
+Compact revision
+----------------
+
+The compact revision is the same frozen netlist in an outline of at most
+3,470,000 um2, for a chip that carries the three sectors' blocks in less
+area. It is built like the narrow revision, from the base's database as it
+left global placement with the chains stitched and the placement buffers
+removed, with ``make REV=compact`` in build/cpc_rx_compact/. Its floorplan
+is its own.
+
+The core is 4,861 sites by 384 rows (2333.28 x 1451.52 um) with the base's
+margins, so the die is 2353.44 x 1474.20 um, or 3,469,441 um2 at 1.60:1.
+Cells and macros fill 62.1% of the core once placed (run 023), against
+49.6% in the base.
+
+The base's columns do not fit this core. A west column of 735.9 um and an
+east column of 824.6 um leave a middle of 772.8 x 1451.5 um for the
+695,000 um2 that the middle holds in the base, which is 62% and over the
+placer's target density of 60%, while the window channels stay at 15%. So
+the window RAMs leave the west column and stand in two rows on the south and
+north edges, with their pins facing the middle. The middle then runs from
+the west edge to the table column, and every engine reads and writes its
+window across a pin edge 685 um long instead of through a channel mouth of
+250 um.
+
+The samples and the controller link enter at the middle of the west edge,
+which the window rows leave free. The window writer and the capture unit
+sit there, and the write bus reaches W0 and W2 within about 500 um and the
+far ends of W1 and W3 within about 1,400 um, which is well inside the write
+path's cycle. The tables keep the base's east column, with each unit in the
+channel between its pair, because the estimate bus leaves east across them,
+the path reports come in from the north at the path table, and TPC leaves
+to the south beside the user state pair. The pairs abut where their non-pin
+edges meet, which gives the column's height to the channels.
+
+=================================== ====== ========= ========= ============================
+macro                               orient x (um)    y (um)    reason
+=================================== ====== ========= ========= ============================
+window RAM, engine 0                MX       30.24     11.34   south row, pins up, clock
+                                                               lane of 20.16 um to the west
+window RAM, engine 1                MX      726.24     11.34   south row, 10.51 um east of
+                                                               W0 with a blockage between
+window RAM, engine 2                R0       30.24   1243.09   north row, pins down
+window RAM, engine 3                R0      726.24   1243.09   north row
+user state 0 (u_sir_tpc)            MX     1528.32     11.34   TPC pins beside it
+user state 1                        R0     1528.32    268.38   channel of 138.26 um
+estimate history 0 (u_chan_est)     MX     1528.32    387.16   abuts user state 1
+estimate history 1                  R0     1528.32    706.86   channel of 200.92 um
+finger table 0 (u_finger_sched)     MX     1528.32    825.64   abuts estimate history 1
+finger table 1                      R0     1528.32   1084.86   channel of 140.44 um
+path table (u_burst_track)          R0     1528.32   1344.08   north edge, burst_track in
+                                                               the 140.44 um below it
+=================================== ====== ========= ========= ============================
+
+Lower-left corners are given in die coordinates. The table column stands
+30.24 um from the core's east edge (40 um in the base), since the estimate
+pins face the mouth of the estimate history channel and need no lane of
+their own.
+
+Each channel is sized from the nets that cross its mouth. A table has 346
+signal pins, of which 206 to 216 are tied at the pin and 130 to 140 are live
+(64 outputs and 66 to 76 inputs), so a pair's channel carries up to 280 live
+nets. A channel 140 um tall has 333 horizontal tracks each on Metal3 and
+Metal5, of which 450 remain after the global router's adjustments (0.50 and
+0.15). If every net left the channel they would take 62% of them, and most
+end at their unit's registers inside it. The estimate history channel also
+carries the 97 nets of the estimate bus to the east edge, 377 in all, so it
+gets 200 um and 643 tracks (59%). burst_track gets the rest of the column
+under the path table. The global placer may fill a channel to 50%, since
+the first placement left all four under 38%.
+
+The north and south edges keep a gap of 116.6 um between the window rows and
+the table column. The north gap holds the 34 path-report pins (63.4 um),
+and the south gap the 18 scan and test pins and the 17 TPC pins (65.3 um),
+each edge in the base's order and 15 um clear of the column. The clock pin
+keeps the lowest slot of the west edge.
+
+================= ====== ======================== =====================
+pins              edge   position (um)            beside
+================= ====== ======================== =====================
+clk_core          west   y 11.24                  W0's lane
+resets, smp, ctl  west   y 691.64 to 782.36       window writer
+srch              north  x 1449.50 to 1512.86     burst_track, path table
+scan, test, tpc   south  x 1447.58 to 1512.86     user state channel
+est               east   y 524.90 to 687.86       estimate history channel
+================= ====== ======================== =====================
+
+Region densities are taken from the placed database of run 023 (make
+REV=compact place-report), as cell area over the area that the macros leave
+free. The south and north bands reach 250 um in front of the window rows.
+
+============== ================= ============== ========
+region         size (um)         cells (um2)    density
+============== ================= ============== ========
+south band     1401.7 x 469.8    170,490        47.7%
+middle         1401.7 x 512.0    351,344        49.0%
+north band     1401.7 x 469.8    159,500        44.7%
+pin gaps       116.6 x 1451.5    84,696         50.0%
+user state     784.5 x 138.3     34,038         31.4%
+est history    784.5 x 200.9     46,982         29.8%
+finger table   784.5 x 140.4     33,955         30.8%
+burst_track    784.5 x 140.4     41,218         37.4%
+east lane      30.6 x 1451.5     7,241          16.3%
+core           2333.3 x 1451.5   929,465        43.6%
+============== ================= ============== ========
+
+The clock enters at the southwest corner as in the base, with the root
+buffer beside the pin. The farthest sinks are burst_track's capture
+registers under the path table, 3.49 mm of Manhattan wire from the pin
+(3.87 mm in the base). At the base's 0.85 ns for a 4 mm trunk that is
+0.74 ns, and the estimate of the clock tree section falls to 2.44 ns. The
+tree stage of run 023 measured 2.226 ns of insertion and 0.417 ns of skew
+over every sink on placement parasitics.
+
+The power grid is the base's: Metal5 straps over a VSS and a VDD rail every
+16 rows, TopMetal1 straps at 75.6 um, and the macro grid over the RAMs. The
+lanes of 20.16 and 30.24 um leave Metal5 pieces that cross no TopMetal1
+strap of their net, so the grid step leaves every such piece out. On the
+base this changes nothing (its grid database is the same byte for byte).
+
+Spare islands follow the base rules on the compact placement. The reach of
+150 um needs 69 islands and the limit of 900 served cells 80 (run 023),
+1,360 cells or 3.4% of the 40,139 cells at global placement, with the
+farthest logic cell 145.5 um from its island.

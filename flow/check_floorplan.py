@@ -13,14 +13,14 @@ from netlist_query import clock_source
 from spare_check import check_spares, spare_name
 
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
-UTILIZATION = (0.45, 0.60)
 CHAINS = 8
 
 tech = Tech()
 design = Design(tech)
 design.readDb(os.environ["IN_DB"])
-# The narrow revision's settings take in the base ones
-floorplan_settings = {"base": "flow/settings/floorplan.tcl", "narrow": "flow/settings/narrow.tcl"}
+# Each revision's settings take in the base ones
+floorplan_settings = {revision: f"flow/settings/{'floorplan' if revision == 'base' else revision}.tcl"
+                      for revision in ("base", "narrow", "compact")}
 revision = os.environ.get("REV", "base")
 if revision not in floorplan_settings:
     sys.exit(f"check_floorplan: no revision {revision}")
@@ -61,8 +61,9 @@ core_box = box(core)
 core_area = (core_box[2] - core_box[0]) * (core_box[3] - core_box[1])
 used = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in insts)
 utilization = used / core_area
-if not UTILIZATION[0] <= utilization <= UTILIZATION[1]:
-    fail(f"utilization {utilization:.1%} outside {UTILIZATION[0]:.0%} to {UTILIZATION[1]:.0%}")
+lowest, highest = (float(value) for value in settings.words("floorplan_utilization"))
+if not lowest <= utilization <= highest:
+    fail(f"utilization {utilization:.1%} outside {lowest:.0%} to {highest:.0%}")
 
 
 # Macro orientation: the pin edge faces a logic channel
@@ -183,9 +184,12 @@ clock_side, clock_y, _ = side_of(block.findBTerm(settings.text("clock_corner_pin
 west_ys = [side_of(bterm)[1] for bterm in matching(settings.words("west_pins"))]
 if clock_side != "west" or clock_y > min(west_ys) or clock_y - core.yMin() > round(10 * dbu):
     fail("the core clock pin is not in the lowest west slot at the southwest corner")
-for bterm in matching(settings.words("south_test_pins")):
-    if side_of(bterm)[1] > (die.xMin() + die.xMax()) / 2:
-        fail(f"test pin {bterm.getName()} is not in the west part of the south edge")
+test_xs = [side_of(bterm)[1] for bterm in matching(settings.words("south_test_pins"))]
+tpc_xs = [side_of(bterm)[1] for bterm in matching(settings.words("south_tpc_pins"))]
+if max(test_xs) > min(tpc_xs):
+    fail("test pins are not west of the TPC pins on the south edge")
+if revision != "compact" and max(test_xs) > (die.xMin() + die.xMax()) / 2:
+    fail("test pins are not in the west part of the south edge")
 
 # Signal layers in the settings and on every wire
 for layer in settings.words("signal_layers"):

@@ -1,16 +1,16 @@
 # Picture of a placed database, cells coloured by unit and macros in grey,
 # run as: openroad -python -exit flow/layout_png.py (IN_DB, OUT_PNG); with
 # GRID=1 the Metal5 and TopMetal1 supply straps are drawn over the cells,
-# with SPARES=1 each spare island is marked by a red square, and with
-# ECO_ROUTES (a metal fix's scratch route) the new wires are drawn in green
-# and the picture shows only the area around them
+# and with SPARES=1 each spare island is marked by a red square
 import os
-import struct
-import zlib
+import sys
 
 import numpy
 import odb
 from openroad import Design, Tech
+
+sys.path.insert(0, os.path.dirname(__file__))
+from png import write_png
 
 units = {
     "g_engine[0]": (230, 80, 60),
@@ -35,23 +35,6 @@ design.readDb(os.environ["IN_DB"])
 block = design.getBlock()
 die = block.getDieArea()
 
-# Wires of a metal fix as its scratch route left them, and the area around
-# them
-fix_shapes = []
-if os.environ.get("ECO_ROUTES"):
-    import sys
-    sys.path.insert(0, os.path.dirname(__file__))
-    import wire_edit
-    routes = odb.dbDatabase.create()
-    odb.read_db(routes, os.environ["ECO_ROUTES"])
-    for net in routes.getChip().getBlock().getNets():
-        if net.isSpecial() or net.getWire() is None:
-            continue
-        for path in wire_edit.elements(net.getWire()) or []:
-            fix_shapes += [box for _, box in wire_edit.shapes(path)]
-    margin = int(60 * block.getDbUnitsPerMicron())
-    die = odb.Rect(min(box[0] for box in fix_shapes) - margin, min(box[1] for box in fix_shapes) - margin,
-                   max(box[2] for box in fix_shapes) + margin, max(box[3] for box in fix_shapes) + margin)
 scale = width / die.dx()
 height = int(die.dy() * scale) + 1
 image = numpy.full((height, width, 3), 255, dtype=numpy.uint8)
@@ -111,24 +94,10 @@ if os.environ.get("SPARES") == "1":
         paint(odb.Rect(x - marker, y - marker, x + marker, y + marker), (220, 0, 0))
         paint(odb.Rect(x - marker // 2, y - marker // 2, x + marker // 2, y + marker // 2), (255, 255, 255))
 
-# A metal fix's wires, two pixels wide at least
-for box in fix_shapes:
-    pad = int(1 / scale)
-    paint(odb.Rect(box[0] - pad, box[1] - pad, box[2] + pad, box[3] + pad), (0, 170, 0))
-
 # Die outline
 image[0, :] = 0
 image[-1, :] = 0
 image[:, 0] = 0
 image[:, -1] = 0
 
-rows = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
-
-
-def chunk(kind, data):
-    return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
-
-
-header = struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)
-with open(os.environ["OUT_PNG"], "wb") as handle:
-    handle.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + chunk(b"IDAT", zlib.compress(rows, 9)) + chunk(b"IEND", b""))
+write_png(os.environ["OUT_PNG"], image)

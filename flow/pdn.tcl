@@ -47,6 +47,20 @@ foreach inst [$block getInsts] {
   lappend macro_boxes [list [expr {[$box xMin] - $keepout}] [expr {[$box yMin] - $keepout}] \
     [expr {[$box xMax] + $keepout}] [expr {[$box yMax] + $keepout}]]
 }
+# A strap joins its net only where it crosses a TopMetal1 strap of that net
+set topmetal1 [[ord::get_db_tech] findLayer TopMetal1]
+set crossings [dict create]
+foreach net_name [list $power_net $ground_net] {
+  dict set crossings $net_name {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox getTechLayer] eq $topmetal1} {
+        dict lappend crossings $net_name [list [$sbox xMin] [$sbox xMax]]
+      }
+    }
+  }
+}
+
 set straps 0
 set row [expr {round($row_height * $dbu)}]
 for {set y [$core yMin]} {$y <= [$core yMax]} {incr y [expr {round($metal5_pitch * $dbu)}]} {
@@ -71,6 +85,11 @@ for {set y [$core yMin]} {$y <= [$core yMax]} {incr y [expr {round($metal5_pitch
     foreach span $free {
       lassign $span a b
       if {$b - $a < $keepout} continue
+      set joined 0
+      foreach strap [dict get $crossings $net_name] {
+        if {[lindex $strap 0] >= $a && [lindex $strap 1] <= $b} { set joined 1 }
+      }
+      if {!$joined} continue
       odb::dbSBox_create $swire $metal5 $a $low $b $high STRIPE
       incr straps
     }

@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
-# The steps of `make signoff`: both revisions to GDS and views, the whole
-# sign-off run of each and the project's own checks, each counted as passed
-# or failed. RECORD=1 renews runs/signoff.csv from this run, and RELEASE=1
-# adds a release run of each once both sign-off runs have passed, under
-# which nothing may be open. The two revisions run side by side once the
+# The steps of `make signoff`: the three revisions to GDS and views, the
+# whole sign-off run of each and the project's own checks, each counted as
+# passed or failed. RECORD=1 renews runs/signoff.csv from this run, and
+# RELEASE=1 adds a release run of each once every sign-off run has passed,
+# under which nothing may be open. The revisions run side by side once the
 # base's stitched netlist exists.
 set -u
 cd "$(dirname "$0")/.."
@@ -58,37 +58,46 @@ if [ ! -f runs/signoff.csv ] || [ "${RECORD:-0}" = 1 ]; then
   options+=(--record)
 fi
 
-# The base up to its stitched netlist, then both flows
+# The base up to its stitched netlist, then the three flows
 step base_netlist make build/cpc_rx/4_1_global_place.odb
 if [ "$failed" -ne 0 ]; then
   echo "signoff: the flow stopped, nothing judged"
   exit 1
 fi
 start narrow_flow make REV=narrow final views
+start compact_flow make REV=compact final views
 step flow make final
 step views make views
 step power_sources make check-power-sources
 finish narrow_flow
+finish compact_flow
 if [ "$failed" -ne 0 ]; then
   echo "signoff: a flow stopped, nothing judged"
   echo "signoff steps: $passed passed, $failed failed ${failures[*]}"
   exit 1
 fi
 step narrow_power_sources make REV=narrow check-power-sources
+step compact_power_sources make REV=compact check-power-sources
 step narrow_pins make REV=narrow compare-pins compare-pins-fault
 
 # Sign-off runs side by side, then the project's own checks of each
-start signoff signoff run signoff/cpc_rx.toml -j 8 --out build/signoff/cpc_rx "${options[@]}"
-start narrow_signoff signoff run signoff/cpc_rx_narrow.toml -j 8 --out build/signoff/cpc_rx_narrow "${options[@]}"
-finish signoff
-finish narrow_signoff
+designs=(cpc_rx cpc_rx_narrow cpc_rx_compact)
+declare -A prefix=([cpc_rx]="" [cpc_rx_narrow]="narrow_" [cpc_rx_compact]="compact_")
+declare -A revision=([cpc_rx]=base [cpc_rx_narrow]=narrow [cpc_rx_compact]=compact)
+for design in "${designs[@]}"; do
+  start "${prefix[$design]}signoff" signoff run "signoff/$design.toml" -j 5 --out "build/signoff/$design" "${options[@]}"
+done
+for design in "${designs[@]}"; do
+  finish "${prefix[$design]}signoff"
+done
 
 # A release run is held to the record, so none starts after a failed
 # sign-off or record run
 if [ "${RELEASE:-0}" = 1 ]; then
   stopped=()
-  [ "${statuses[signoff]}" -eq 0 ] || stopped+=(cpc_rx)
-  [ "${statuses[narrow_signoff]}" -eq 0 ] || stopped+=(cpc_rx_narrow)
+  for design in "${designs[@]}"; do
+    [ "${statuses[${prefix[$design]}signoff]}" -eq 0 ] || stopped+=("$design")
+  done
   if [ "${#stopped[@]}" -ne 0 ]; then
     for design in "${stopped[@]}"; do
       echo "signoff: release runs not started, the sign-off run of $design failed"
@@ -96,21 +105,25 @@ if [ "${RELEASE:-0}" = 1 ]; then
     echo "signoff steps: $passed passed, $failed failed ${failures[*]}"
     exit 1
   fi
-  start release signoff run signoff/cpc_rx.toml -j 8 --out build/signoff/cpc_rx_release --release
-  start narrow_release signoff run signoff/cpc_rx_narrow.toml -j 8 --out build/signoff/cpc_rx_narrow_release --release
-  finish release
-  finish narrow_release
+  for design in "${designs[@]}"; do
+    start "${prefix[$design]}release" signoff run "signoff/$design.toml" -j 5 --out "build/signoff/${design}_release" --release
+  done
+  for design in "${designs[@]}"; do
+    finish "${prefix[$design]}release"
+  done
 fi
-start own_checks make own-checks
-start narrow_own_checks make REV=narrow own-checks
-step clock_report make clock-report
-step narrow_clock_report make REV=narrow clock-report
-step worst_paths make worst-paths
-step narrow_worst_paths make REV=narrow worst-paths
-step power_breakdown make power-breakdown power-compare
-step narrow_power_breakdown make REV=narrow power-breakdown power-compare
-finish own_checks
-finish narrow_own_checks
+for design in "${designs[@]}"; do
+  start "${prefix[$design]}own_checks" make REV="${revision[$design]}" own-checks
+done
+for design in "${designs[@]}"; do
+  rev=${revision[$design]}
+  step "${prefix[$design]}clock_report" make REV="$rev" clock-report
+  step "${prefix[$design]}worst_paths" make REV="$rev" worst-paths
+  step "${prefix[$design]}power_breakdown" make REV="$rev" power-breakdown power-compare
+done
+for design in "${designs[@]}"; do
+  finish "${prefix[$design]}own_checks"
+done
 
 echo "signoff steps: $passed passed, $failed failed ${failures[*]:-}"
 [ "$failed" -eq 0 ]

@@ -47,5 +47,8 @@ set south_test_pins {scan_en test_mode scan_in[*] scan_out[*]}
 set south_tpc_pins {tpc_valid tpc_data[*]}
 set pin_clearance 20.0
 
+# Cells and macros over the core at the placed floorplan
+set floorplan_utilization {0.45 0.60}
+
 # Depth kept free of macros and core edges in front of every RAM pin edge
 set pin_edge_depth 100.0

@@ -1,4 +1,5 @@
-# Narrow revision's own stages, in place of the base's synthesis, floorplan and global placement
+# Stages of the narrow and compact revisions in place of the base's
+# synthesis, floorplan and global placement
 
 BASE_BUILD := build/$(TOP)
 
@@ -13,20 +14,23 @@ $(BUILD)/1_synth.v: $(BASE_BUILD)/1_synth.v
 	cp $< $@
 
 # Floorplan: the base's database as it left global placement, chains
-# stitched, in the narrow outline; macros by the base rules, pins copied
-# from the base
+# stitched, in the revision's outline. The narrow revision places its macros
+# by the base rules and copies the base's pins; the compact one has macro and
+# pin places of its own, with the base's pin order on each edge.
+MACRO_SCRIPT := $(if $(filter narrow,$(REV)),flow/place_macros.py,flow/compact_macros.py)
+PIN_SCRIPT := $(if $(filter narrow,$(REV)),flow/narrow_pins.py,flow/compact_pins.py)
 FLOORPLAN_INPUTS := $(BASE_BUILD)/2_floorplan.odb $(BASE_BUILD)/4_1_global_place.odb \
-  $(PLATFORM) $(CONSTRAINTS) flow/narrow_floorplan.tcl flow/place_macros.py flow/narrow_pins.py \
-  flow/flow_settings.py flow/settings/floorplan.tcl flow/settings/narrow.tcl
+  $(PLATFORM) $(CONSTRAINTS) flow/refit_floorplan.tcl $(MACRO_SCRIPT) $(PIN_SCRIPT) \
+  flow/flow_settings.py flow/settings/floorplan.tcl flow/settings/$(REV).tcl
 $(BUILD)/2_floorplan.stamp: $(BUILD)/1_synth.v $(BASE_BUILD)/2_floorplan.odb $(BASE_BUILD)/4_1_global_place.odb FORCE
 	$(call stamp,$(FLOORPLAN_INPUTS))
 $(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.stamp
-	$(call run,2_1_floorplan,env IN_DB=$(BASE_BUILD)/4_1_global_place.odb OUT_DB=$(BUILD)/2_1_outline.odb $(OPENROAD) flow/narrow_floorplan.tcl)
+	$(call run,2_1_floorplan,env IN_DB=$(BASE_BUILD)/4_1_global_place.odb OUT_DB=$(BUILD)/2_1_outline.odb $(OPENROAD) flow/refit_floorplan.tcl)
 	@grep -E "^(outline|placement buffers|base layout)" $(LOGS)/2_1_floorplan.log
-	$(call run,2_2_macros,env IN_DB=$(BUILD)/2_1_outline.odb OUT_DB=$(BUILD)/2_2_macros.odb $(OPENROAD_PYTHON) flow/place_macros.py)
+	$(call run,2_2_macros,env IN_DB=$(BUILD)/2_1_outline.odb OUT_DB=$(BUILD)/2_2_macros.odb $(OPENROAD_PYTHON) $(MACRO_SCRIPT))
 	$(call run,2_3_pins,env IN_DB=$(BUILD)/2_2_macros.odb BASE_DB=$(BASE_BUILD)/2_floorplan.odb \
-	  BASE_NETLIST_DB=$(BASE_BUILD)/4_1_global_place.odb OUT_DB=$@ $(OPENROAD_PYTHON) flow/narrow_pins.py)
-	@grep "pins copied" $(LOGS)/2_3_pins.log
+	  BASE_NETLIST_DB=$(BASE_BUILD)/4_1_global_place.odb OUT_DB=$@ $(OPENROAD_PYTHON) $(PIN_SCRIPT))
+	@grep "pins copied\|pins placed" $(LOGS)/2_3_pins.log
 
 # Global placement alone: the chains came stitched with the netlist
 GLOBAL_PLACE_INPUTS := $(BUILD)/3_pdn.odb $(PLATFORM) $(CONSTRAINTS) flow/global_place.tcl flow/settings/place.tcl

@@ -1,6 +1,6 @@
-# Stitched base netlist in the narrow outline
+# Stitched base netlist in the outline of the narrow or compact revision
 #
-# The narrow revision starts from the base's database as it left global
+# Each revision starts from the base's database as it left global
 # placement with its scan chains stitched, so that the engines' module
 # hierarchy and every cell and net name stay as in the base. A netlist
 # written out and read back comes in flat, and the flow's SPEF reader then
@@ -9,7 +9,7 @@
 # blockages and the power grid.
 
 source flow/open.tcl
-source flow/settings/narrow.tcl
+source flow/settings/$::env(REV).tcl
 
 set block [ord::get_db_block]
 
@@ -53,9 +53,9 @@ foreach grid [$block getTrackGrids] {
 puts "base layout removed: $unplaced cells unplaced, $swires grid wires, $bpins pins"
 
 initialize_floorplan -site $site -die_area $die_area -core_area $core_area
-puts [format "outline: die %.2f x %.2f um, core %.2f x %.2f um, strip %.2f um" \
+puts [format "outline: die %.2f x %.2f um, core %.2f x %.2f um" \
   [lindex $die_area 2] [lindex $die_area 3] \
-  [expr {[lindex $core_area 2] - [lindex $core_area 0]}] [expr {[lindex $core_area 3] - [lindex $core_area 1]}] $strip_width]
+  [expr {[lindex $core_area 2] - [lindex $core_area 0]}] [expr {[lindex $core_area 3] - [lindex $core_area 1]}]]
 
 foreach layer $signal_layers {
   make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
