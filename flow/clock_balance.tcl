@@ -8,7 +8,6 @@ source flow/clock_procs.tcl
 
 ungated_tree $block $gated_tree_port
 set gates [tree_gates $block]
-set dbu [$block getDbUnitsPerMicron]
 
 # The window spans eco_clock_skew around the middle of the ungated
 # registers, or those registers themselves where they spread wider
@@ -47,6 +46,13 @@ foreach gate $gates {
 puts [format "clock balance: registers %.3f to %.3f ns, %.3f ns of skew" $earliest $latest [expr {$latest - $earliest}]]
 if {$latest - $earliest <= $eco_clock_skew} { set gates {} }
 
+# Cost of a tree net, with the change and time outside it gives
+set balance_cost {{gate_arrival first last low high arrival distance} {
+  set change [expr {$arrival + $distance * $::gate_clock_wire_cost - $gate_arrival}]
+  set outside [expr {max(0.0, $low - $first - $change) + max(0.0, $last + $change - $high)}]
+  list [expr {$outside + 0.001 * abs($change)}] $change $outside $distance
+}}
+
 set clock_delay_master [[ord::get_db] findMaster $eco_clock_delay_buffer]
 set clock_delay_count 0
 set moved 0
@@ -62,22 +68,8 @@ foreach gate $gates {
   set clock_pin [$gate findITerm CLK]
   set gate_arrival [late_arrival $clock_pin]
   set outside_before [expr {max(0.0, $low - $first) + max(0.0, $last - $high)}]
-  lassign [location $clock_pin] gate_x gate_y
-  set best {}
-  foreach pair $tree_nets {
-    lassign $pair net driver name
-    if {$name eq [[$clock_pin getNet] getName]} continue
-    if {[llength [input_loads $net]] >= $gate_clock_fanout} continue
-    lassign [location $driver] x y
-    set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
-    if {$distance > $clock_leaf_reach} continue
-    set arrival [late_arrival $driver]
-    if {$arrival eq ""} continue
-    set change [expr {$arrival + $distance * $gate_clock_wire_cost - $gate_arrival}]
-    set outside [expr {max(0.0, $low - $first - $change) + max(0.0, $last + $change - $high)}]
-    set cost [expr {$outside + 0.001 * abs($change)}]
-    if {![llength $best] || $cost < [lindex $best 0]} { set best [list $cost $net $change $outside $distance] }
-  }
+  set best [best_tree_net $tree_nets $clock_pin $clock_leaf_reach \
+    [list apply $balance_cost $gate_arrival $first $last $low $high]]
   if {![llength $best] || [lindex $best 3] >= $outside_before} {
     if {$first >= $low} {
       puts [format "clock balance: %s registers %.3f to %.3f ns, no better net with room within %d um" \
@@ -91,7 +83,8 @@ foreach gate $gates {
     while {$first < $low && $delays < $eco_clock_delays} {
       set net [$clock_pin getNet]
       lassign [$gate getLocation] x y
-      lassign [buffer_clock_pin $block $clock_delay_master clkdly_$clock_delay_count $clock_pin $x $y] delay delay_net
+      lassign [buffer_clock_loads $block $clock_delay_master clkdly_$clock_delay_count $net [list $clock_pin] $x $y \
+        -loads_last 1] delay delay_net
       incr clock_delay_count
       incr delays
       lassign [spread $pins] new_first new_last

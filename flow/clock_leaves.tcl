@@ -56,18 +56,8 @@ foreach net [$block getNets] {
     }
     set name clkleaf_$::clock_leaf_count
     incr ::clock_leaf_count
-    set buffer [odb::dbInst_create $block $leaf_master $name]
-    set branch [odb::dbNet_create $block ${name}_net]
-    $branch setSigType CLOCK
-    foreach entry $group {
-      set iterm [lindex $entry 0]
-      $iterm disconnect
-      $iterm connect $branch
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $branch
-    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
-    $buffer setPlacementStatus PLACED
+    buffer_clock_loads $block $leaf_master $name $net [lmap entry $group { lindex $entry 0 }] \
+      [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
     incr groups
     incr sinks [llength $group]
   }

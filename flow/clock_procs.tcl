@@ -64,17 +64,27 @@ proc mean_arrival {iterms} {
   expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
 }
 
-# A buffer of its own in front of a clock pin, at (x, y): returns the buffer
-# and its output net
-proc buffer_clock_pin {block master name pin x y} {
-  set net [$pin getNet]
+# A buffer of its own at (x, y) on a clock net, with the loads moved onto its
+# output net (${name}_net unless -net_name is given): returns the buffer and
+# that net. The loads join the output net before the buffer's pins, or after
+# them with -loads_last 1. Both orders are kept because the order of
+# connection sets the order of a net's pins in the database, and the later
+# steps follow it.
+proc buffer_clock_loads {block master name net loads x y args} {
+  set options [dict merge [list -net_name ${name}_net -loads_last 0] $args]
+  set loads_last [dict get $options -loads_last]
   set buffer [odb::dbInst_create $block $master $name]
-  set buffer_net [odb::dbNet_create $block ${name}_net]
+  set buffer_net [odb::dbNet_create $block [dict get $options -net_name]]
   $buffer_net setSigType CLOCK
-  $pin disconnect
+  foreach iterm $loads {
+    $iterm disconnect
+    if {!$loads_last} { $iterm connect $buffer_net }
+  }
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $buffer_net
-  $pin connect $buffer_net
+  if {$loads_last} {
+    foreach iterm $loads { $iterm connect $buffer_net }
+  }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   list $buffer $buffer_net
@@ -119,4 +129,27 @@ proc tree_gates {block} {
     if {$net ne "NULL" && [$net getName] in $names} { lappend gates $inst }
   }
   return $gates
+}
+
+# Tree net with room for one more load within reach (um) of a gate's clock
+# pin, at the least cost. The cost command is called with the driver's
+# arrival and distance (um) and returns the cost, then any figures the caller
+# wants back. Returns {cost net figures...}, or {} if no net qualifies.
+proc best_tree_net {tree_nets clock_pin reach cost_command} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [location $clock_pin] gate_x gate_y
+  set best {}
+  foreach pair $tree_nets {
+    lassign $pair net driver name
+    if {$name eq [[$clock_pin getNet] getName]} continue
+    if {[llength [input_loads $net]] >= $::gate_clock_fanout} continue
+    lassign [location $driver] x y
+    set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
+    if {$distance > $reach} continue
+    set arrival [late_arrival $driver]
+    if {$arrival eq ""} continue
+    set result [{*}$cost_command $arrival $distance]
+    if {![llength $best] || [lindex $result 0] < [lindex $best 0]} { set best [linsert $result 1 $net] }
+  }
+  return $best
 }

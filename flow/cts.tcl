@@ -3,6 +3,7 @@
 source flow/open.tcl
 source flow/settings/cts.tcl
 source flow/settings/place.tcl
+source flow/clock_procs.tcl
 
 set ::flow_test_ports_free 1
 read_sdc constraints/cpc_rx_func.sdc
@@ -36,23 +37,13 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 # drive of sg13g2_buf_4, which took 0.36 ns at the slow corner in release 1.2.
 set root_port [$block findBTerm $gated_tree_port]
 set port_net [$root_port getNet]
-set root_loads {}
-foreach iterm [$port_net getITerms] {
-  if {[$iterm isInputSignal]} { lappend root_loads $iterm }
-}
-set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clkroot_$gated_tree_port]
-set root_net [odb::dbNet_create $block ${gated_tree_port}_root]
-$root_net setSigType CLOCK
-foreach iterm $root_loads {
-  $iterm disconnect
-  $iterm connect $root_net
-}
-[$root_buffer findITerm A] connect $port_net
-[$root_buffer findITerm X] connect $root_net
+set root_loads [input_loads $port_net]
 set core [$block getCoreArea]
 set pin_box [$root_port getBBox]
-$root_buffer setLocation [expr {max([$core xMin], [$pin_box xMin])}] [expr {max([$core yMin], [$pin_box yMin])}]
-$root_buffer setPlacementStatus PLACED
+set root_x [expr {max([$core xMin], [$pin_box xMin])}]
+set root_y [expr {max([$core yMin], [$pin_box yMin])}]
+lassign [buffer_clock_loads $block [[ord::get_db] findMaster $clock_root_buffer] clkroot_$gated_tree_port $port_net \
+  $root_loads $root_x $root_y -net_name ${gated_tree_port}_root] root_buffer
 puts "clock root buffer: [llength $root_loads] loads of $gated_tree_port behind [$root_buffer getName]"
 
 # Gated nets of 16 to 32 registers come out of the tree builder on a single
@@ -69,10 +60,7 @@ set split_master [[ord::get_db] findMaster $clock_split_buffer]
 set split_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { lappend loads $iterm }
-  }
+  set loads [input_loads $net]
   if {[llength $loads] <= $clock_cluster_size} continue
   set loads [lsort -command by_x $loads]
   for {set first 0} {$first < [llength $loads]} {incr first $clock_cluster_size} {
@@ -84,18 +72,8 @@ foreach net [$block getNets] {
       incr x $load_x
       incr y $load_y
     }
-    set name clksplit_${split_nets}_[expr {$first / $clock_cluster_size}]
-    set buffer [odb::dbInst_create $block $split_master $name]
-    set branch [odb::dbNet_create $block ${name}_net]
-    $branch setSigType CLOCK
-    foreach iterm $group {
-      $iterm disconnect
-      $iterm connect $branch
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $branch
-    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
-    $buffer setPlacementStatus PLACED
+    buffer_clock_loads $block $split_master clksplit_${split_nets}_[expr {$first / $clock_cluster_size}] $net $group \
+      [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
   }
   incr split_nets
 }

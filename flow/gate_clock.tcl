@@ -45,7 +45,15 @@ proc remove_idle_repeaters {block} {
   return $removed
 }
 
-set dbu [$block getDbUnitsPerMicron]
+# Cost of a tree net for a gate
+set gate_cost {{wanted arrival distance} {
+  # A pin beyond the leaf reach gets a buffer of its own afterwards
+  if {$distance > $::clock_leaf_reach} {
+    set arrival [expr {$arrival + $::clock_leaf_delay}]
+  }
+  expr {abs($arrival - $wanted) + $distance * $::gate_clock_wire_cost}
+}}
+
 foreach pass {1 2} {
   estimate_parasitics -placement
   set target [mean_arrival $ungated_pins]
@@ -57,26 +65,7 @@ foreach pass {1 2} {
     set gate_arrival [late_arrival $clock_pin]
     if {$gated_mean eq "" || $gate_arrival eq ""} continue
     set wanted [expr {$gate_arrival - ($gated_mean - $target)}]
-    lassign [location $clock_pin] gate_x gate_y
-
-    set best {}
-    foreach pair $tree_nets {
-      lassign $pair net driver name
-      if {$name eq [[$clock_pin getNet] getName]} continue
-      if {[llength [input_loads $net]] >= $gate_clock_fanout} continue
-      lassign [location $driver] x y
-      set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
-      if {$distance > $gate_clock_reach} continue
-      set arrival [late_arrival $driver]
-      if {$arrival eq ""} continue
-
-      # A pin beyond the leaf reach gets a buffer of its own afterwards
-      if {$distance > $clock_leaf_reach} {
-        set arrival [expr {$arrival + $clock_leaf_delay}]
-      }
-      set cost [expr {abs($arrival - $wanted) + $distance * $gate_clock_wire_cost}]
-      if {![llength $best] || $cost < [lindex $best 0]} { set best [list $cost $net] }
-    }
+    set best [best_tree_net $tree_nets $clock_pin $gate_clock_reach [list apply $gate_cost $wanted]]
     if {![llength $best]} continue
     if {abs($gated_mean - $target) < $gate_clock_tolerance} continue
     $clock_pin disconnect

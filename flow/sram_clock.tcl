@@ -162,14 +162,8 @@ foreach entry $sram_pins {
     if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && $input ne "NULL" && [$input getNet] ne "NULL"
         && [llength [[$input getNet] getITerms]] - 1 < $sram_clock_fanout} {
       set name sramclk_[dict size $sram_clones]
-      set clone [odb::dbInst_create $block [$inst getMaster] $name]
-      set clone_net [odb::dbNet_create $block ${name}_net]
-      $clone_net setSigType CLOCK
-      [$clone findITerm A] connect [$input getNet]
-      [$clone findITerm X] connect $clone_net
       lassign [$inst getLocation] x y
-      $clone setLocation $x $y
-      $clone setPlacementStatus PLACED
+      lassign [buffer_clock_loads $block [$inst getMaster] $name [$input getNet] {} $x $y] clone clone_net
 
       dict set sram_clones [$sram getName] [list $clone_net [$clone findITerm X]]
       puts [format "sram clock %s: nearest net %s is full, %s clones its driver %s" \
@@ -190,7 +184,7 @@ foreach entry $sram_pins {
   set delays 0
   while {[late_arrival $sram_pin] < $earliest_sram && $delays < $sram_clock_delays} {
     lassign [location $sram_pin] x y
-    buffer_clock_pin $block $delay_master sramdly_$sram_delay_count $sram_pin $x $y
+    buffer_clock_loads $block $delay_master sramdly_$sram_delay_count [$sram_pin getNet] [list $sram_pin] $x $y -loads_last 1
     incr sram_delay_count
     incr delays
     estimate_parasitics -placement
