@@ -245,10 +245,12 @@ clock tree's buffers out of the reach (96bddb5). That commit's spare check
 passes on run 022's final databases, with the farthest logic cell 171.1 um
 (base) and 166.4 um (narrow) from an island, and still fails its planted
 fault (island 077, resp. 071, removed: a cell 255.9 um, resp. 259.9 um,
-from the nearest). The only later change to a flow stage's inputs is
-926f88e, a merge of repeated code in the clock scripts; run again with it on
-run 022's placed and routed databases, the tree stage of both revisions and
-the base's routed repair wrote databases byte for byte run 022's.
+from the nearest). The only later changes to a flow stage's inputs are
+926f88e and 2e26de5, two merges of repeated code in the clock scripts. Run
+again with each on run 022's placed and routed databases at 8 threads, the
+tree stage of both revisions and the base's routed repair wrote databases
+byte for byte run 022's, and with 2e26de5 the narrow revision's routed
+repair did too.
 
 Power before and after
 ----------------------

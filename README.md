@@ -38,9 +38,10 @@ may (304.5 um from the nearest on the base). Its rule now leaves the clock tree'
 of the reach (96bddb5, doc/plan.rst, Spare cells), and the spare check of
 96bddb5 passes on run 022's final databases of both revisions, as its
 planted fault still fails. Commits after b346af9 change that check,
-documents and records, and one merge of repeated code in the clock scripts
-(926f88e), with which the tree stage of both revisions and the base's
-routed repair gave databases byte for byte run 022's.
+documents and records, and two merges of repeated code in the clock
+scripts (926f88e, 2e26de5). With them the tree stage of both revisions and
+the routed repair gave databases byte for byte run 022's (the narrow
+revision's routed repair was run again with 2e26de5 only).
 
 | power on the workload, typical corner (sign-off) | release 1.2 (run 020) | release 1.3 (run 022) | change |
 |---|---|---|---|
@@ -191,13 +192,6 @@ Nothing stands in signoff/pending. These are the known weaknesses:
   /var/tmp once for each fault, eight at a time, so a full build needs
   about 40 GB free there; run 021's base lost 16 of its 20 faults to a full
   disk.
-- The search for a tree net with room within reach is written twice, in
-  flow/gate_clock.tcl and flow/clock_balance.tcl, with different costs
-  (the tree stage adds a leaf buffer's delay beyond the leaf reach, the
-  routed step counts the picoseconds left outside the skew window). The
-  clock root buffer in flow/cts.tcl and the split buffers below it build
-  their buffer the same way as flow/clock_procs.tcl's buffer_clock_pin,
-  but for many loads at once.
 - The streamed GDS is not the same file from one run to the next (dates,
   and the order of the fill shapes from parallel workers).
 
