@@ -27,7 +27,7 @@ OPENROAD_PYTHON := openroad -python -exit -threads $(THREADS)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 PLATFORM := flow/settings/platform.tcl flow/open.tcl flow/set_rc.tcl flow/settings/layer_rc.tcl
 
-.PHONY: synth floorplan pdn place cts clock-report clock-report-cts layer-rc grt route eco signoff power-sources check-power-sources power-breakdown power-compare power-estimate ci-flow ci place-report cases check-floorplan-fault spare-check spare-check-fault buffer-faults FORCE
+.PHONY: synth floorplan pdn place cts clock-report clock-report-cts layer-rc grt route eco signoff power-sources check-power-sources power-breakdown power-compare power-estimate ci-flow ci place-report congestion-map cases check-floorplan-fault spare-check spare-check-fault buffer-faults FORCE
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
@@ -189,6 +189,13 @@ place-report: $(BUILD)/4_place.odb
 	$(call run,4_4_report,env IN_DB=$< $(OPENROAD) flow/report_place.tcl)
 	@grep -E "^(worst slack|tns|region)" $(LOGS)/4_4_report.log
 	$(call run,4_5_picture,env IN_DB=$< OUT_PNG=$(BUILD)/4_place.png $(OPENROAD_PYTHON) flow/layout_png.py)
+
+# Congestion map at global route: guide demand over the tracks left after
+# the layer adjustments and the macros
+congestion-map: $(BUILD)/6_grt.odb
+	$(call run,6_congestion_map,env IN_DB=$< GUIDES=$(BUILD)/reports/6_grt.guide OUT_PNG=$(BUILD)/6_grt_congestion.png \
+	  $(OPENROAD_PYTHON) flow/congestion_png.py)
+	@grep "^congestion:" $(LOGS)/6_congestion_map.log
 
 # Static drop feed points from the power grid, committed in signoff/
 power-sources: $(BUILD)/3_pdn.odb

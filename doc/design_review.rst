@@ -668,3 +668,103 @@ recomputed and found sound except as below.
      - The two are counted together, and the gates alone are expected to
        give 10 to 12 mW against the 5.6 (base) and 6.2 mW (narrow) needed.
      - sign-off power, both revisions
+
+Compact revision
+----------------
+
+The compact plan (doc/plan.rst, Compact revision) was read against the
+specification after the first placement of run 023 and before routing. The
+review worked through the placed, tree-stage and globally routed databases
+of that run, recomputed the plan's areas, track counts, distances and
+densities, and found the outline, macro corners, channel heights, pin spans,
+table pin counts, the accumulator loops (at least 1.67 ns of slack) and the
+port paths (at least 0.45 ns) as the plan gives them. Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Nothing ties an engine to its window RAM. Engine 1's cells centre at
+       (511, 574) um, in front of W0, and 23 of the 128 capture registers
+       stand more than 100 um from their read-data pin (engine 1's
+       capture[31] 587 um, at most 107 um in the base), so the RAM's output
+       buffer drives 113 fF. That read path is the worst at placement
+       (+0.34 ns).
+     - serious
+     - None taken. Placement regions for the engines gave the placer a
+       negative target density (GPL-0302, -2.81) and no convergence, and
+       the capture and address registers fixed beside their pins left the
+       engines where they were and cut the placed slack to +0.10 ns. The
+       engines stay where the placer puts them, and the read paths are
+       timed as every other path.
+     - sign-off setup on the compact; make REV=compact worst-paths
+   * - C2
+     - The global route stage ended at -0.22 ns (two paths into the entry
+       gates of chan_est's queue). The tree step moves each gate to its
+       registers after the enable logic was placed, 620 um away.
+     - medium
+     - The routed repair sizes the enable's driver on extracted parasitics.
+       The plan gives the stage's figure.
+     - the routed repair's log and sign-off setup on the compact
+   * - C3
+     - 470 to 474 wires cross the estimate history channel's mouth (76% of
+       its tracks), against the plan's 377, and the south gap's corner holds
+       the hottest routing cells.
+     - medium
+     - The plan gives the measured count. The global router reported no
+       overflow in either stage.
+     - detailed route of the compact, its violation count, and sign-off's
+       routing and DRC checks
+   * - C4
+     - The compact's supply sources were empty, so its static drop had no
+       feed points.
+     - serious
+     - make REV=compact power-sources writes them from the compact grid, and
+       make signoff compares them with the grid (compact_power_sources).
+     - sign-off's IR drop check on the compact
+   * - C5
+     - The plan compared the compact placed (62.1%) with the base at its
+       floorplan (49.6%).
+     - minor
+     - Both at the same stages: 60.0% against 49.6% at the floorplan, 64.5%
+       against 53.3% placed.
+     - flow/check_floorplan.py (CI)
+   * - C6
+     - The write bus's reach, W3's far end and the east lane were misstated
+       (up to 1,579 um, not 1,400, and 30.56 um, not 30.24).
+     - minor
+     - Corrected in the plan. The write paths keep about 6 ns of slack.
+     - sign-off setup
+   * - C7
+     - The RAMs of a row leave 10.51 um between non-pin edges, under the
+       60 um rule, and the floorplan check looked only at stacked RAMs.
+     - minor
+     - The check now also holds side-by-side RAMs: they abut, keep 60 um, or
+       leave a gap that holds no row under a placement blockage. It fails
+       on the compact with W1 moved 30 um east.
+     - flow/check_floorplan.py (CI, both placed revisions)
+   * - C8
+     - The chains keep the base's stitch order, so scan wiring is 18.5%
+       longer than the base's (295.5 against 249.3 mm).
+     - minor
+     - None. The stitched netlist is the frozen one, which the compact
+       shares with the narrow revision and the base.
+     - scan flush of the compact (make REV=compact own-checks)
+   * - C9
+     - The scan and test pins stand east of the die's middle.
+     - minor
+     - Stated in the plan. They keep their order before the TPC pins, which
+       the floorplan check now holds on every revision.
+     - flow/check_floorplan.py (CI)
+   * - C10
+     - make signoff runs three flows at 8 threads side by side on 15 cores.
+     - minor
+     - Stated in the plan's flow section. Each flow still repeats exactly,
+       since its thread count is fixed.
+     - the release run's times

@@ -533,7 +533,9 @@ build/cpc_rx/: synthesis, floorplan and pins (Python on OpenDB), power grid,
 scan replacement, global placement, scan stitching, detailed placement, and
 later clock tree, routing, fill and GDS. Timing is repaired at the slow
 corner with the fast corner loaded for hold. Every run uses eight threads, so
-runs repeat exactly and two fit side by side on the machine. Cell mirroring
+runs repeat exactly. make signoff runs the three revisions' flows side by
+side once the base's stitched netlist exists, which oversubscribes a machine
+of 15 cores but changes no result. Cell mirroring
 after detailed placement and after the tree runs in a session of its own
 (flow/mirror.tcl): at the end of the tree step's session it chose another
 orientation for 8 cells in two of four runs, which run 014 showed as a
@@ -669,8 +671,8 @@ is its own.
 
 The core is 4,861 sites by 384 rows (2333.28 x 1451.52 um) with the base's
 margins, so the die is 2353.44 x 1474.20 um, or 3,469,441 um2 at 1.60:1.
-Cells and macros fill 62.1% of the core once placed (run 023), against
-49.6% in the base.
+Cells and macros fill 60.0% of the core at the floorplan and 64.5% once
+placed (run 023), against 49.6% and 53.3% in the base.
 
 The base's columns do not fit this core. A west column of 735.9 um and an
 east column of 824.6 um leave a middle of 772.8 x 1451.5 um for the
@@ -684,9 +686,9 @@ window across a pin edge 685 um long instead of through a channel mouth of
 
 The samples and the controller link enter at the middle of the west edge,
 which the window rows leave free. The window writer and the capture unit
-sit there, and the write bus reaches W0 and W2 within about 500 um and the
-far ends of W1 and W3 within about 1,400 um, which is well inside the write
-path's cycle. The tables keep the base's east column, with each unit in the
+sit there, and the write bus reaches the far ends of W0 and W2 within about
+1,000 um and those of W1 and W3 within about 1,600 um. Its paths keep about
+6 ns of slack. The tables keep the base's east column, with each unit in the
 channel between its pair, because the estimate bus leaves east across them,
 the path reports come in from the north at the path table, and TPC leaves
 to the south beside the user state pair. The pairs abut where their non-pin
@@ -712,9 +714,13 @@ path table (u_burst_track)          R0     1528.32   1344.08   north edge, burst
 =================================== ====== ========= ========= ============================
 
 Lower-left corners are given in die coordinates. The table column stands
-30.24 um from the core's east edge (40 um in the base), since the estimate
+30.56 um from the core's east edge (40 um in the base), since the estimate
 pins face the mouth of the estimate history channel and need no lane of
-their own.
+their own. The RAMs of a row stand 10.51 um apart, the least gap that keeps
+the second RAM on the site grid (a RAM is 685.49 um wide). The gap lies
+inside the two halos, has no rows and is blocked, and no pin faces it, so
+the 60 um rule for non-pin edges, which serves the stacked RAMs, does not
+apply to it.
 
 Each channel is sized from the nets that cross its mouth. A table has 346
 signal pins, of which 206 to 216 are tied at the pin and 130 to 140 are live
@@ -724,7 +730,10 @@ Metal5, of which 450 remain after the global router's adjustments (0.50 and
 0.15). If every net left the channel they would take 62% of them, and most
 end at their unit's registers inside it. The estimate history channel also
 carries the 97 nets of the estimate bus to the east edge, 377 in all, so it
-gets 200 um and 643 tracks (59%). burst_track gets the rest of the column
+gets 200 um and 643 tracks (59%). The global route of run 023 counted more
+than that at its mouth, 470 to 474 wires or 76% of its tracks, because
+chan_est's queue is split between the channel and the middle. The router
+reported no overflow there. burst_track gets the rest of the column
 under the path table. The global placer may fill a channel to 50%, since
 the first placement left all four under 38%.
 
@@ -732,7 +741,10 @@ The north and south edges keep a gap of 116.6 um between the window rows and
 the table column. The north gap holds the 34 path-report pins (63.4 um),
 and the south gap the 18 scan and test pins and the 17 TPC pins (65.3 um),
 each edge in the base's order and 15 um clear of the column. The clock pin
-keeps the lowest slot of the west edge.
+keeps the lowest slot of the west edge. The scan and test pins so move east
+of the die's middle, where the base holds them in the west part of the
+south edge. Their order before the TPC pins stays, and the floorplan check
+holds that order on every revision and the west part on the other two.
 
 ================= ====== ======================== =====================
 pins              edge   position (um)            beside

@@ -120,6 +120,25 @@ for lower in macros:
                    and blockage[3] >= region[3] for blockage in blockages):
             fail(f"no placement blockage between {lower.getName()} and {upper.getName()}")
 
+# Side by side, non-pin edges abut, keep the gap rule, or leave a gap that
+# holds no row and lies under a placement blockage
+for left in macros:
+    for right in macros:
+        a, b = macro_boxes[left.getName()], macro_boxes[right.getName()]
+        if left is right or not (a[1] < b[3] and b[1] < a[3]) or b[0] < a[2]:
+            continue
+        if any(m[0] >= a[2] and m[2] <= b[0] and m[1] < a[3] and a[1] < m[3] for m in macro_boxes.values()):
+            continue
+        gap = b[0] - a[2]
+        if gap == 0 or gap >= gap_rule:
+            continue
+        region = (a[2], max(a[1], b[1]), b[0], min(a[3], b[3]))
+        if any(overlaps(box(row.getBBox()), region) for row in block.getRows()):
+            fail(f"{left.getName()} and {right.getName()} leave {um(gap):.2f} um side by side with rows in it")
+        if not any(blockage[0] <= region[0] and blockage[1] <= region[1] and blockage[2] >= region[2]
+                   and blockage[3] >= region[3] for blockage in blockages):
+            fail(f"no placement blockage between {left.getName()} and {right.getName()}")
+
 # Keep-out: no row within the halo of a macro
 halo = round(settings.number("macro_halo") * dbu)
 for row in block.getRows():

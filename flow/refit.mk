@@ -3,7 +3,7 @@
 
 BASE_BUILD := build/$(TOP)
 
-# The floorplan check picks its settings by REV
+# The floorplan check and the tree's settings pick their revision by REV
 export REV
 
 .PHONY: compare-pins compare-pins-fault

@@ -120,6 +120,7 @@ for design in "${designs[@]}"; do
   step "${prefix[$design]}clock_report" make REV="$rev" clock-report
   step "${prefix[$design]}worst_paths" make REV="$rev" worst-paths
   step "${prefix[$design]}power_breakdown" make REV="$rev" power-breakdown power-compare
+  step "${prefix[$design]}congestion_map" make REV="$rev" congestion-map
 done
 for design in "${designs[@]}"; do
   finish "${prefix[$design]}own_checks"

@@ -2,6 +2,12 @@
 
 # Liberty's fanout limit of 8 holds on clock nets too, so leaves take 8 sinks at most
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# The compact revision's tree is 0.4 mm shorter, so sg13g2_buf_8 leaves keep
+# it inside the skew window there. At the tree stage of run 023 they gave
+# 0.531 ns of skew against 0.417 and 3.8 mW less on the workload.
+if {[info exists ::env(REV)] && $::env(REV) eq "compact"} {
+  set clock_buffers {sg13g2_buf_4 sg13g2_buf_8}
+}
 set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
 set clock_cluster_diameter 60
