@@ -95,7 +95,7 @@ endif
 
 # Spare-cell islands, legalized with the logic in the next stage
 SPARES_INPUTS := $(BUILD)/4_1_global_place.odb $(PLATFORM) flow/spares.py flow/flow_settings.py flow/netlist_query.py \
-  flow/settings/floorplan.tcl flow/settings/spares.tcl
+  flow/settings/floorplan.tcl flow/settings/place.tcl flow/settings/spares.tcl
 $(BUILD)/4_2_spares.stamp: $(BUILD)/4_1_global_place.odb FORCE
 	$(call stamp,$(SPARES_INPUTS))
 $(BUILD)/4_2_spares.odb: $(BUILD)/4_2_spares.stamp

@@ -15,7 +15,8 @@ from netlist_query import clock_source
 tech = Tech()
 design = Design(tech)
 design.readDb(os.environ["IN_DB"])
-settings = Settings(design, "flow/settings/platform.tcl", "flow/settings/floorplan.tcl", "flow/settings/spares.tcl")
+settings = Settings(design, "flow/settings/platform.tcl", "flow/settings/floorplan.tcl", "flow/settings/place.tcl",
+                    "flow/settings/spares.tcl")
 block = design.getBlock()
 db = design.getTech().getDB()
 dbu = block.getDbUnitsPerMicron()
@@ -40,6 +41,10 @@ for index in range(0, len(words), 3):
 
 if any(inst.getName().startswith("spare_") for inst in block.getInsts()):
     sys.exit("spares: the database already holds spare cells")
+
+def um_box(rect):
+    return (rect.xMin() / dbu, rect.yMin() / dbu, rect.xMax() / dbu, rect.yMax() / dbu)
+
 
 # Logic cells on a grid of bins
 bin_size = 10.0
@@ -77,6 +82,25 @@ for port in block.getBTerms():
         y = min(max((box.yMin() + box.yMax()) / 2, core.yMin()), core.yMax() - 1) / dbu
         counts[min(rows - 1, int((y - y0) / bin_size)), min(columns - 1, int((x - x0) / bin_size))] += 1
         cells.append((x, y))
+# SRAM pin buffers, which the next stage puts in front of every switching pin
+if settings.number("spare_sram_buffers"):
+    gap = settings.number("sram_buffer_gap")
+    clock_pins = settings.words("sram_clock_pins")
+    for inst in block.getInsts():
+        if not inst.getMaster().isBlock():
+            continue
+        box = um_box(inst.getBBox())
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if net is None or net.getSigType() != "SIGNAL" or iterm.getMTerm().getName() in clock_pins:
+                continue
+            drivers = [other for other in net.getITerms() if other.isOutputSignal()]
+            if iterm.isInputSignal() and (not drivers or drivers[0].getInst().getMaster().getName().startswith("sg13g2_tie")):
+                continue
+            x, y = iterm.getAvgXY()[1] / dbu, iterm.getAvgXY()[2] / dbu
+            y = box[1] - gap if y - box[1] < box[3] - y else box[3] + gap
+            counts[min(rows - 1, max(0, int((y - y0) / bin_size))), min(columns - 1, max(0, int((x - x0) / bin_size)))] += 1
+            cells.append((x, y))
 cells = numpy.array(cells)
 centre_x = x0 + (numpy.arange(columns) + 0.5) * bin_size
 centre_y = y0 + (numpy.arange(rows) + 0.5) * bin_size
@@ -128,10 +152,6 @@ def box_distance(box):
     dx = numpy.maximum(numpy.maximum(box[0] - grid_x, grid_x - box[2]), 0)
     dy = numpy.maximum(numpy.maximum(box[1] - grid_y, grid_y - box[3]), 0)
     return numpy.hypot(dx, dy)
-
-
-def um_box(rect):
-    return (rect.xMin() / dbu, rect.yMin() / dbu, rect.xMax() / dbu, rect.yMax() / dbu)
 
 
 # Sites an island may stand on

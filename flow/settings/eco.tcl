@@ -7,6 +7,12 @@
 set eco_setup_margin 0.08
 set eco_hold_margin 0.04
 set eco_repair_passes 6
+# The compact's reroute took 0.04 ns back from a repair to 0.08, so it
+# repairs to 0.12 with more passes (+0.04 against +0.09 routed, run 024)
+if {[info exists ::env(REV)] && $::env(REV) eq "compact"} {
+  set eco_setup_margin 0.12
+  set eco_repair_passes 20
+}
 
 # Clock gates whose registers fall outside this skew window (ns) around the
 # ungated registers are moved on the tree before the repair. Routing added

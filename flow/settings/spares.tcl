@@ -8,6 +8,11 @@ set spare_reach 150
 set spare_reach_limit 160
 set spare_lane_reach_limit 175
 
+# The compact's window pins face rows that the placer may leave empty, so
+# its islands also reach the SRAM pin buffers that detailed placement adds
+# there (run 024: one 229 um from an island)
+set spare_sram_buffers [expr {[info exists ::env(REV)] && $::env(REV) eq "compact"}]
+
 # An island serves this many logic cells at most, counted at global
 # placement; where the logic is denser, islands stand closer
 set spare_served_cells 900

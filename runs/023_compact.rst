@@ -1,0 +1,76 @@
+023 Release 1.4: the compact revision
+=====================================
+
+Release 1.4 adds a third routed revision of the frozen netlist, the
+compact one, in an outline of at most 3,470,000 um2 between 1.5:1 and
+1.7:1, with every target of release 1.3 held. Base and narrow stay as they
+were. The floorplan is derived in doc/plan.rst (Compact revision) and its
+review is in doc/design_review.rst (C1 to C10). The development runs used
+the working tree's build at 8 threads on the base databases of run 022.
+
+Release 1.3 again
+-----------------
+
+Run 022's make signoff ended at 17 of 19 steps, because the spare check
+then counted the new root buffer. Run 022c repeated ``RECORD=1 RELEASE=1
+make signoff`` in a fresh clone of c930f0b, the last commit before any
+release 1.4 change, with 101 GB free on the disk that holds /var/tmp.
+
+First floorplan (run 023)
+-------------------------
+
+The base's columns leave the compact core a middle of 772.8 x 1451.5 um
+for 695,000 um2 of cells, so the window RAMs went to rows on the south and
+north edges and the table column kept its units in channels between
+abutting pairs. Run 023 placed it at 62.1% of the core after global
+placement, with every region between 45% and 50% and the channels between
+30% and 37%::
+
+  region south         1401.7 x  469.8 um  cells    170490 um2  free    357153 um2  density  47.7%
+  region middle        1401.7 x  512.0 um  cells    351344 um2  free    717617 um2  density  49.0%
+  region north         1401.7 x  469.8 um  cells    159500 um2  free    357153 um2  density  44.7%
+  region core          2333.3 x 1451.5 um  cells    929465 um2  free   2131938 um2  density  43.6%
+
+Placed setup slack was +0.34 ns. The tree stage read 2.226 ns of insertion
+and 0.417 ns of skew over every sink (make clock-report-cts), and global
+route found no overflow at 29.1% of the routing resources, with 4.48 m of
+wire against the base's 4.40 m. Its repair ended at -0.22 ns on two entry
+gates of chan_est's queue, whose enable logic the placer had put 620 um
+from where the tree step then moved the gates.
+
+The grid step first stopped on unconnected Metal5 pieces (PSM-0069) in the
+20 um lane west of the window rows and the 30 um lane east of the tables,
+which cross no TopMetal1 strap. Such pieces are now left out, and the base's
+grid database is the same byte for byte.
+
+Leaves
+------
+
+The base keeps sg13g2_buf_16 leaves, since buf_8 ones read 0.765 ns of
+skew once routed in release 1.3. The compact's farthest sink is 3.49 mm
+from the clock pin against the base's 3.87 mm, so its tree has more room.
+The same placed database with both buffer lists, own estimate at the tree
+stage on placement parasitics:
+
+======================== ========== ========== =========== ========
+leaves                   insertion  skew       clock (mW)  total
+======================== ========== ========== =========== ========
+sg13g2_buf_16 (run 023)  2.226 ns   0.417 ns   17.22       40.53 mW
+sg13g2_buf_8 (run 024)   2.541 ns   0.531 ns   13.43       36.72 mW
+======================== ========== ========== =========== ========
+
+The compact takes buf_8 leaves (flow/settings/cts.tcl), 3.8 mW less at the
+tree stage, and its routed skew is judged on the routed database below.
+
+Review and trials not taken
+---------------------------
+
+The review found the engines away from their windows (C1): engine 1 sits
+in front of W0, and its read data run up to 587 um to the capture
+registers. Two trials did not fix it. Placement regions for the four
+engines made the global placer compute a negative target density for each
+region (GPL-0302, -2.81) and its overflow stayed near 7, so that run was
+stopped. Fixing the 168 capture and read address registers beside their
+window pins before global placement left the engines where they were and
+cut the placed slack from +0.34 to +0.10 ns. The engines stay where the
+placer puts them.

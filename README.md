@@ -205,11 +205,12 @@ SG13G2 kit in `$PDK_ROOT` with the OpenROAD flow platform files in
 
 | command | does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage, mutants and the 20 planted faults (tpc_hold and the clock gates); the flow through global placement and the spare islands with its checks; the floorplan check on a mirrored window RAM and on a removed spare island, each of which must fail; `signoff --early` on the placed database |
-| `make signoff` | both revisions from synthesis to GDS and views, the whole `signoff run` of both configurations in both modes at the slow, typical and fast corners, the clock script, worst paths, power breakdown and the own checks of each (`flow/signoff.sh`; `RECORD=1` renews runs/signoff.csv, `RELEASE=1` applies the release bars) |
-| `make place cts grt route eco final` | the base flow stage by stage; each stage runs again only when its inputs' content changed; `REV=narrow` builds the narrow revision in build/cpc_rx_narrow, `THREADS=N` sets the thread count |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage, mutants and the 20 planted faults (tpc_hold and the clock gates); the flow through global placement and the spare islands with its checks, for the base and the compact revision; the floorplan check on a mirrored window RAM and on a removed spare island, each of which must fail, on both; `signoff --early` on the base's placed database |
+| `make signoff` | the three revisions from synthesis to GDS and views, the whole `signoff run` of the three configurations in both modes at the slow, typical and fast corners, the clock script, worst paths, power breakdown, congestion map and the own checks of each (`flow/signoff.sh`; `RECORD=1` renews runs/signoff.csv, `RELEASE=1` applies the release bars) |
+| `make place cts grt route eco final` | the base flow stage by stage; each stage runs again only when its inputs' content changed; `REV=narrow` builds the narrow revision in build/cpc_rx_narrow and `REV=compact` the compact one in build/cpc_rx_compact, `THREADS=N` sets the thread count |
+| `make congestion-map` | the congestion map at global route: guide demand over the tracks that the layer adjustments and the macros leave (`6_grt_congestion.png`) |
 | `make power-estimate POWER_STAGE=5_cts` | the own power estimate of a stage's database on the workload: a gate-level simulation of its netlist annotates every net for OpenROAD's power report (about 12 minutes) |
-| `make power-breakdown power-compare` | sign-off's power of the revision by group, unit and macro, with the share of flops behind a gate, and against release 1.2's (runs/power_020_*.csv) |
+| `make power-breakdown power-compare` | sign-off's power of the revision by group, unit and macro, with the share of flops behind a gate, and against release 1.2's (runs/power_020_*.csv); the compact against release 1.3's base (runs/power_022_base.csv) |
 | `make workload-activity` | the RTL on the workload, phase by phase: memory duty, engine activity and each register's load rate and condition |
 | `make clock-report` | insertion and skew over every clock sink on the routed database's extracted parasitics at the slow corner, SRAM clock pins included (`clock-report-cts` on placement estimates after the tree) |
 | `make own-checks` | scan shift through all eight chains, the four-state reset simulation on both netlists with running clocks, with stopped clocks and with the synchronizers bypassed, the spare check on the final database, the size report, and each of them on a planted fault |
@@ -223,6 +224,14 @@ SG13G2 kit in `$PDK_ROOT` with the OpenROAD flow platform files in
 | `make cases` | regenerates tests/cases/ from the reference model |
 
 `.ci/run` installs what the scripts use and calls `make ci`.
+
+A release run (`RECORD=1 RELEASE=1 make signoff`) needs about 40 GB free
+on the disk that holds /var/tmp besides its own build folder of about
+15 GB, because sign-off's faults check copies the project with the files
+it reads once for each of the 20 faults, eight at a time. Check that room
+with `df -h /var/tmp` before the run. Run 021's base lost 16 of its faults
+to a full disk. On the machine of record the release run takes about three
+hours at the default eight threads a flow.
 
 ## Documents
 
