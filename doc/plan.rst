@@ -789,7 +789,21 @@ lanes of 20.16 and 30.24 um leave Metal5 pieces that cross no TopMetal1
 strap of their net, so the grid step leaves every such piece out. On the
 base this changes nothing (its grid database is the same byte for byte).
 
-Spare islands follow the base rules on the compact placement. The reach of
-150 um needs 69 islands and the limit of 900 served cells 80 (run 023),
-1,360 cells or 3.4% of the 40,139 cells at global placement, with the
-farthest logic cell 145.5 um from its island.
+Spare islands follow the base rules on the compact placement, with one
+addition. The placer may leave the rows in front of a window RAM's west end
+empty, and the RAM's pin buffers, which detailed placement adds there,
+then stand far from every island (229 um in run 024). So the compact's
+islands also reach the place of every SRAM pin buffer. The reach of 150 um
+then needs 67 islands and the limit of 900 served cells 76, with 1,292
+cells or 3.2% of the 40,071 cells at global placement, and the farthest
+cell 149.6 um from its island.
+
+The compact's tree has sg13g2_buf_8 leaves, where the base keeps
+sg13g2_buf_16. Its farthest sink is 0.38 mm nearer the clock pin, so the
+smaller leaves keep the skew inside the window: on the same placement they
+read 0.531 ns of skew at the tree stage against 0.417 ns, and the own
+estimate 3.8 mW less (runs/023_compact.rst). Routed with the repair's
+gate balance, run 024 read 2.709 ns of insertion and 0.620 ns of skew over
+every sink. The routed repair aims at 0.12 ns of setup on the compact with
+20 passes, against 0.08 ns and 6 passes on the other revisions, because
+the reroute after the repair took back 0.04 ns there (run 024).

@@ -49,8 +49,9 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Clock gates back into the skew window
+# Clock gates back into the skew window, then clock drivers sized for slew
 source flow/clock_balance.tcl
+source flow/clock_slew.tcl
 
 # No electrical repair here. Antenna diodes count as loads for the resizer's
 # fanout limit but not for sign-off's, so it would buffer port nets with

@@ -23,6 +23,11 @@ set eco_clock_skew 0.64
 set eco_clock_delays 2
 set eco_clock_delay_buffer sg13g2_buf_4
 
+# Clock drivers whose sinks see more slew than this (ns) at the slow corner
+# take the next size, about 134 ps at typical against the limit of 150 ps
+set clock_slew_target 0.19
+set clock_slew_ladder {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
 # Cells for hold misses left after the hold repair, up to this many and this
 # deep (ns), where the endpoint keeps this much setup slack (ns)
 set hold_cell sg13g2_buf_2
