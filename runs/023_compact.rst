@@ -74,3 +74,53 @@ stopped. Fixing the 168 capture and read address registers beside their
 window pins before global placement left the engines where they were and
 cut the placed slack from +0.34 to +0.10 ns. The engines stay where the
 placer puts them.
+
+Routed (run 024)
+----------------
+
+With the buf_8 leaves, global route again found no overflow (29.2%) and
+ended at -0.12 ns on two more entry gates of chan_est's queue. Detailed
+route went from 1,358 violations after its first pass to none, with
+3,546,404 um of wire and 362,080 vias. Before the routed repair the worst
+path was -0.14 ns into the enable of u_sir_tpc's state data gate. The
+repair's gate balance moved nothing, since the ungated registers already
+lay within 0.620 ns (2.089 to 2.709 ns), and the repair ended at +0.04 ns
+after the changed nets were routed again::
+
+  u_chan_est.new_q[7]$_DFF_P_/D (sg13g2_sdfrbpq_1)    9.67    9.63    0.04 (MET)
+
+The repair had reached +0.080 ns with its margin of 0.08 ns, and the
+reroute took back 0.04 ns. Repaired to a margin of 0.12 ns with 20 passes,
+the same database read +0.09 ns (engine 1's capture[30] and [31], the read
+path of review row C1), so the compact repairs to that margin
+(flow/settings/eco.tcl).
+
+A sign-off run of this build (the repair to 0.08 ns) passed 29 of its
+checks, with 37.48 mW on the workload, +0.041 ns of setup, +0.049 ns of
+hold and 0.09% of static drop, and failed two. The record check failed
+because the compact had no recorded figures yet, and the clock check failed
+on the clock-pin slew at the typical corner::
+
+  fail slew/func/typ_1p20V_25C: 161.61 ps (at most 150), g_engine[1].u_engine/u_code_generator.y[7]$_DFF_P_/CLK; 2 of 8583 pins over
+
+Two buf_8 tree buffers drove their engine's code-generator registers and
+also a leaf buffer 800 um away (clock_leaves.tcl), and the long wire slowed
+the edge at the near registers. The routed repair now sizes up the driver
+of any register's clock net whose slew passes 0.19 ns at the slow corner,
+about 134 ps at typical (flow/clock_slew.tcl). On run 024's routed database
+it took the two drivers to buf_16, and the worst register or SRAM clock pin
+then read 0.168 ns at slow, with setup at +0.06 ns. On the base the step
+sizes nothing, and the repaired base database is run 022's byte for byte.
+
+The spare check of run 024 also failed, on an SRAM output buffer
+(sram_output_191) 229.1 um from its nearest island, against 160 um. The
+placer had left the rows in front of W0's and W2's west ends empty, so no
+island stood there, and the pin buffers that detailed placement adds came
+later. The compact's islands now also reach the place of every SRAM pin
+buffer (flow/spares.py, spare_sram_buffers), which gives 76 islands where
+run 024 had 80. The spare databases of base and narrow are the same byte
+for byte.
+
+Run 025, the first release run of the three revisions (a76a353), was
+stopped during detailed route once the clock slew was found, and run 026
+started from af44cb0 with the step above.
