@@ -2,29 +2,29 @@ cpc_rx integration notes
 ========================
 
 cpc_rx is one hard block of the channel-element chip, placed three times,
-once per sector. It comes in two revisions of the same frozen netlist. The
-base revision is the outline of record, and the narrow revision gives a
-strip of the east side to the E-DCH demodulator. Both are handed over as the
-views that ``make views`` writes from the routed database.
+once per sector. It comes in three revisions of the same frozen netlist. The
+base revision is the outline of record, the narrow revision gives a strip of
+the east side to the E-DCH demodulator, and the compact revision fits a chip
+that carries the three sectors' blocks in less area. Each is handed over as
+the views that ``make views`` writes from its routed database.
 
-Both revisions are signed off as release 1.3, a full-layer revision of
-release 1.2 with clock gates on registers that load seldom (Release 1.3
-below). Run 022 (a fresh clone of b346af9, runs/021_power.rst) ended in
-SIGNOFF PASS for each revision, in its record run and in its release run.
-19 of its 20 own checks passed on each revision, and the spare check,
-which failed there on the root buffer beside the clock pin, passes on
-run 022's databases with the rule of 96bddb5 (doc/plan.rst, Spare cells). Release 1.2 (7daeda6, run 020) added
-tpc_hold in metal, release 1.1 (f839d98, run 019) added islands of spare
-cells, and release 1.0 (7b2cd64, run 015) had none. Figures below come from
-run 022 and the views that its ``make views`` wrote unless they name
-another run.
+The three are signed off as release 1.4. Base and narrow are release 1.3's,
+a full-layer revision of release 1.2 with clock gates on registers that load
+seldom (Release 1.3 below), and their databases in run 026 are run 022's
+byte for byte. The compact revision is new (The compact revision, at the
+end). Run 026 (a fresh clone of «COMMIT», runs/023_compact.rst) ended in
+«VERDICT». Release 1.2 (7daeda6, run 020) added tpc_hold in metal, release
+1.1 (f839d98, run 019) added islands of spare cells, and release 1.0
+(7b2cd64, run 015) had none. Figures for base and narrow come from run 022
+and its views, which run 026 repeated, unless they name another run.
 
 Views
 -----
 
-``make views`` writes into ``build/cpc_rx/views/``, and ``make views
-REV=narrow`` into ``build/cpc_rx_narrow/views/`` with the same file names.
-None of them is committed.
+``make views`` writes into ``build/cpc_rx/views/``, ``make views
+REV=narrow`` into ``build/cpc_rx_narrow/views/`` and ``make views
+REV=compact`` into ``build/cpc_rx_compact/views/``, with the same file
+names. None of them is committed.
 
 ======================== ====================================================================
 file                     contents
@@ -374,3 +374,68 @@ latency 2.162 ns with 0.604 ns of register skew (sign-off), 2.633 ns and
 drop 0.16%, and the frozen check against the base passed. ``make REV=narrow
 views`` writes its views from that database. The base signed off with
 +0.128 ns of setup and +0.043 ns of hold.
+
+The compact revision
+--------------------
+
+The compact revision is the same netlist, as the base stitched it, placed
+and routed in a smaller outline with a floorplan of its own (doc/plan.rst,
+Compact revision). Like the narrow revision it starts from the base's
+placed database with the base's placement buffers removed, and it must stay
+equivalent to the frozen netlist. Its netlist, SPEF and models are its own.
+``make REV=compact views`` writes them into ``build/cpc_rx_compact/views/``
+with the file names of the table in Views.
+
+================= ====================== ============ =================================
+revision          die (um)               area (um2)   core (um)
+================= ====================== ============ =================================
+compact           2353.44 x 1474.20      3,469,441    2333.28 x 1451.52, margins 10.08 and 11.34
+================= ====================== ============ =================================
+
+The origin and the clock corner are the southwest corner, as in the other
+revisions. Every pin keeps its edge, layer and shape, and the pins of each
+edge keep the base's order, but their positions are the compact's own:
+
+===================================== ===== ====== ====================
+pins                                  edge  layer  position (um)
+===================================== ===== ====== ====================
+clk_core                              west  Metal3 y 11.24
+rst_core_n, rst_radio_n, clk_radio    west  Metal3 y 691.64 to 695.00
+smp_valid, smp_sync, smp_data         west  Metal3 y 696.68 to 725.24
+ctl_valid, ctl_data, ctl_ready        west  Metal3 y 726.92 to 782.36
+srch_valid, srch_data, srch_ready     north Metal2 x 1449.50 to 1512.86
+scan_en, test_mode, scan_in, scan_out south Metal2 x 1447.58 to 1480.22
+tpc_valid, tpc_data                   south Metal2 x 1482.14 to 1512.86
+est_ready, est_valid, est_data        east  Metal3 y 524.90 to 687.86
+===================================== ===== ====== ====================
+
+The budgets outside the block are those of the other revisions. The scan
+and test pins stand east of the die's middle here, just west of the TPC
+pins, because the window RAMs fill the south edge west of x 1411.73 um.
+
+The window RAMs lie along the south and north edges and the table RAMs in a
+column 30.56 um from the east edge. No pin faces a RAM's edge. The
+abstract, the fill and the keep-outs are as for the other revisions.
+
+The compact's tree has sg13g2_buf_8 leaves, where the other revisions have
+sg13g2_buf_16, and its clock reaches the registers earlier:
+
+=================================== ========== ========== ==========
+clk_core, compact (run 026)         slow       typical    fast
+=================================== ========== ========== ==========
+mean register arrival               2.181 ns   1.413 ns   0.970 ns
+=================================== ========== ========== ==========
+
+clk_radio reaches its 55 registers at 0.402, 0.251 and 0.164 ns. In run 026 the clock report
+gave 2.726 ns for the latest clk_core sink at the slow corner, with 0.620 ns
+of skew over every sink, SRAM clock pins included, and sign-off measured
+0.590 ns over the registers and a clock-pin slew of 92.9 ps at typical.
+
+It is fed at the crossings of its TopMetal1 straps with the chip's
+TopMetal2 grid, as the other revisions: 219 VDD and 221 VSS feed points,
+listed in ``signoff/cpc_rx_compact.power.toml``. Its own static drop was
+0.09% (1.13 mV) in run 026, which leaves the chip grid 2.91% of the 3% per rail.
+
+Run 026 gave the compact setup +0.082 ns at the slow corner, hold +0.045 ns
+at the fast corner, 37.34 mW on the workload at the typical corner (clock
+13.60 mW), and the frozen check against the base passed.

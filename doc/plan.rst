@@ -807,3 +807,43 @@ gate balance, run 024 read 2.709 ns of insertion and 0.620 ns of skew over
 every sink. The routed repair aims at 0.12 ns of setup on the compact with
 20 passes, against 0.08 ns and 6 passes on the other revisions, because
 the reroute after the repair took back 0.04 ns there (run 024).
+
+Run 026 built and signed off the compact revision from a fresh clone. Its
+routed figures beside the base's, from sign-off (utilization, wire, vias,
+power) and from make place-report on the final databases (regions, cell
+area over the area that the macros leave free, fill left out):
+
+======================================= ============== ==============
+figure                                  base           compact
+======================================= ============== ==============
+die area (um2)                          4,184,558      3,469,441
+utilization, cells and macros routed    56.7%          68.0%
+wire length (um)                        3,454,272      3,527,154
+vias                                    359,309        360,329
+power on the workload (mW)              41.89          37.34
+clock tree and gates (mW)               18.21          13.60
+insertion and skew over every sink (ns) 2.823 / 0.636  2.726 / 0.620
+======================================= ============== ==============
+
+================ ========== ==========
+region, compact  placed     routed
+================ ========== ==========
+south band       47.7%      54.6%
+middle           48.9%      54.2%
+north band       44.6%      49.8%
+pin gaps         49.9%      57.1%
+user state       31.4%      38.6%
+est history      29.8%      34.8%
+finger table     30.8%      37.1%
+burst_track      37.7%      41.5%
+east lane        16.3%      18.0%
+whole core       43.5%      49.2%
+================ ========== ==========
+
+The base's middle reads 49.7% routed and its two macro columns 19.1% and
+24.5%, so the compact's regions all stand near the base's middle, and none
+is denser than 57.1%. The compact has 2.1% more wire than the base
+although its cells sit closer, because its scan chains keep the base's
+order, about 46 mm more at placement (review row C8), and the engines read
+their windows across the middle (C1). Its clock tree draws less, with the
+smaller leaves.

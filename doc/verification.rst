@@ -469,7 +469,8 @@ Own checks on the netlists
 
 Three short scripts of our own, under ``verify/``, cover what the sign-off
 command does not. ``make own-checks`` runs them, and ``make signoff`` runs
-them on the final netlist.
+them on the final netlist of each of the three revisions (``REV=narrow``
+and ``REV=compact`` for the other two).
 
 =============== ==================================================================
 check           what it does
