@@ -12,8 +12,9 @@ The three are signed off as release 1.4. Base and narrow are release 1.3's,
 a full-layer revision of release 1.2 with clock gates on registers that load
 seldom (Release 1.3 below), and their databases in run 026 are run 022's
 byte for byte. The compact revision is new (The compact revision, at the
-end). Run 026 (a fresh clone of «COMMIT», runs/023_compact.rst) ended in
-«VERDICT». Release 1.2 (7daeda6, run 020) added tpc_hold in metal, release
+end). Run 026 (a fresh clone of af44cb0, runs/023_compact.rst) ended in
+SIGNOFF PASS for each revision, in its record run and in its release run,
+with all 20 own checks of each passing. Release 1.2 (7daeda6, run 020) added tpc_hold in metal, release
 1.1 (f839d98, run 019) added islands of spare cells, and release 1.0
 (7b2cd64, run 015) had none. Figures for base and narrow come from run 022
 and its views, which run 026 repeated, unless they name another run.
@@ -417,8 +418,9 @@ The window RAMs lie along the south and north edges and the table RAMs in a
 column 30.56 um from the east edge. No pin faces a RAM's edge. The
 abstract, the fill and the keep-outs are as for the other revisions.
 
-The compact's tree has sg13g2_buf_8 leaves, where the other revisions have
-sg13g2_buf_16, and its clock reaches the registers earlier:
+The compact's tree is built from smaller buffers than the other
+revisions' (519 of its 1,926 leaf buffers are sg13g2_buf_8, against 129 of
+the base's 1,857), and its clock reaches the registers earlier:
 
 =================================== ========== ========== ==========
 clk_core, compact (run 026)         slow       typical    fast

@@ -798,11 +798,15 @@ then needs 67 islands and the limit of 900 served cells 76, with 1,292
 cells or 3.2% of the 40,071 cells at global placement, and the farthest
 cell 149.6 um from its island.
 
-The compact's tree has sg13g2_buf_8 leaves, where the base keeps
-sg13g2_buf_16. Its farthest sink is 0.38 mm nearer the clock pin, so the
-smaller leaves keep the skew inside the window: on the same placement they
-read 0.531 ns of skew at the tree stage against 0.417 ns, and the own
-estimate 3.8 mW less (runs/023_compact.rst). Routed with the repair's
+The compact's tree is built from sg13g2_buf_4 and sg13g2_buf_8 only, where
+the base's may also take sg13g2_buf_16. The clock-net repair after the tree
+still sizes a leaf up where its net needs it, so in run 026 519 of the
+compact's 1,926 leaf buffers stay sg13g2_buf_8 and 1,401 are sg13g2_buf_16,
+against 129 and 1,716 of the base's 1,857, and its trunk has 238 buf_8 and
+211 buf_16 against 98 and 412. Its farthest sink is 0.38 mm nearer the clock
+pin, so the smaller buffers keep the skew inside the window: on the same
+placement they read 0.531 ns of skew at the tree stage against 0.417 ns,
+and the own estimate 3.8 mW less (runs/023_compact.rst). Routed with the repair's
 gate balance, run 024 read 2.709 ns of insertion and 0.620 ns of skew over
 every sink. The routed repair aims at 0.12 ns of setup on the compact with
 20 passes, against 0.08 ns and 6 passes on the other revisions, because
@@ -845,5 +849,5 @@ The base's middle reads 49.7% routed and its two macro columns 19.1% and
 is denser than 57.1%. The compact has 2.1% more wire than the base
 although its cells sit closer, because its scan chains keep the base's
 order, about 46 mm more at placement (review row C8), and the engines read
-their windows across the middle (C1). Its clock tree draws less, with the
-smaller leaves.
+their windows across the middle (C1). Its clock tree draws 4.6 mW less,
+with the smaller buffers and the shorter trunk.

@@ -52,15 +52,22 @@ from the clock pin against the base's 3.87 mm, so its tree has more room.
 The same placed database with both buffer lists, own estimate at the tree
 stage on placement parasitics:
 
-======================== ========== ========== =========== ========
-leaves                   insertion  skew       clock (mW)  total
-======================== ========== ========== =========== ========
-sg13g2_buf_16 (run 023)  2.226 ns   0.417 ns   17.22       40.53 mW
-sg13g2_buf_8 (run 024)   2.541 ns   0.531 ns   13.43       36.72 mW
-======================== ========== ========== =========== ========
+============================ ========== ========== =========== ========
+tree buffers                 insertion  skew       clock (mW)  total
+============================ ========== ========== =========== ========
+buf_4, buf_8, buf_16 (023)   2.226 ns   0.417 ns   17.22       40.53 mW
+buf_4 and buf_8 (024)        2.541 ns   0.531 ns   13.43       36.72 mW
+============================ ========== ========== =========== ========
 
-The compact takes buf_8 leaves (flow/settings/cts.tcl), 3.8 mW less at the
-tree stage, and its routed skew is judged on the routed database below.
+The compact takes the list without buf_16 (flow/settings/cts.tcl), 3.8 mW
+less at the tree stage, and its routed skew is judged on the routed
+database below. The list binds the tree builder only: the clock-net repair
+after it still sizes leaves up where their nets need it, so run 026's
+compact has 519 sg13g2_buf_8 and 1,401 sg13g2_buf_16 leaf buffers, against
+the base's 129 and 1,716, and 238 buf_8 and 211 buf_16 above them, against
+98 and 412. Fewer leaves were not tried: the tree builder's cluster size of
+8 is the Liberty fanout limit, and the compact has 1,926 leaf buffers
+against the base's 1,857.
 
 Review and trials not taken
 ---------------------------
@@ -78,7 +85,7 @@ placer puts them.
 Routed (run 024)
 ----------------
 
-With the buf_8 leaves, global route again found no overflow (29.2%) and
+With the smaller tree buffers, global route again found no overflow (29.2%) and
 ended at -0.12 ns on two more entry gates of chan_est's queue. Detailed
 route went from 1,358 violations after its first pass to none, with
 3,546,404 um of wire and 362,080 vias. Before the routed repair the worst
@@ -124,3 +131,58 @@ for byte.
 Run 025, the first release run of the three revisions (a76a353), was
 stopped during detailed route once the clock slew was found, and run 026
 started from af44cb0 with the step above.
+
+Release run (026)
+-----------------
+
+Run 026 is ``RECORD=1 RELEASE=1 make signoff`` in a fresh clone of
+af44cb0, with 90 GB free on the disk that holds /var/tmp. The three flows
+ran side by side from the base's stitched netlist (about 45 minutes to
+their views). The base's and the narrow revision's databases, from
+placement to the final one, are run 022's byte for byte, so their figures
+are run 022's to the last digit.
+
+The compact placed as run 023 did, since its global placement's inputs had
+not changed, and only the spare islands (76) and everything after them
+differ from the development runs. Its global route ended at -0.23 ns on two
+entry gates of chan_est's queue, and the routed repair delayed one gate
+(``g_engine[3].u_engine/u_write_gate``), sized two tree buffers for clock
+slew and ended at +0.08 ns. The clock report read 2.726 ns of insertion and
+0.620 ns of skew over every sink, and the worst register or SRAM clock pin
+0.150 ns of slew at the slow corner.
+
+============================== ========== ========== ==========
+sign-off (record run)          base       narrow     compact
+============================== ========== ========== ==========
+setup, func slow (ns)          +0.128     +0.099     +0.082
+hold, func fast (ns)           +0.043     +0.034     +0.045
+register skew (ns)             0.606      0.604      0.590
+clock-pin slew, typical (ps)   86.4       78.0       92.9
+static drop                    0.20%      0.16%      0.09%
+power (mW)                     41.89      41.69      37.34
+clock power (mW)               18.21      18.07      13.60
+utilization routed             56.7%      59.1%      68.0%
+wire length (um)               3,454,272  3,511,456  3,527,154
+vias                           359,309    363,179    360,329
+============================== ========== ========== ==========
+
+The record runs gave SIGNOFF PASS for the three configurations with 30
+checks each, and the release runs, held to that record, SIGNOFF PASS with
+31 checks each.
+
+The own checks then passed 20 of 20 on each revision: scan shift through
+the eight chains (55 + 1,219 + 1,218 + 1,218 + 1,219 + 3 x 1,218 flops on
+each), the four-state runs on both netlists over the whole stimulus, the
+size report, the spare check (compact: 76 islands, farthest logic cell
+149.2 um from an island, limit 160 um) and the planted fault of each. make
+signoff ended with 30 of 30 steps passed, in 2 hours and 1 minute. The
+compact's power against the base's (make REV=compact power-compare)::
+
+  Total 41.892 mW to 37.338 mW (-10.9%)
+
+All of it is the clock tree (17.92 to 13.32 mW). runs/power_026_compact.csv
+is the compact's breakdown that flow/power_breakdown.py wrote in run 026. Engine 1's read of its
+window is the compact's worst setup path (runs/worst_paths_026_compact.txt)::
+
+  worst setup 1: start g_engine[1].u_engine/u_window_ram.u_macro/B_DOUT[31] end g_engine[1].u_engine/capture[31]$_DFF_P_/D slack 0.082 ns
+

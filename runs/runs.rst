@@ -424,3 +424,79 @@ clocks before the clock tree. A dash means the stage was not reached.
      - 0 (DRC deck)
      - 1,067,105 (59.1%)
      - 021_power.rst
+   * - 022c
+     - c930f0b
+     - release 1.3 again in a fresh clone: both flows and sign-off runs;
+       29 of 30 checks passed on each revision with run 022's figures, the
+       lock check failed on the compact's limits file, so no release runs
+     - +0.128 / +0.099
+     - 0
+     - +0.043 / +0.034
+     - 0
+     - 0 (DRC deck)
+     - as run 022
+     - 023_compact.rst
+   * - 023
+     - 4c53820
+     - compact: first floorplan through global route, working tree's build
+     - -0.22 (global route)
+     - -0.42
+     - \-
+     - 0
+     - \-
+     - 929,465 placed (64.5%)
+     - 023_compact.rst
+   * - 024
+     - d551d1a
+     - compact: sg13g2_buf_8 leaves, detailed route and repair, one
+       sign-off run (29 checks passed, clock-pin slew and record failed)
+     - +0.041 (sign-off)
+     - 0
+     - +0.049
+     - 0
+     - 0 (DRC deck)
+     - 1,055,627 (68.2%)
+     - 023_compact.rst
+   * - 025
+     - a76a353
+     - release 1.4 attempt, three flows from synthesis; stopped in
+       detailed route once run 024's clock-pin slew was found
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - 023_compact.rst
+   * - 026 base
+     - af44cb0
+     - release 1.4: the three flows from synthesis, whole sign-off of
+       cpc_rx, record and release runs; databases as run 022's
+     - +0.128
+     - 0
+     - +0.043
+     - 0
+     - 0 (DRC deck)
+     - 1,067,119 (56.7%)
+     - 023_compact.rst
+   * - 026 narrow
+     - af44cb0
+     - release 1.4: the same on the narrow revision
+     - +0.099
+     - 0
+     - +0.034
+     - 0
+     - 0 (DRC deck)
+     - 1,067,105 (59.1%)
+     - 023_compact.rst
+   * - 026 compact
+     - af44cb0
+     - release 1.4: the compact revision, cpc_rx_compact, record and
+       release runs
+     - +0.082
+     - 0
+     - +0.045
+     - 0
+     - 0 (DRC deck)
+     - 1,049,788 (68.0%)
+     - 023_compact.rst

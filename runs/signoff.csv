@@ -15,6 +15,22 @@ cpc_rx,setup_slack_ns,0.127699
 cpc_rx,synth_cells,35698
 cpc_rx,timed_endpoints,41460
 cpc_rx,wire_length_um,3.45427e+06
+cpc_rx_compact,bench_bursting_users,16
+cpc_rx_compact,bench_fingers_per_engine,32
+cpc_rx_compact,bench_tpc_latency_cycles,12
+cpc_rx_compact,cell_area_um2,1.04979e+06
+cpc_rx_compact,core_area_um2,3.3868e+06
+cpc_rx_compact,die_area_um2,3.46944e+06
+cpc_rx_compact,excepted_endpoints,5660
+cpc_rx_compact,exceptions,6
+cpc_rx_compact,hold_slack_ns,0.044534
+cpc_rx_compact,max_delays_ns,8.1
+cpc_rx_compact,period_ns,8.138
+cpc_rx_compact,power_mw,37.3383
+cpc_rx_compact,setup_slack_ns,0.08182
+cpc_rx_compact,synth_cells,35698
+cpc_rx_compact,timed_endpoints,41461
+cpc_rx_compact,wire_length_um,3.52715e+06
 cpc_rx_eco,bench_bursting_users,16
 cpc_rx_eco,bench_fingers_per_engine,32
 cpc_rx_eco,bench_tpc_latency_cycles,12

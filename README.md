@@ -7,72 +7,95 @@ half-chip samples into a 512-chip window, despreads up to 16 bursting users
 scrambling codes, tracks their path delays across DTX gaps, and sends channel
 estimates and combined DPCCH symbols east on a 96-bit bus and one TPC command
 per user and slot south. The block is flat: about 33,500 logic cells and
-eleven SRAMs. It comes in two routed revisions of the same frozen netlist:
-the base outline and a narrow one that gives a strip of the east side to
-the E-DCH demodulator.
+eleven SRAMs. It comes in three routed revisions of the same frozen netlist:
+the base outline, a narrow one that gives a strip of the east side to the
+E-DCH demodulator, and a compact one for a chip that carries the three
+sectors' blocks in less area.
 
-![routed cpc_rx](runs/cpc_rx_routed.png)
+![routed compact cpc_rx](runs/cpc_rx_compact_routed.png)
 
-*The routed and filled GDS of release 1.3's base in run 022 (`make
-picture`): window RAMs in the west column, engine datapaths in the middle,
-table RAMs in the east column. runs/cpc_rx_narrow_routed.png shows the
-narrow revision, runs/cpc_rx_spares.png release 1.1's spare-cell islands
-over its placed cells, runs/cpc_rx_grid.png the supply straps, Metal5 in
-blue and TopMetal1 in red, and runs/cpc_rx_eco_tpc_hold.png release 1.2's
-change in metal.*
+*The routed and filled GDS of release 1.4's compact revision in run 026
+(`make REV=compact picture`): window RAMs in rows on the south and north
+edges, the engines and the window writer between them, table RAMs in the
+east column with their units in the channels. runs/cpc_rx_compact_placed.png
+shows its placed cells by unit and runs/cpc_rx_compact_congestion.png its
+congestion map at global route. runs/cpc_rx_routed.png and
+runs/cpc_rx_narrow_routed.png show the base and narrow revisions of release
+1.3, runs/cpc_rx_spares.png release 1.1's spare-cell islands,
+runs/cpc_rx_grid.png the supply straps, Metal5 in blue and TopMetal1 in red,
+and runs/cpc_rx_eco_tpc_hold.png release 1.2's change in metal.*
 
-**This is release 1.3: commit b346af9, run 022.** Release 1.3 is a
-full-layer revision of release 1.2 that takes a quarter of the block's
-power out on the workload, in both outlines, with the function and the
-ports' behaviour of release 1.2 (doc/plan.rst, Release 1.3: power;
-runs/021_power.rst). Release 1.2's tpc_hold change is now part of rtl/.
-Run 022, `RECORD=1 RELEASE=1 make signoff` in a fresh clone of
-b346af9, built both revisions from synthesis and ended in **SIGNOFF
-PASS** for `signoff/cpc_rx.toml` and `signoff/cpc_rx_narrow.toml` in the
-record runs (30 checks each) and in the release runs held to that record
-(31 checks each, 18 of 18 recorded figures within their bounds). `make
-signoff` ended with 17 of its 19 steps passed: of the own checks, 19 of 20
-passed on each revision. The spare check failed there on release 1.3's new
-root buffer beside the clock pin, which stands in a corner where no island
-may (304.5 um from the nearest on the base). Its rule now leaves the clock tree's buffers out
-of the reach (96bddb5, doc/plan.rst, Spare cells), and the spare check of
-96bddb5 passes on run 022's final databases of both revisions, as its
-planted fault still fails. Commits after b346af9 change that check,
-documents and records, and two merges of repeated code in the clock
-scripts (926f88e, 2e26de5). With them the tree stage of both revisions and
-the routed repair gave databases byte for byte run 022's (the narrow
-revision's routed repair was run again with 2e26de5 only).
+**This is release 1.4: commit af44cb0, run 026.** Release 1.4 adds the
+compact revision, the same frozen netlist placed and routed in an outline of
+3,469,441 um2 (83% of the base) with a floorplan of its own (doc/plan.rst,
+Compact revision; runs/023_compact.rst). Base and narrow are built as in
+release 1.3. Run 026, `RECORD=1 RELEASE=1 make signoff` in a fresh clone of
+af44cb0, built the three revisions from synthesis and ended in **SIGNOFF PASS** for `signoff/cpc_rx.toml`,
+`signoff/cpc_rx_narrow.toml` and `signoff/cpc_rx_compact.toml` in the record
+runs (30 checks each) and in the release runs held to that record (31
+checks each, 18 of 18 recorded figures within their bounds). `make signoff`
+ended with all 30 of its steps passed, the 20 own checks of each revision
+included. Commits after af44cb0 change documents, records and pictures only.
 
-| power on the workload, typical corner (sign-off) | release 1.2 (run 020) | release 1.3 (run 022) | change |
-|---|---|---|---|
-| base | 55.52 mW | 41.89 mW | -24.5% |
-| narrow | 56.14 mW | 41.69 mW | -25.7% |
+| revision | die (um) | die area (um2) | setup | hold | insertion / skew | power |
+|---|---|---|---|---|---|---|
+| base | 2580.48 x 1621.62 | 4,184,558 | +0.128 ns | +0.043 ns | 2.823 ns / 0.636 ns | 41.89 mW |
+| narrow | 2476.80 x 1621.62 | 4,016,428 | +0.099 ns | +0.034 ns | 2.633 ns / 0.634 ns | 41.69 mW |
+| compact | 2353.44 x 1474.20 | 3,469,441 | +0.082 ns | +0.045 ns | 2.726 ns / 0.620 ns | 37.34 mW |
 
-The savings come from clock gates on 1,498 flops that load seldom, in
-the scheduler, burst detection, SIR and TPC, the estimator and the window
-writer (38 gates, whose enables are the registers' old load conditions),
-and from the clock tree those flops no longer toggle. The flow gained a
-root buffer at the clock pin, SRAM clock pins held inside the skew window,
-and a step of the routed repair that puts clock gates back into that
-window.
+Setup is at the slow corner and hold at the fast one, from sign-off.
+Insertion and skew are over every clk_core sink with the SRAM clock pins
+(`make clock-report`), and power is sign-off's on the workload at the typical
+corner.
 
 Earlier releases stay buildable from their commits, each with its own
-`make signoff`, and were signed off against the limits of their time:
-without the power goal and with the bench not yet locked.
+`make signoff`, and were signed off against the limits of their time.
 
 | release | commit | run | record | what it is |
 |---|---|---|---|---|
+| 1.3 | b346af9 | 022 | runs/021_power.rst | clock gates, a quarter of the power out, base and narrow |
 | 1.2 | 7daeda6 | 020 | runs/020_release.rst | tpc_hold in metal and via masks on release 1.1, both revisions |
 | 1.1 | f839d98 | 019 | runs/017_release.rst | spare-cell islands |
 | 1.0 | 7b2cd64 | 015 | runs/014_repeat.rst | the first signed-off block, both revisions |
 
+Release 1.3 was repeated in run 022c, `RECORD=1 RELEASE=1 make signoff` in a
+fresh clone of c930f0b, its last commit. Both sign-off runs passed 29 of 30
+checks with run 022's figures to the last digit (setup +0.128 and +0.099 ns,
+power 41.892 and 41.691 mW), and both failed the lock check alone, because
+the lock now also holds signoff/cpc_rx_compact.limits.toml, which came with
+release 1.4. So the release runs and the own checks did not start there.
+Run 026 signs off base and narrow again with that file in place, and
+builds databases that are run 022's byte for byte.
+
 ## Targets
 
-Figures are from run 022 (runs/021_power.rst) and its record in
+Figures are from run 026 (runs/023_compact.rst) and its record in
 `runs/signoff.csv`. Slow is 1.08 V and 125 C with 5% OCV, fast 1.32 V and
--40 C.
+-40 C. Base and narrow give run 022's figures to the last digit, from the
+same databases.
 
-### Release 1.3, power (run 022)
+### Compact revision, release 1.4 (run 026)
+
+| target | measured | verdict |
+|---|---|---|
+| die area at most 3,470,000 um2, between 1.5:1 and 1.7:1 | 2353.44 x 1474.20 um, 3,469,441 um2, 1.60:1 (sign-off's goal) | met |
+| setup at slow in func and shift, aim +0.05 ns | +0.082 ns (func); typical +1.68, fast +2.63; shift +4.33 | met |
+| hold at every corner | +0.045 ns (fast), +0.066 (typical), +0.110 (slow) | met |
+| insertion <= 3.0 ns, skew <= 0.7 ns over every clk_core sink with the SRAM clock pins | 2.726 ns and 0.620 ns (`make REV=compact clock-report`); 0.590 ns over the registers (sign-off) | met |
+| clock-pin slew <= 150 ps at typical | 92.9 ps (sign-off) | met |
+| port budgets | port registers within 0.40 ns of the mean | met |
+| pin edges and the base's order on each edge, clock pin at the SW corner | sign-off's frozen check holds the pin order to the base; `flow/check_floorplan.py` passes on the placed compact (CI) | met |
+| signals on Metal1 to Metal5, grid on Metal5 and TopMetal1, static IR drop 3% per rail | routing and grid checks pass; 0.09% (1.13 mV) at the 219 VDD and 221 VSS crossings | met |
+| DRC, LVS, antennas, electrical limits | DRC deck clean, LVS passes, no antenna violation, electrical check passes at every corner | met |
+| power_mw at most 49.9 on the workload at typical; aim at or below the base's 41.89 mW | 37.34 mW (clock 13.60 against the base's 18.21, sequential 12.82, combinational 3.59, macros 7.32), -10.9% | met |
+| TPC latency <= 16 cycles, 32 fingers per engine, 16 users | 12 cycles, 32 fingers, 16 users (the locked bench on the final netlist) | met |
+| scan: eight chains, the core's balanced, every chain flushing | 55 + 1,219 + 1,218 + 1,218 + 1,219 + 3 x 1,218 flops, every chain flushes (`make REV=compact own-checks`); 152 spare flops on no chain | met |
+| four-state runs and crossings | no control output unknown after reset on the synthesized and the final netlist, with running clocks, stopped clocks and bypassed synchronizers, over the whole stimulus; sign-off's crossings check passes | met |
+| the compact's own spare islands and their check | 76 islands of 17 cells; the spare check passes with the farthest logic cell 149.2 um from an island (limit 160 um) and fails its planted fault | met |
+| logic equivalent to the base, logic cells under the locked ceiling | frozen check (logic and pin order) against the base passes; equivalence 8,583 of 8,583 registers; 33,521 logic cells | met |
+| routed utilization, regions, wire and vias beside the base | 68.0% routed (base 56.7%); regions 35% to 57% (doc/plan.rst, Compact revision); 3,527,154 um and 360,329 vias (base 3,454,272 um and 359,309) | given |
+
+### Release 1.3, power (run 022, repeated by run 026)
 
 | target | measured | verdict |
 |---|---|---|
@@ -82,7 +105,7 @@ Figures are from run 022 (runs/021_power.rst) and its record in
 | equivalence of each final netlist to the RTL | 8,583 of 8,583 registers and 116 of 116 outputs, both revisions | met |
 | setup at slow of at least +0.05 ns (aim) | +0.128 ns base, +0.099 ns narrow | met |
 
-### Base revision, release 1.3 (run 022)
+### Base revision, release 1.4 (run 026)
 
 | target (specification) | measured | verdict |
 |---|---|---|
@@ -104,10 +127,10 @@ Figures are from run 022 (runs/021_power.rst) and its record in
 | logic cells under the locked ceiling of 64,000 | 33,521 logic cells; 54,698 placed cells with buffers, ties, hold cells and 1,479 spare cells | met |
 | scan: eight chains, flushed in simulation | 55 + 1,219 + 1,218 + 1,218 + 1,219 + 3 x 1,218 flops, every chain flushes (`make own-checks`); 174 spare flops on no chain | met |
 | no control output unknown after reset (Icarus, four-state) | none on the synthesized and the final netlist, with running clocks, with the clocks stopped during reset and with the synchronizers bypassed, each over the whole stimulus | met |
-| spare islands and their check | 87 islands; the spare check of 96bddb5 passes on run 022's database, farthest logic cell 171.1 um from an island (lane limit 175 um) | met |
+| spare islands and their check | 87 islands; the spare check passes in run 026, farthest logic cell 171.1 um from an island (lane limit 175 um) | met |
 | power on the workload | 41.89 mW at the typical corner (clock 18.21, sequential 12.83, combinational 3.53, macros 7.32) | met (at most 49.9) |
 
-### Narrow revision, release 1.3 (run 022)
+### Narrow revision, release 1.4 (run 026)
 
 | target | measured | verdict |
 |---|---|---|
@@ -121,7 +144,7 @@ Figures are from run 022 (runs/021_power.rst) and its record in
 | static IR drop 3% per rail | 0.16% (1.97 mV) | met |
 | DRC, LVS, antennas, electrical | all pass | met |
 | logic equivalent to the base's netlist | frozen check passes, equivalence 8,583 of 8,583 registers | met |
-| scan shift, four-state runs, spare check, size report | 19 of 20 own checks pass in run 022; the spare check passes at 96bddb5 on run 022's database (84 islands, farthest logic cell 166.4 um from an island) | met |
+| scan shift, four-state runs, spare check, size report | 20 of 20 own checks pass in run 026 (84 islands, farthest logic cell 166.4 um from an island) | met |
 | power on the workload | 41.69 mW at the typical corner (clock 18.07, sequential 12.80, combinational 3.51, macros 7.32), 59.1% of the core routed | met (at most 49.9) |
 
 ## RTL freeze and outlines
@@ -130,68 +153,75 @@ The RTL was frozen at 70d42ca. An RTL change needs a reason from a
 report, a review or a failing test, written in its commit. Release 1.2's
 tpc_hold change came in as a patch on release 1.1 and is now in rtl/
 (ca94cf5), and release 1.3's clock gates follow the power breakdown of run
-020 (2f75e9c, f6bcc0a). The outline is the one frozen at release 1.0. The
-narrow revision starts from the base's netlist as stitched after global
-placement, without synthesis: it reads the base's placed database, removes
-the base's placement buffers and places the rest again.
+020 (2f75e9c, f6bcc0a). The base outline is the one frozen at release
+1.0. The narrow and compact revisions start from the base's netlist as
+stitched after global placement, without synthesis: each reads the base's
+placed database, removes the base's placement buffers and places the rest
+again in its own outline.
 
 | revision | die (um) | die area (um2) | core (um) |
 |---|---|---|---|
 | base | 2580.48 x 1621.62 | 4,184,558 | 2560.32 x 1598.94 |
 | narrow | 2476.80 x 1621.62 | 4,016,428 | 2456.64 x 1598.94 |
+| compact | 2353.44 x 1474.20 | 3,469,441 | 2333.28 x 1451.52 |
 
 ## What is open
 
 Nothing stands in signoff/pending. These are the known weaknesses:
 
+- The compact's engines are not placed in front of their own window RAMs:
+  engine 1 sits in front of W0, and its read data run up to about 590 um
+  to its capture registers (review row C1). Placement regions made this
+  OpenROAD's global placer compute a negative target density (GPL-0302)
+  and not converge, and fixing the capture and address registers beside
+  their pins cut the placed slack from +0.34 to +0.10 ns without moving
+  the engines. The read paths are timed as every other path, and engine
+  1's capture registers are among the compact's worst endpoints.
+- The compact's scan chains keep the base's stitch order, because the
+  stitched netlist is the frozen one, so its scan wiring is about 18% longer
+  than on the base placement (review row C8). Its scan and test pins stand
+  east of the die's middle, just west of the TPC pins.
+- The compact's global route ends with -0.1 to -0.2 ns on the enables of
+  chan_est's queue gates, which the tree step moves away from their enable
+  logic; the routed repair closes them. The same cause gave release 1.2's
+  worst path, ctl_valid into the enable of a word gate in u_ctl_decode,
+  and it is not fixed at its cause either: placing the controller's gates
+  beside their decode after the tree gave 1.335 ns of skew at the tree
+  stage.
 - est_data (96 flops) and slot0_data (64 flops) stay on the free clock,
   since their enables come from the est_ready input and from the end of
   the scheduler's evaluation chain (review rows P4 and P5), and so do the
-  scheduler's active users and shadow entry (254 flops), whose gates left
-  them 0.4 ns late in the east column of the tree. The top's result
+  scheduler's active users and shadow entry (254 flops). The top's result
   registers (178 flops) load every cycle. Together these hold about 4 mW
-  that a later release could take.
-- Release 1.2's worst path, ctl_valid into the enable of a word gate in
-  u_ctl_decode, was not fixed at its cause: the tree builder still moves
-  every clock gate beside its registers, away from the decode that drives
-  its enable. Placing the controller's gates beside their decode after the
-  tree gave 1.335 ns of skew at the tree stage, since their registers then
-  arrived 0.4 ns late. The setup aim is met without it (+0.128 ns on the
-  base, whose worst path is now est_ready into est_data; +0.099 ns on the
-  narrow revision, whose worst path is ctl_valid into u_word_gate_1).
-- Several new gates have only a stuck-at-0 fault: the window write
-  register loads the same held word again when its gate is stuck open, and
-  the estimator's and TPC pipeline's step registers are read only in the
-  step after they load, so no bench run can see a stuck-at-1 enable there
-  (doc/verification.rst).
-- Routing widened the base's skew from 0.502 ns at the tree stage to
-  0.719 ns in run 021, so the routed repair now moves or delays clock
-  gates whose registers fall outside the window (flow/clock_balance.tcl).
-  It only uses tree nets within 250 um, since a reroute of a net 491 um
-  away kept 15 shorts to the Metal5 straps; where no such net has room it
-  can only add buffers in front of an early gate.
-- The spare cells are 2.7% (base) and 2.6% (narrow) of the placed cells,
-  above the usual 1 to 2%, because the reach of 150 um with the keep-outs,
-  not the cell count, sets the number of islands: 75 cover the base's
-  cells, and the limit of 900 cells an island adds 12 (doc/plan.rst, Spare
-  cells). The untaken spare flops are on no scan chain, and the lanes
-  beside the macro columns hold port registers up to about 170 um from an
-  island.
+  on the base.
+- Several of release 1.3's gates have only a stuck-at-0 fault: the window
+  write register loads the same held word again when its gate is stuck
+  open, and the estimator's and TPC pipeline's step registers are read only
+  in the step after they load, so no bench run can see a stuck-at-1 enable
+  there (doc/verification.rst).
+- The routed repair's gate balance only uses tree nets within 250 um, since
+  a reroute of a net 491 um away kept 15 shorts to the Metal5 straps; where
+  no such net has room it can only add buffers in front of an early gate.
+- The spare cells are 2.7% (base), 2.6% (narrow) and 3.2% (compact) of the
+  cells, above the usual 1 to 2%, because the reach of 150 um with the
+  keep-outs, not the cell count, sets the number of islands (doc/plan.rst,
+  Spare cells and Compact revision).
 - Four mutants survive, as in release 1.2, and are argued unobservable in
-  doc/verification.rst. Sign-off's draw caught the three mutants that fell
-  on the new gate enables.
+  doc/verification.rst.
 - The own power estimate reads about 2% under sign-off at the tree stage
-  (41.07 against 41.88 mW in run 021) and 0.5% under it on a routed
-  database with its extraction (runs/021_power.rst).
+  and 0.5% under it on a routed database with its extraction
+  (runs/021_power.rst).
 - The specification gives est_ready no input budget, and the locked limits
   hold it to the estimate bus's 2.9 ns, which the SDC follows
-  (doc/plan.rst, Clocks and modes). Release 1.2's README said the flow timed
-  those paths tighter than sign-off, which was wrong: both read them
-  within 1 ps.
-- Sign-off's faults check copies the project with its build folder into
-  /var/tmp once for each fault, eight at a time, so a full build needs
-  about 40 GB free there; run 021's base lost 16 of its 20 faults to a full
-  disk.
+  (doc/plan.rst, Clocks and modes).
+- Release 1.3's repeat in a fresh clone of c930f0b (run 022c) stopped at the
+  lock check, which now holds release 1.4's limits file, so its release runs
+  and own checks did not run there. Run 026 signs off base and narrow
+  with every step.
+- The congestion map counts the global router's guides against the tracks
+  left after its layer adjustments and the macros, before power straps and
+  pin blockages. It is our own view, and the router's overflow (none in any
+  revision) stays the measure.
 - The streamed GDS is not the same file from one run to the next (dates,
   and the order of the fill shapes from parallel workers).
 
@@ -236,8 +266,8 @@ hours at the default eight threads a flow.
 ## Documents
 
 - doc/interface.rst: everything seen at the ports, with the schedule behind it
-- doc/plan.rst: how the block is built, with its sizes and margins, and the narrow revision
-- doc/design_review.rst: the review findings of the plans, releases 1.2 and 1.3 included, and what covers them
+- doc/plan.rst: how the block is built, with its sizes and margins, and the narrow and compact revisions
+- doc/design_review.rst: the review findings of the plans, releases 1.2 and 1.3 and the compact revision included, and what covers them
 - doc/verification.rst: the reference model, the bench runs and the own checks
-- doc/integration.rst: notes for the chip team, for both revisions
+- doc/integration.rst: notes for the chip team, for the three revisions
 - runs/: the runs table and a record of each run
