@@ -98,6 +98,11 @@ for inst in macros:
     if any(overlaps(front, blockage) for blockage in blockages):
         fail(f"{name} faces its pins ({side}) to a placement blockage, not a logic channel")
 
+def blocked(region):
+    return any(blockage[0] <= region[0] and blockage[1] <= region[1] and blockage[2] >= region[2]
+               and blockage[3] >= region[3] for blockage in blockages)
+
+
 # Non-pin edges abut or keep the gap rule with a placement blockage
 gap_rule = round(settings.number("macro_gap") * dbu)
 for lower in macros:
@@ -116,8 +121,7 @@ for lower in macros:
         if gap < gap_rule:
             fail(f"{lower.getName()} and {upper.getName()} leave {um(gap):.2f} um between non-pin edges")
         region = (max(a[0], b[0]), a[3], min(a[2], b[2]), b[1])
-        if not any(blockage[0] <= region[0] and blockage[1] <= region[1] and blockage[2] >= region[2]
-                   and blockage[3] >= region[3] for blockage in blockages):
+        if not blocked(region):
             fail(f"no placement blockage between {lower.getName()} and {upper.getName()}")
 
 # Side by side, non-pin edges abut, keep the gap rule, or leave a gap that
@@ -135,8 +139,7 @@ for left in macros:
         region = (a[2], max(a[1], b[1]), b[0], min(a[3], b[3]))
         if any(overlaps(box(row.getBBox()), region) for row in block.getRows()):
             fail(f"{left.getName()} and {right.getName()} leave {um(gap):.2f} um side by side with rows in it")
-        if not any(blockage[0] <= region[0] and blockage[1] <= region[1] and blockage[2] >= region[2]
-                   and blockage[3] >= region[3] for blockage in blockages):
+        if not blocked(region):
             fail(f"no placement blockage between {left.getName()} and {right.getName()}")
 
 # Keep-out: no row within the halo of a macro

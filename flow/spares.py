@@ -53,6 +53,14 @@ columns = math.ceil((core.xMax() / dbu - x0) / bin_size)
 rows = math.ceil((core.yMax() / dbu - y0) / bin_size)
 counts = numpy.zeros((rows, columns), dtype=numpy.int64)
 cells = []
+
+
+def add_target(x, y):
+    """A cell at (x, y) um that an island must reach"""
+    counts[min(rows - 1, max(0, int((y - y0) / bin_size))), min(columns - 1, max(0, int((x - x0) / bin_size)))] += 1
+    cells.append((x, y))
+
+
 # A cell still inside a macro or a full blockage is left to legalization
 blocked = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()]
 blocked += [blockage.getBBox() for blockage in block.getBlockages()
@@ -65,12 +73,7 @@ for inst in block.getInsts():
     middle_y = (box.yMin() + box.yMax()) / 2
     if any(b.xMin() <= middle_x <= b.xMax() and b.yMin() <= middle_y <= b.yMax() for b in blocked):
         continue
-    x = middle_x / dbu
-    y = middle_y / dbu
-    column = min(columns - 1, max(0, int((x - x0) / bin_size)))
-    row = min(rows - 1, max(0, int((y - y0) / bin_size)))
-    counts[row, column] += 1
-    cells.append((x, y))
+    add_target(middle_x / dbu, middle_y / dbu)
 # Port buffers, which the next stage puts at the pins. Clock ports get none.
 for port in block.getBTerms():
     net = port.getNet()
@@ -78,10 +81,8 @@ for port in block.getBTerms():
         continue
     for pin in port.getBPins():
         box = pin.getBBox()
-        x = min(max((box.xMin() + box.xMax()) / 2, core.xMin()), core.xMax() - 1) / dbu
-        y = min(max((box.yMin() + box.yMax()) / 2, core.yMin()), core.yMax() - 1) / dbu
-        counts[min(rows - 1, int((y - y0) / bin_size)), min(columns - 1, int((x - x0) / bin_size))] += 1
-        cells.append((x, y))
+        add_target(min(max((box.xMin() + box.xMax()) / 2, core.xMin()), core.xMax() - 1) / dbu,
+                   min(max((box.yMin() + box.yMax()) / 2, core.yMin()), core.yMax() - 1) / dbu)
 # SRAM pin buffers, which the next stage puts in front of every switching pin
 if settings.number("spare_sram_buffers"):
     gap = settings.number("sram_buffer_gap")
@@ -97,10 +98,9 @@ if settings.number("spare_sram_buffers"):
             drivers = [other for other in net.getITerms() if other.isOutputSignal()]
             if iterm.isInputSignal() and (not drivers or drivers[0].getInst().getMaster().getName().startswith("sg13g2_tie")):
                 continue
-            x, y = iterm.getAvgXY()[1] / dbu, iterm.getAvgXY()[2] / dbu
-            y = box[1] - gap if y - box[1] < box[3] - y else box[3] + gap
-            counts[min(rows - 1, max(0, int((y - y0) / bin_size))), min(columns - 1, max(0, int((x - x0) / bin_size)))] += 1
-            cells.append((x, y))
+            _, x, y = iterm.getAvgXY()
+            x, y = x / dbu, y / dbu
+            add_target(x, box[1] - gap if y - box[1] < box[3] - y else box[3] + gap)
 cells = numpy.array(cells)
 centre_x = x0 + (numpy.arange(columns) + 0.5) * bin_size
 centre_y = y0 + (numpy.arange(rows) + 0.5) * bin_size
