@@ -35,7 +35,10 @@ af44cb0, built the three revisions from synthesis and ended in **SIGNOFF PASS** 
 runs (30 checks each) and in the release runs held to that record (31
 checks each, 18 of 18 recorded figures within their bounds). `make signoff`
 ended with all 30 of its steps passed, the 20 own checks of each revision
-included. Commits after af44cb0 change documents, records and pictures only.
+included. Commits after af44cb0 change documents, records and pictures,
+and 1b655a7 merges repeated code in the floorplan check and the spare-island
+step, with which the spare databases of run 026's three revisions come out
+byte for byte the same and the floorplan check gives the same verdicts.
 
 | revision | die (um) | die area (um2) | setup | hold | insertion / skew | power |
 |---|---|---|---|---|---|---|
