@@ -95,7 +95,6 @@ module despread_engine
 
   // Next group's row
   logic        next_clk;
-  logic [1:0]  next_group;
   logic [9:0]  next_block;
   logic [7:0]  next_user;
   logic [7:0]  next_tn;
@@ -107,7 +106,6 @@ module despread_engine
 
   always_ff @(posedge clk) begin
     if (table_request) begin
-      next_group <= fetch_group;
       next_block <= table_block;
     end
   end

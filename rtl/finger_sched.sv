@@ -57,7 +57,8 @@ module finger_sched
   logic [7:0]        active_user [GROUPS];
   logic [3:0]        active_phase [GROUPS];
   logic [GROUPS-1:0] shadow_pending;
-  logic [7:0]        shadow_user [GROUPS];
+  // Packed, so that synthesis names each pending user's bits as the RTL does
+  logic [GROUPS-1:0][7:0] shadow_user;
   logic [3:0]        shadow_phase [GROUPS];
   logic [GROUPS-1:0] select;
 
