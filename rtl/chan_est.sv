@@ -452,9 +452,12 @@ module chan_est
     logic        entry_clk;
     logic [95:0] entry;
 
+    // The free entry at the write pointer also takes a word that goes
+    // straight to the head, so that est_ready, which decides between the
+    // two, stays out of the enable of a gate clocked ahead of its flops
     clock_gate u_entry_gate (
       .clk       (clk),
-      .enable    (to_buffer && (write_pointer == 4'(k))),
+      .enable    (accept && (write_pointer == 4'(k))),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
