@@ -118,7 +118,7 @@ $(BUILD)/4_place.odb: $(BUILD)/4_place.stamp
 	$(call mirror,4_4_mirror,$(BUILD)/4_3_unmirrored.odb)
 
 # Clock tree, SRAM clock pins on it, setup and hold repair
-CTS_INPUTS := $(BUILD)/4_place.odb $(PLATFORM) $(CONSTRAINTS) flow/cts.tcl flow/mirror.tcl flow/gate_clock.tcl flow/gate_place.tcl flow/clock_procs.tcl flow/sram_clock.tcl flow/clock_leaves.tcl \
+CTS_INPUTS := $(BUILD)/4_place.odb $(PLATFORM) $(CONSTRAINTS) flow/cts.tcl flow/mirror.tcl flow/gate_clock.tcl flow/gate_place.tcl flow/tree_place.tcl flow/clock_procs.tcl flow/sram_clock.tcl flow/clock_leaves.tcl \
   flow/settings/cts.tcl flow/settings/place.tcl
 $(BUILD)/5_cts.stamp: $(BUILD)/4_place.odb FORCE
 	$(call stamp,$(CTS_INPUTS))

@@ -95,6 +95,46 @@ proc location {iterm} {
   list $x $y
 }
 
+# Mean position of a net's loads, in database units
+proc load_middle {loads} {
+  set x 0
+  set y 0
+  foreach iterm $loads {
+    lassign [location $iterm] load_x load_y
+    incr x $load_x
+    incr y $load_y
+  }
+  list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+}
+
+# Macro outlines, and whether a point or a straight line meets one
+proc macro_boxes {block} {
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $boxes
+}
+
+proc inside_macro {macros x y} {
+  foreach box $macros {
+    lassign $box left bottom right top
+    if {$x > $left && $x < $right && $y > $bottom && $y < $top} { return 1 }
+  }
+  return 0
+}
+
+proc crosses_macro {macros x0 y0 x1 y1} {
+  for {set step 0} {$step <= 64} {incr step} {
+    set x [expr {$x0 + ($x1 - $x0) * $step / 64.0}]
+    set y [expr {$y0 + ($y1 - $y0) * $step / 64.0}]
+    if {[inside_macro $macros $x $y]} { return 1 }
+  }
+  return 0
+}
+
 # Ungated tree from a clock port: its nets as {net driver name} and its
 # register pins, in ::tree_nets and ::ungated_pins
 proc ungated_tree {block port} {

@@ -7,24 +7,7 @@
 # output's loads and takes its clock from the tree there, as
 # flow/gate_clock.tcl chooses it.
 
-proc crosses_macro {macros x0 y0 x1 y1} {
-  for {set step 0} {$step <= 64} {incr step} {
-    set x [expr {$x0 + ($x1 - $x0) * $step / 64.0}]
-    set y [expr {$y0 + ($y1 - $y0) * $step / 64.0}]
-    foreach box $macros {
-      lassign $box left bottom right top
-      if {$x > $left && $x < $right && $y > $bottom && $y < $top} { return 1 }
-    }
-  }
-  return 0
-}
-
-set macros {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
+set macros [macro_boxes $block]
 
 set moved_gates {}
 foreach inst [$block getInsts] {
@@ -33,15 +16,7 @@ foreach inst [$block getInsts] {
   if {[$output getNet] eq "NULL"} continue
   set loads [input_loads [$output getNet]]
   if {![llength $loads]} continue
-  set x 0
-  set y 0
-  foreach iterm $loads {
-    lassign [location $iterm] load_x load_y
-    incr x $load_x
-    incr y $load_y
-  }
-  set x [expr {$x / [llength $loads]}]
-  set y [expr {$y / [llength $loads]}]
+  lassign [load_middle $loads] x y
   lassign [location $output] gate_x gate_y
   if {![crosses_macro $macros $gate_x $gate_y $x $y]} continue
   $inst setLocation $x $y

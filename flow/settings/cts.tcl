@@ -9,6 +9,16 @@ if {[info exists ::env(REV)] && $::env(REV) eq "compact"} {
   set clock_buffers {sg13g2_buf_4 sg13g2_buf_8}
 }
 set clock_root_buffer sg13g2_buf_16
+
+# Tree buffers across a macro from all their loads are moved beside them
+# (flow/tree_place.tcl). On the narrow's tree at global route this took the
+# skew over every sink from 0.769 to 0.638 ns and the port registers' spread
+# from 0.519 to 0.241 ns (run 030's placement). Base and compact keep the
+# builder's places, with which they met their limits.
+set tree_buffer_place 0
+if {[info exists ::env(REV)] && $::env(REV) eq "narrow"} {
+  set tree_buffer_place 1
+}
 set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_split_buffer sg13g2_buf_8
