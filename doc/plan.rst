@@ -167,6 +167,14 @@ never a second status word, because the controller link is held after a
 status request until its word has left the queue. The queue has 16 words,
 which also covers five engines (12-cycle stagger, 14 words).
 
+The head of the queue is est_data itself, and the 15 entries behind it are
+written at a write pointer through one clock gate each. Every accepted word
+is written into the entry at the pointer, which is free whenever a word is
+accepted, and the pointer only moves when the word stays in the buffer.
+Whether it stays depends on est_ready, which arrives 2.9 ns into the cycle
+and would otherwise reach the gates' enables, whose clocks come about 1 ns
+before their flops' (-0.228 ns on the narrow revision in run 030).
+
 Size
 ----
 
@@ -280,6 +288,15 @@ gate's weak output around the macro: in run 027 the narrow revision's
 u_item_gate drove 0.998 mm of wire and its registers came 1.8 ns late. The
 tree stage moves such a gate to its tree and clocks it from the tree net
 there (flow/gate_place.tcl).
+On the narrow core the tree builder leaves some of its own buffers on the
+far side of the table-RAM column from every load, and each load's wire then
+goes round the column. In run 030 the est_data registers at the east edge
+came 0.55 ns after the mean of the port registers that way. The narrow's
+tree stage moves such a buffer to the middle of its loads when none of them
+is across a macro from there, so that only its input wire goes round
+(flow/tree_place.tcl). On run 030's placement at global route this took the
+skew over every sink from 0.769 to 0.638 ns. Base and compact keep the
+builder's places, with which they met their limits.
 Registers on port paths get their own arrival budget of 0.5 ns around the
 clock's mean. Insertion and skew are measured over every sink, SRAM clock pins
 included, by a script of the project, because the sign-off figures count only

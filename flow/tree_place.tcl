@@ -1,19 +1,22 @@
 # Tree buffers beside their loads, sourced by flow/cts.tcl after the tree
 # builder. The builder places a buffer by its loads' positions alone, so on
-# the narrow core some stand on the far side of a RAM column from every load,
-# and each load's wire is routed around the column (run 030: clkbuf_6_41__f
-# at (2008, 858) um fed leaves at the east edge, whose est_data registers
-# came 0.55 ns after the mean of the port registers). Such a buffer goes to
-# the middle of its loads when no load is across a macro from there. Its one
-# input wire then goes round instead.
+# the narrow core some stand in a gap of the east RAM column while all their
+# loads lie in another, and each load's wire is routed round the column (run
+# 030: clkbuf_6_41__f at (2008, 858) um fed leaves at the east edge, whose
+# est_data registers came 0.55 ns after the mean of the port registers).
+# Such a buffer goes to the middle of its loads when none of them is across a
+# macro from there, so that only its input wire goes round.
 
 set macros [macro_boxes $block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set tree_moved 0
 foreach inst [$block getInsts] {
   if {![is_repeater $inst] || [$inst isDoNotTouch] || $inst eq $root_buffer} continue
-  set output [$inst findITerm X]
-  if {[$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+  set output NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { set output $iterm }
+  }
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
   set loads [input_loads [$output getNet]]
   if {![llength $loads]} continue
   lassign [load_middle $loads] x y

@@ -12,9 +12,9 @@ set clock_root_buffer sg13g2_buf_16
 
 # Tree buffers across a macro from all their loads are moved beside them
 # (flow/tree_place.tcl). On the narrow's tree at global route this took the
-# skew over every sink from 0.769 to 0.638 ns and the port registers' spread
-# from 0.519 to 0.241 ns (run 030's placement). Base and compact keep the
-# builder's places, with which they met their limits.
+# skew over every sink from 0.769 to 0.638 ns on run 030's placement, and
+# from 0.722 to 0.713 ns on run 031's. Base and compact keep the builder's
+# places, with which they met their limits.
 set tree_buffer_place 0
 if {[info exists ::env(REV)] && $::env(REV) eq "narrow"} {
   set tree_buffer_place 1
