@@ -89,12 +89,7 @@ foreach gate $gates {
       incr delays
       lassign [spread $pins] new_first new_last
       if {$new_last > $high} {
-        $clock_pin disconnect
-        [$delay findITerm A] disconnect
-        [$delay findITerm X] disconnect
-        odb::dbInst_destroy $delay
-        odb::dbNet_destroy $delay_net
-        $clock_pin connect $net
+        unbuffer_clock_loads $net [list $clock_pin] $delay $delay_net
         incr delays -1
         break
       }

@@ -90,9 +90,30 @@ proc buffer_clock_loads {block master name net loads x y args} {
   list $buffer $buffer_net
 }
 
+# The buffer and net of buffer_clock_loads removed, the loads back on the net
+proc unbuffer_clock_loads {net loads buffer buffer_net} {
+  foreach iterm $loads { $iterm disconnect }
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm X] disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $buffer_net
+  foreach iterm $loads { $iterm connect $net }
+}
+
 proc location {iterm} {
   lassign [$iterm getAvgXY] ok x y
   list $x $y
+}
+
+proc mean_location {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [location $iterm] load_x load_y
+    incr x $load_x
+    incr y $load_y
+  }
+  list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
 }
 
 # Ungated tree from a clock port: its nets as {net driver name} and its
@@ -152,6 +173,27 @@ proc best_tree_net {tree_nets clock_pin reach cost_command} {
     if {![llength $best] || [lindex $result 0] < [lindex $best 0]} { set best [linsert $result 1 $net] }
   }
   return $best
+}
+
+# Tree net within reach (um) that brings a gate's registers nearest the target
+# arrival, as from best_tree_net. Returns {} as well when the registers are
+# already within tolerance (ns) of the target.
+proc gate_tree_net {gate target tree_nets reach tolerance} {
+  set clock_pin [$gate findITerm CLK]
+  set gated_mean [mean_arrival [gated_clock_pins $gate]]
+  set gate_arrival [late_arrival $clock_pin]
+  if {$gated_mean eq "" || $gate_arrival eq ""} { return {} }
+  if {abs($gated_mean - $target) < $tolerance} { return {} }
+  set wanted [expr {$gate_arrival - ($gated_mean - $target)}]
+
+  # A pin beyond the leaf reach gets a buffer of its own afterwards
+  set cost {{wanted arrival distance} {
+    if {$distance > $::clock_leaf_reach} {
+      set arrival [expr {$arrival + $::clock_leaf_delay}]
+    }
+    expr {abs($arrival - $wanted) + $distance * $::gate_clock_wire_cost}
+  }}
+  best_tree_net $tree_nets $clock_pin $reach [list apply $cost $wanted]
 }
 
 # Buffers left without loads by a move are removed, up the tree. Spare

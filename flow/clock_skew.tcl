@@ -55,12 +55,7 @@ foreach candidate $candidates {
   # Kept only if the read gains, the register's own paths keep the margin
   # and its clock still comes no later than the SRAM's
   if {$new_data <= $data_slack || $new_output < $eco_setup_margin || $new_capture > $launch_arrival} {
-    $clock_pin disconnect
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm X] disconnect
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $buffer_net
-    $clock_pin connect $net
+    unbuffer_clock_loads $net [list $clock_pin] $buffer $buffer_net
     puts [format "clock skew: %s not delayed, read %.3f to %.3f ns, own paths %.3f to %.3f ns" \
       [$register getName] $data_slack $new_data $output_slack $new_output]
     continue

@@ -65,15 +65,8 @@ foreach net [$block getNets] {
   set loads [lsort -command by_x $loads]
   for {set first 0} {$first < [llength $loads]} {incr first $clock_cluster_size} {
     set group [lrange $loads $first [expr {$first + $clock_cluster_size - 1}]]
-    set x 0
-    set y 0
-    foreach iterm $group {
-      lassign [$iterm getAvgXY] ok load_x load_y
-      incr x $load_x
-      incr y $load_y
-    }
-    buffer_clock_loads $block $split_master clksplit_${split_nets}_[expr {$first / $clock_cluster_size}] $net $group \
-      [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    lassign [mean_location $group] x y
+    buffer_clock_loads $block $split_master clksplit_${split_nets}_[expr {$first / $clock_cluster_size}] $net $group $x $y
   }
   incr split_nets
 }

@@ -13,29 +13,14 @@ source flow/clock_procs.tcl
 ungated_tree $block $gated_tree_port
 set gates [tree_gates $block]
 
-# Cost of a tree net for a gate
-set gate_cost {{wanted arrival distance} {
-  # A pin beyond the leaf reach gets a buffer of its own afterwards
-  if {$distance > $::clock_leaf_reach} {
-    set arrival [expr {$arrival + $::clock_leaf_delay}]
-  }
-  expr {abs($arrival - $wanted) + $distance * $::gate_clock_wire_cost}
-}}
-
 foreach pass {1 2} {
   estimate_parasitics -placement
   set target [mean_arrival $ungated_pins]
   set moved 0
   foreach gate $gates {
-    set clock_pin [$gate findITerm CLK]
-    set gated_pins [gated_clock_pins $gate]
-    set gated_mean [mean_arrival $gated_pins]
-    set gate_arrival [late_arrival $clock_pin]
-    if {$gated_mean eq "" || $gate_arrival eq ""} continue
-    set wanted [expr {$gate_arrival - ($gated_mean - $target)}]
-    set best [best_tree_net $tree_nets $clock_pin $gate_clock_reach [list apply $gate_cost $wanted]]
+    set best [gate_tree_net $gate $target $tree_nets $gate_clock_reach $gate_clock_tolerance]
     if {![llength $best]} continue
-    if {abs($gated_mean - $target) < $gate_clock_tolerance} continue
+    set clock_pin [$gate findITerm CLK]
     $clock_pin disconnect
     $clock_pin connect [lindex $best 1]
     incr moved

@@ -33,15 +33,7 @@ foreach inst [$block getInsts] {
   if {[$output getNet] eq "NULL"} continue
   set loads [input_loads [$output getNet]]
   if {![llength $loads]} continue
-  set x 0
-  set y 0
-  foreach iterm $loads {
-    lassign [location $iterm] load_x load_y
-    incr x $load_x
-    incr y $load_y
-  }
-  set x [expr {$x / [llength $loads]}]
-  set y [expr {$y / [llength $loads]}]
+  lassign [mean_location $loads] x y
   lassign [location $output] gate_x gate_y
   if {![crosses_macro $macros $gate_x $gate_y $x $y]} continue
   $inst setLocation $x $y
@@ -61,13 +53,9 @@ if {[llength $moved_gates]} {
   ungated_tree $block $gated_tree_port
   set target [mean_arrival $::ungated_pins]
   foreach gate $moved_gates {
-    set clock_pin [$gate findITerm CLK]
-    set gated_mean [mean_arrival [gated_clock_pins $gate]]
-    set gate_arrival [late_arrival $clock_pin]
-    if {$gated_mean eq "" || $gate_arrival eq ""} continue
-    set wanted [expr {$gate_arrival - ($gated_mean - $target)}]
-    set best [best_tree_net $::tree_nets $clock_pin $gate_clock_reach [list apply $gate_cost $wanted]]
+    set best [gate_tree_net $gate $target $::tree_nets $gate_clock_reach 0]
     if {![llength $best]} continue
+    set clock_pin [$gate findITerm CLK]
     $clock_pin disconnect
     $clock_pin connect [lindex $best 1]
     puts "gate place: [$gate getName] clocked from [[lindex $best 1] getName]"
