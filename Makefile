@@ -156,7 +156,7 @@ $(BUILD)/6_2_route.odb: $(BUILD)/6_2_route.stamp
 	@grep -E "Number of violations|ANT-0002" $(LOGS)/6_2_route.log | tail -4
 
 # Repair on the routed database and a second pass of the router
-ECO_INPUTS := $(BUILD)/6_2_route.odb $(PLATFORM) $(CONSTRAINTS) flow/eco.tcl flow/clock_balance.tcl flow/clock_slew.tcl flow/clock_skew.tcl flow/clock_procs.tcl flow/settings/cts.tcl flow/hold_cells.tcl flow/slew_buffers.tcl flow/cap_buffers.tcl flow/check_report.tcl flow/extract.tcl flow/report_route.tcl flow/settings/eco.tcl \
+ECO_INPUTS := $(BUILD)/6_2_route.odb $(PLATFORM) $(CONSTRAINTS) flow/eco.tcl flow/clock_balance.tcl flow/clock_floor.tcl flow/clock_slew.tcl flow/clock_skew.tcl flow/clock_procs.tcl flow/settings/cts.tcl flow/hold_cells.tcl flow/slew_buffers.tcl flow/cap_buffers.tcl flow/check_report.tcl flow/extract.tcl flow/report_route.tcl flow/settings/eco.tcl \
   flow/settings/grt.tcl flow/settings/drt.tcl flow/settings/place.tcl
 $(BUILD)/6_3_eco.stamp: $(BUILD)/6_2_route.odb FORCE
 	$(call stamp,$(ECO_INPUTS))

@@ -49,8 +49,10 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Clock gates back into the skew window, then clock drivers sized for slew
+# Clock gates back into the skew window, the earliest sinks delayed, then
+# clock drivers sized for slew
 source flow/clock_balance.tcl
+source flow/clock_floor.tcl
 source flow/clock_slew.tcl
 
 # No electrical repair here. Antenna diodes count as loads for the resizer's

@@ -1,0 +1,91 @@
+# Early clock sinks delayed toward the latest, sourced by flow/eco.tcl after
+# the gate balance. The ungated tree alone can spread wider than the skew
+# limit once routed (run 031: the base's ungated registers from 2.031 to
+# 2.819 ns), and the few earliest sinks set its low end. Every driver whose
+# loads are all sinks, and whose earliest sink comes more than
+# eco_clock_floor_skew before the latest sink, gets buffers in series in
+# front of it, up to eco_clock_delays, while its own latest sink stays
+# before the latest. An SRAM clock pin gets them in front of the pin itself.
+
+source flow/clock_procs.tcl
+set block [ord::get_db_block]
+set floor_master [[ord::get_db] findMaster $eco_clock_delay_buffer]
+
+# Sinks: register clock pins and the SRAM clock pins of clk_core
+set sinks {}
+foreach pin [all_registers -clock $gated_tree_port -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [is_gate [$iterm getInst]]} continue
+  lappend sinks $iterm
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin_name $sram_clock_pins {
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend sinks $iterm }
+  }
+}
+set latest 0.0
+foreach iterm $sinks {
+  set arrival [late_arrival $iterm]
+  if {$arrival ne "" && $arrival > $latest} { set latest $arrival }
+}
+set floor [expr {$latest - $eco_clock_floor_skew}]
+puts [format "clock floor: latest sink %.3f ns, floor %.3f ns" $latest $floor]
+
+# Early sinks by the pin that takes the buffers
+set fronts [dict create]
+foreach iterm $sinks {
+  set arrival [late_arrival $iterm]
+  if {$arrival eq "" || $arrival >= $floor} continue
+  set driver [net_driver [$iterm getNet]]
+  if {$driver eq "NULL"} continue
+  set front $iterm
+  if {![[[$iterm getInst] getMaster] isBlock]} {
+    set driver_inst [$driver getInst]
+    set loads [input_loads [$iterm getNet]]
+    set only_sinks 1
+    foreach load $loads {
+      if {[lsearch -exact $sinks $load] < 0} { set only_sinks 0 }
+    }
+    if {$only_sinks && ([is_repeater $driver_inst] || [is_gate $driver_inst])} {
+      foreach input [$driver_inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "CLOCK"} { set front $input }
+      }
+    }
+  }
+  dict set fronts [$front getInst] $front
+}
+
+proc front_sinks {front sinks} {
+  if {[[[$front getInst] getMaster] isBlock] || [lsearch -exact $sinks $front] >= 0} { return [list $front] }
+  set output NULL
+  foreach iterm [[$front getInst] getITerms] {
+    if {[$iterm isOutputSignal]} { set output $iterm }
+  }
+  input_loads [$output getNet]
+}
+
+set delayed 0
+set added 0
+dict for {inst front} $fronts {
+  set pins [front_sinks $front $sinks]
+  set first [tcl::mathfunc::min {*}[lmap pin $pins { late_arrival $pin }]]
+  set count 0
+  while {$first < $floor && $count < $eco_clock_delays} {
+    set net [$front getNet]
+    lassign [$inst getLocation] x y
+    lassign [buffer_clock_loads $block $floor_master clkfloor_$added $net [list $front] $x $y -loads_last 1] buffer buffer_net
+    set arrivals [lmap pin $pins { late_arrival $pin }]
+    if {[tcl::mathfunc::max {*}$arrivals] > $latest} {
+      unbuffer_clock_loads $net [list $front] $buffer $buffer_net
+      break
+    }
+    incr added
+    incr count
+    set first [tcl::mathfunc::min {*}$arrivals]
+  }
+  if {$count} { incr delayed }
+  puts [format "clock floor: %s, %d sinks from %.3f ns, %d buffers" [$inst getName] [llength $pins] $first $count]
+}
+puts "clock floor: $delayed drivers and pins delayed, $added buffers"
