@@ -5,7 +5,9 @@
 # loads are all sinks, and whose earliest sink comes more than
 # eco_clock_floor_skew before the latest sink, gets buffers in series in
 # front of it, up to eco_clock_delays, while its own latest sink stays
-# before the latest. An SRAM clock pin gets them in front of the pin itself.
+# before the latest. SRAM clock pins count for the latest sink but are not
+# delayed: their inputs rest on hold repair, and a buffer at the macro's
+# origin put 0.03 ns of hold miss on u_history_1's inputs once routed.
 
 source flow/clock_procs.tcl
 set block [ord::get_db_block]
@@ -36,29 +38,27 @@ puts [format "clock floor: latest sink %.3f ns, floor %.3f ns" $latest $floor]
 # Early sinks by the pin that takes the buffers
 set fronts [dict create]
 foreach iterm $sinks {
+  if {[[[$iterm getInst] getMaster] isBlock]} continue
   set arrival [late_arrival $iterm]
   if {$arrival eq "" || $arrival >= $floor} continue
   set driver [net_driver [$iterm getNet]]
   if {$driver eq "NULL"} continue
   set front $iterm
-  if {![[[$iterm getInst] getMaster] isBlock]} {
-    set driver_inst [$driver getInst]
-    set loads [input_loads [$iterm getNet]]
-    set only_sinks 1
-    foreach load $loads {
-      if {[lsearch -exact $sinks $load] < 0} { set only_sinks 0 }
-    }
-    if {$only_sinks && ([is_repeater $driver_inst] || [is_gate $driver_inst])} {
-      foreach input [$driver_inst getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "CLOCK"} { set front $input }
-      }
+  set driver_inst [$driver getInst]
+  set only_sinks 1
+  foreach load [input_loads [$iterm getNet]] {
+    if {[lsearch -exact $sinks $load] < 0 || [[[$load getInst] getMaster] isBlock]} { set only_sinks 0 }
+  }
+  if {$only_sinks && ([is_repeater $driver_inst] || [is_gate $driver_inst])} {
+    foreach input [$driver_inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "CLOCK"} { set front $input }
     }
   }
   dict set fronts [$front getInst] $front
 }
 
 proc front_sinks {front sinks} {
-  if {[[[$front getInst] getMaster] isBlock] || [lsearch -exact $sinks $front] >= 0} { return [list $front] }
+  if {[lsearch -exact $sinks $front] >= 0} { return [list $front] }
   set output NULL
   foreach iterm [[$front getInst] getITerms] {
     if {[$iterm isOutputSignal]} { set output $iterm }
@@ -88,4 +88,4 @@ dict for {inst front} $fronts {
   if {$count} { incr delayed }
   puts [format "clock floor: %s, %d sinks from %.3f ns, %d buffers" [$inst getName] [llength $pins] $first $count]
 }
-puts "clock floor: $delayed drivers and pins delayed, $added buffers"
+puts "clock floor: $delayed drivers and registers delayed, $added buffers"
