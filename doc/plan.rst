@@ -297,6 +297,14 @@ is across a macro from there, so that only its input wire goes round
 (flow/tree_place.tcl). On run 030's placement at global route this took the
 skew over every sink from 0.769 to 0.638 ns. Base and compact keep the
 builder's places, with which they met their limits.
+Routing still spreads the tree: in run 031 the base's ungated registers
+alone came from 2.031 to 2.819 ns. The routed repair therefore delays the
+earliest sinks toward the latest (flow/clock_floor.tcl). A driver whose
+loads are all sinks, or else the register's own clock pin, gets up to two
+sg13g2_buf_4 in series in front of it where its earliest sink comes more
+than 0.66 ns before the latest sink, as long as its latest sink stays before
+that one. SRAM clock pins are left as they are, because their inputs rest on
+hold repair.
 Registers on port paths get their own arrival budget of 0.5 ns around the
 clock's mean. Insertion and skew are measured over every sink, SRAM clock pins
 included, by a script of the project, because the sign-off figures count only

@@ -7,6 +7,7 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set added 0
+if {![info exists cap_buffer_count]} { set cap_buffer_count 0 }
 
 source flow/check_report.tcl
 set nets [violating_nets max_capacitance]
@@ -46,8 +47,9 @@ foreach net_name $nets {
   set x [expr {($x0 + ($x / [llength $far] - $x0) / 3.0) / $dbu}]
   set y [expr {($y0 + ($y / [llength $far] - $y0) / 3.0) / $dbu}]
   insert_buffer -load_pins $far -buffer_cell $slew_buffer -location [list $x $y] \
-    -buffer_name cap_buffer_$added -net_name cap_buffer_${added}_net
+    -buffer_name cap_buffer_$cap_buffer_count -net_name cap_buffer_${cap_buffer_count}_net
   puts [format "cap buffer on %s for %d of %d loads at (%.1f, %.1f)" $net_name [llength $far] [llength $loads] $x $y]
   incr added
+  incr cap_buffer_count
 }
 puts "cap buffers: $added"

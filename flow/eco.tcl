@@ -49,18 +49,27 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# The router follows every change from here. Nets made before this point
+# got no guides, and three of the narrow's ten clock floor nets stayed
+# unrouted in run 031.
+set_routing_layers -signal $signal_routing_layers -clock $clock_routing_layers
+global_route -start_incremental
+
 # Clock gates back into the skew window, the earliest sinks delayed, then
 # clock drivers sized for slew
 source flow/clock_balance.tcl
 source flow/clock_floor.tcl
 source flow/clock_slew.tcl
 
-# No electrical repair here. Antenna diodes count as loads for the resizer's
-# fanout limit but not for sign-off's, so it would buffer port nets with
-# diodes, on nets that have no extracted wire yet (run 010a: -0.66 ns on
-# ctl_data[9]). Slew and capacitance are repaired at global route instead.
-set_routing_layers -signal $signal_routing_layers -clock $clock_routing_layers
-global_route -start_incremental
+# Capacitance on the routed wires first, as sign-off reads it. In run 031
+# the narrow's u_chan_est.row_1[35] drove 323 fF against 300 before and
+# after the repair, and the pass after the repair alone did not see it.
+source flow/cap_buffers.tcl
+
+# No resizer electrical repair here. Antenna diodes count as loads for the
+# resizer's fanout limit but not for sign-off's, so it would buffer port nets
+# with diodes, on nets that have no extracted wire yet (run 010a: -0.66 ns on
+# ctl_data[9]). Slew and capacitance get buffers of their own instead.
 repair_timing -setup -setup_margin $eco_setup_margin -max_passes $eco_repair_passes -skip_buffer_removal
 repair_timing -hold -hold_margin $eco_hold_margin -skip_buffer_removal
 repair_timing -setup -setup_margin $eco_setup_margin -max_passes $eco_repair_passes -skip_buffer_removal

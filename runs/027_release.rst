@@ -206,3 +206,68 @@ flops. The narrow's clock report failed on its skew::
 
   clock clk_core: skew 0.780 ns, earliest 2.036 ns at u_finger_sched.swap_block[2]$_DFF_P_/CLK
   clock clk_core: FAIL skew 0.780 ns over 0.700 ns
+
+Run 031
+-------
+
+Three changes went into run 031, each for a failure of run 030.
+
+The RTL check (5a0b98e). The scheduler's pending users are one packed
+register, ``logic [GROUPS-1:0][7:0] shadow_user``, so that synthesis and the
+check's own reading of the RTL give its bits the same names. Run on the
+base's stitched netlist of the first start of run 031, the check paired
+every register and found nothing under the pending row::
+
+  FAIL  rtl          7 of 8 items passed, 137 s
+        fail pending/registers: nothing fails under the pending row cpc_rx*:rtl:registers: remove the row
+
+eval_member had failed only because its next state reads the pending users.
+The same commit removes next_group from despread_engine.sv, which was
+written at each fetch and read nowhere.
+
+The narrow's setup (4bc96b2). The four paths ran from est_ready into the
+enables of chan_est's queue entry gates, which decide between the head and
+the buffer. Each entry is now written on every accepted word, and only the
+write pointer depends on where the word goes, so est_ready no longer
+reaches a gate (doc/plan.rst, Estimate queue). The entry at the pointer is
+free whenever a word is accepted, so nothing queued is overwritten, and
+the twelve bench runs pass.
+
+The narrow's clock skew (4c51b50, d5fbdff). On the narrow core the tree
+builder left some buffers in one gap of the east RAM column and all their
+loads in another, so each load's wire went round the column. The tree stage
+now moves such a buffer to the middle of its loads (flow/tree_place.tcl).
+Measured at global route with the same tree stage, on the placements of run
+030 and of run 031:
+
+============================== ============= ============= =============
+narrow tree at global route    030, before   030, after    031, after
+============================== ============= ============= =============
+skew over every sink (ns)      0.769         0.638         0.713
+port-register spread (ns)      0.519         0.241         0.457
+============================== ============= ============= =============
+
+The port-register spread is the largest distance of a port register from
+their mean, by the project's own count of 474 port registers, which reads
+0.03 ns under sign-off's on run 030's routed narrow. On run 031's placement
+the step without the moves gave 0.722 ns and 0.425 ns, so its gain there
+is small, and the late end is set by u_ctl_decode.u_word_gate_1's tree and
+the leaves of clkbuf_6_46__f, which have loads in more than one gap. Adding
+a buffer of its own for each gap's loads made it worse (0.901 ns), and that
+change was not kept.
+
+A first pass of run 031 without the narrow (its tree stage stopped on an
+inverter, whose output is Y) read 0.788 ns of skew over every sink on the
+base and 0.703 ns on the compact in the own clock report, both over the
+limit of 0.7 ns, against 0.616 and 0.590 ns in run 030. On the base the
+ungated registers alone spread from 2.031 to 2.819 ns::
+
+  clock balance: ungated registers 2.031 to 2.819 ns, window 2.031 to 2.819 ns
+
+The routed repair now delays the earliest sinks toward the latest
+(flow/clock_floor.tcl): a driver whose loads are all sinks, or else the
+register's own clock pin, gets up to two sg13g2_buf_4 in front of it where
+its earliest sink comes more than 0.66 ns before the latest. SRAM clock pins
+are counted but not delayed: in the first version a buffer in front of
+u_history_1's pin, placed at the macro's origin, left -0.03 ns of hold on
+its inputs once routed.
