@@ -136,7 +136,10 @@ holdoff     16 users, random ``est_ready`` within the allowance (no loss);   R4
             are followed by 288 cycles high, so that no word is lost and no
             request waits more than 256 cycles; then 448 cycles low: 16
             words dropped, status word with the count and the overflow bit,
-            then a status clear
+            then a status clear; last, user 105 (group 1 of engine 1) moved
+            from frame offset 12 to 13 right after its pilot, continued at
+            the new offset and, with every group busy, never refused while
+            its new entry is pending (none refused in the last status word)
 resets      core and radio reset alone at each cycle of a word's crossing    R6, R16,
             (one cycle before the first capture edge to the write edge),     R18
             with the toggle at 0 and 1; both resets together; an access in

@@ -559,7 +559,8 @@ def status_bursts(run, first, bursts, requests, offset, high):
 def gen_holdoff():
     tns = [1 + 10 * (i // 4) + (i % 4) for i in range(16)]
     end_p = 68
-    run = Run("holdoff", 2600 + cm.PERIOD * (end_p + 7), phase64=23, seed=18)
+    moved_end = 94
+    run = Run("holdoff", 2600 + cm.PERIOD * (moved_end + cm.WINDOW_LAG + 1), phase64=23, seed=18)
     even, a = start(run)
     group = Users(run, a, even, list(range(100, 116)), tns, seed=18)
     group.report_paths(600)
@@ -579,17 +580,59 @@ def gen_holdoff():
     run.status_clear(period_cycle(a, 68, 600))
     run.status_request(period_cycle(a, 69, 900))
     run.loss = (begin, begin + 448)
+
+    # User 105 holds group 1 of engine 1 (global group 5) and moves from
+    # frame offset 12 to 13 in block 32 of its slot at block 48, right after
+    # its pilot. Its continuation at block 84 waits for block 0 by the new
+    # offset at block 92, and at block 88, where it is at block 36 by the new
+    # offset, it holds only that pending entry. Every group is busy there, so
+    # taking the user again would show as a refusal in the last status word.
+    moved = group.list[5]
+    moved_tn = moved["tn"] + 1
+    switch = 80
+    decision = 88
+    run.user_config(period_cycle(a, switch - 1 + cm.WINDOW_LAG, 150), moved["user"], 1, moved_tn,
+                    moved["cycle"], moved["burst"], 0, moved["code"],
+                    state_for(moved["code"], user_block(switch, moved_tn)))
+    group.transmit((end_p + 8, moved_end + 8), only=[us["user"] for us in group.list if us is not moved])
+    run.transmit(even, moved["tn"], moved["code"], (64 * (end_p + 8), 64 * switch), moved["paths"])
+    run.transmit(even, moved_tn, moved["code"], (64 * switch, 64 * (moved_end + 8)), moved["paths"])
+    decision_end = period_cycle(a, decision + cm.WINDOW_LAG + 1, 0)
+    run.status_request(period_cycle(a, moved_end + cm.WINDOW_LAG - 1, 600))
+    run.end_cycle = period_cycle(a, moved_end + cm.WINDOW_LAG, 0)
+    run.moved = (moved["user"], moved_tn, decision, decision_end)
     run.check = check_holdoff
     return run
 
 
 def check_holdoff(run):
-    """Words are lost only in the hold-off beyond the allowance."""
+    """Words are lost only in the hold-off beyond the allowance. User 105
+    starts its block 0 by the new offset once, from its own continuation in
+    global group 5, and nothing is refused."""
+    m = run.model
     first, last = run.loss
-    lost = [t for t, _, _, _ in run.model.drops if not first < t <= last]
+    lost = [t for t, _, _, _ in m.drops if not first < t <= last]
     if lost:
         raise SystemExit("%s: words lost within the allowance at %s" % (run.name, lost[:4]))
-    print("  %d words lost, all in the long hold-off" % len(run.model.drops))
+    print("  %d words lost, all in the long hold-off" % len(m.drops))
+
+    user, tn, decision, decision_end = run.moved
+    cut = run.check_end()
+    groups = {(t["engine"], t["group"]) for t in m.tpc if t["user"] == user and t["dump"] <= cut}
+    if groups != {(1, 1)}:
+        raise SystemExit("%s: user %d has TPC words from groups %s" % (run.name, user, sorted(groups)))
+    slot = user_block(decision + 4, tn) // cm.SLOT_BLOCKS
+    words = [w for w, t in zip(m.est, m.est_times) if t <= cut]
+    first_bits = [(w >> 72) & 1 for w in words
+                  if w >> 94 == 0 and (w >> 86) & 0xFF == user and (w >> 77) & 0x3F == 0
+                  and (w >> 73) & 0xF == slot]
+    if first_bits != [0] * 8:
+        raise SystemExit("%s: user %d's block 0 gives first bits %s" % (run.name, user, first_bits))
+    later = [w for w, t in zip(m.status, m.status_times) if decision_end < t <= cut]
+    if not later or any((w >> 60) & 0xFFFF for w in later):
+        raise SystemExit("%s: status words after block %d give refused counts %s"
+                         % (run.name, decision, [(w >> 60) & 0xFFFF for w in later]))
+    print("  user %3d block 0 once, from group 5, none refused after block %d" % (user, decision))
 
 
 @register
