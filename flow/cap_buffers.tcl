@@ -16,8 +16,12 @@ set nets [violating_nets max_capacitance]
 # third of the way out to them, which leaves the driver the near loads and
 # a short wire
 foreach net_name $nets {
-  set db_net [$block findNet $net_name]
-  if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL" || [$db_net isDoNotTouch]} continue
+  # STA names keep their brackets, which the database escapes
+  set db_net [sta::sta_to_db_net [get_nets $net_name]]
+  if {$db_net eq "NULL"} {
+    error "cap buffers: no database net for $net_name"
+  }
+  if {[$db_net getSigType] ne "SIGNAL" || [$db_net isDoNotTouch]} continue
   set driver NULL
   set loads {}
   foreach iterm [$db_net getITerms] {
