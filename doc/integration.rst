@@ -8,18 +8,18 @@ the east side to the E-DCH demodulator, and the compact revision fits a chip
 that carries the three sectors' blocks in less area. Each is handed over as
 the views that ``make views`` writes from its routed database.
 
-Release 1.5 (22313ed, run 030, runs/027_release.rst) mends four faults seen
-at the ports (Release 1.5 below) and rebuilt the three revisions from
-synthesis. It is not signed off: sign-off's RTL check fails in every revision
-on the names of nine scheduler registers, and the narrow revision also
-misses setup by 0.228 ns, the port-register skew by 0.045 ns and the clock
-skew by 0.080 ns (README, What is open). Release 1.4 (af44cb0, run 026) is
-the last signed-off release, of the RTL before the mends. Release 1.3 added
+Release 1.5 (de1b718, run 031, runs/027_release.rst) mends four faults seen
+at the ports (Release 1.5 below) and rebuilds the three revisions from
+synthesis. All three revisions are signed off in run 031, in the record
+runs and in the release runs. The compact's skew over every clock sink,
+SRAM clock pins included, is 0.720 ns against the 0.7 ns of the
+specification (README, What is open). Release 1.4 (af44cb0, run 026) is the
+release before, of the RTL before the mends. Release 1.3 added
 clock gates (Release 1.3 below), release 1.2 (7daeda6, run 020) tpc_hold in
 metal, release 1.1 (f839d98, run 019) islands of spare cells, and release
 1.0 (7b2cd64, run 015) had none. Figures below name their run. Those of runs
 022 and 026 belong to the RTL of releases 1.3 and 1.4, and the Release 1.5
-section gives run 030's.
+section gives run 031's.
 
 Views
 -----
@@ -300,21 +300,27 @@ doc/interface.rst:
 * A user whose frame offset is rewritten while it holds a group keeps that
   one group, and its words come once.
 
-Run 030's figures, from sign-off's record runs and the own clock report:
+Run 031's figures, from sign-off's record runs and the own clock report:
 
 ============================== ========== ========== ==========
 figure                         base       narrow     compact
 ============================== ========== ========== ==========
-setup, func slow (ns)          +0.160     -0.228     +0.103
-hold, func fast (ns)           +0.004     +0.021     +0.028
-insertion, every sink (ns)     2.583      2.816      2.648
-skew, every sink (ns)          0.616      0.780      0.590
-port-register skew (ns)        0.255      0.545      0.241
-static drop, worst rail        0.20%      0.13%      0.10%
-power on the workload (mW)     42.83      43.24      38.75
-logic cells                    34,317     34,317     34,317
+setup, func slow (ns)          +0.088     +0.047     +0.136
+hold, func fast (ns)           +0.032     +0.044     +0.043
+insertion, every sink (ns)     2.832      2.756      2.670
+skew, every sink (ns)          0.696      0.659      0.720
+skew, registers (ns)           0.657      0.624      0.646
+port-register skew (ns)        0.484      0.432      0.410
+static drop, worst rail        0.22%      0.13%      0.11%
+power on the workload (mW)     42.84      43.54      38.85
+logic cells                    34,391     34,391     34,391
 flops                          8,782      8,782      8,782
 ============================== ========== ========== ==========
+
+The compact's skew over every sink, SRAM clock pins included, is over the
+0.7 ns of the specification. Its earliest sink is engine 3's window RAM
+B_CLK at 1.950 ns, which leads its registers as the SRAM clock pins are
+meant to, and the registers alone spread 0.646 ns.
 
 The scan chains hold 55 + 1,247 x 5 + 1,246 x 2 flops in each revision.
 

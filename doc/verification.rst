@@ -372,13 +372,14 @@ happen, because the TPC trigger follows the dump of finger 7 of block 31
 Mutants
 -------
 
-The sign-off mutant run left seven survivors. Three are caught by a
-stronger run, and four could not be seen at any port. The draw follows the
-text of the RTL, so a number can move when lines move. On the RTL of release
-1.5 it catches 28 of 30 mutants over all modules and 19 of 20 in control
-logic, and its survivors are 11, 25 and 101 (the table's 103). Mutant 19 is
-caught by phase_early there, because the engine's group number also selects
-the group's restart flags.
+The sign-off mutant run left eight survivors over the releases. Four are
+caught by a stronger run, and four could not be seen at any port. The draw
+follows the text of the RTL, so a number can move when lines move. On the
+RTL of release 1.5 it catches 28 of 30 mutants over all modules (one more is
+proved equivalent) and 19 of 20 in control logic, and its survivors are 11,
+26 and 100, the table's 11, 25 and 103. Mutant 19 is caught by phase_early
+there, because the engine's group number also selects the group's restart
+flags.
 
 ===== ======================================================== ================
 no.   mutant                                                   verdict
@@ -390,6 +391,7 @@ no.   mutant                                                   verdict
 103   ``last_written`` never reset                             unobservable
 19    ``meta_group[1]`` of engine 1 inverted                   caught by phase_early
 25    ``!sweep_offset[0]`` stuck at 1 in ``read_user_slot``    unobservable
+15    bit 6 of group 5's pending user written as 0             caught by holdoff
 ===== ======================================================== ================
 
 Mutant 13 lets the stage follow ``rst_radio_n`` during a core reset, so the
@@ -419,6 +421,13 @@ Only ``test_mode``, which is 0 in functional use, could shorten the reset.
 Mutant 19 swaps the group numbers 4 and 6, and 5 and 7, in engine 1's results.
 It then gives group 6's restart flags to group 4's results, which the
 phase_early run sees.
+
+Mutant 15 of release 1.5's draw breaks the pass-2 membership test for a
+user from 64 to 127 that holds a pending entry in group 5. Such a user is
+seen only after a tn change while it holds the group, and then only if pass
+2 reaches it before the entry swaps in. The holdoff run now moves user 105,
+which holds group 5, to a new frame offset while every group is busy, so a
+second take is refused and the last status word counts the refusal.
 
 Mutant 25 also reads the user port in the odd cycles of the code-state sweep.
 Each extra read is of the user read in the cycle before and reloads the same

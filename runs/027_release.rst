@@ -271,3 +271,92 @@ its earliest sink comes more than 0.66 ns before the latest. SRAM clock pins
 are counted but not delayed: in the first version a buffer in front of
 u_history_1's pin, placed at the macro's origin, left -0.03 ns of hold on
 its inputs once routed.
+
+The second start of run 031 (6a3e08c, with the mutant case of 69cbea9 not
+yet in) ran the three sign-off runs, which failed on parasitics in every
+revision and on capacitance in the narrow and compact::
+
+  fail slow_1p08V_125C: 3 of 55088 loaded nets have no or partial parasitics (unrouted or open?): clkfloor_1_net, clkfloor_2_net, clkfloor_9_net
+  fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_chan_est.row_1[35]$_DFF_P_/Q 322.6 fF (at most 300)
+  fail capacitance/func/slow_1p08V_125C: 2 pins over; worst u_sir_tpc.user_row_code[18]$_DFF_P_/Q 313.1 fF (at most 300), _30533_/X 303.1 fF (at most 300)
+
+The clock floor's nets were made before the router's incremental mode
+started, so some of them got no guides and stayed unrouted; the incremental
+mode now starts before the clock steps (c1a39ce). The capacitance
+violations were already there on the routed wires before the repair. The
+repair's capacitance buffers looked the violating nets up in the database by
+their STA names, which keep the brackets of a bus bit that the database
+escapes, so both of the compact's nets and the narrow's row_1[35] were
+passed over without a word. They are now found through STA, a net that
+cannot be found stops the stage, and the buffers also run before the repair
+(c1a39ce, de1b718).
+
+The same start's mutant run, which CI runs too, left mutant 15: bit 6 of
+group 5's pending user written as 0. Only a user from 64 to 127 that holds a
+pending entry in group 5 after a tn change can show it, and the codewrite
+case moves user 33 in group 2. The holdoff run now moves user 105, which
+holds group 5, to a new frame offset while every group is busy (69cbea9).
+With the mutant in rtl/, holdoff fails on its last status word::
+
+  ERROR cycle 205789: status word 44: got 8000000010000000018c0000 expected 8000000000000000018c0000
+
+On a9744a9 the mutant run catches 28 of 30 and 19 of 20, with the three
+survivors of doc/verification.rst (11, 26 and 100 in this draw).
+
+Sign-off (run 031)
+------------------
+
+The third start, at de1b718, repaired the three revisions again from their
+routed databases and ran the whole sign-off. The base's and the compact's
+tree stages, run again in the second start for the changed tree scripts,
+wrote the same databases byte for byte as in the first. The record runs::
+
+  SIGNOFF PASS cpc_rx: 29 passed; not applicable: lock, frozen, rebuilt, levels, record
+  SIGNOFF PASS cpc_rx_narrow: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+  SIGNOFF PASS cpc_rx_compact: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+The RTL check now proves 116 of 116 outputs and 8,859 of 8,864 registers'
+next states in every revision. The other five are bits of u_chan_est.z_sum,
+which matched in 64 random runs of 20,000 cycles and are not proved.
+
+============================== ========== ========== ==========
+sign-off (record run)          base       narrow     compact
+============================== ========== ========== ==========
+setup, func slow (ns)          +0.088     +0.047     +0.136
+hold, func fast (ns)           +0.032     +0.044     +0.043
+register skew (ns)             0.657      0.624      0.646
+port-register skew (ns)        0.484      0.432      0.410
+clock-pin slew, typical (ps)   142.8      86.7       108.2
+insertion / skew, own (ns)     2.832 /    2.756 /    2.670 /
+                               0.696      0.659      0.720
+static drop                    0.22%      0.13%      0.11%
+power (mW)                     42.84      43.54      38.85
+clock power (mW)               18.16      18.88      14.03
+utilization routed             57.3%      59.6%      68.8%
+wire length (um)               3,562,896  3,513,299  3,699,795
+vias                           369,863    366,604    376,042
+============================== ========== ========== ==========
+
+The clock floor delayed 30 drivers and registers on the base (32 buffers),
+10 on the narrow and 83 on the compact (94 buffers). The compact's skew over
+every sink is 0.720 ns in the own clock report, over the limit of 0.7, with
+engine 3's window RAM B_CLK the earliest sink at 1.950 ns, which the floor
+does not delay (README, What is open). The base's clock-pin slew rose from
+80.7 to 142.8 ps at the typical corner, under the limit of 150.
+
+The release runs, held to the record that the record runs wrote into
+runs/signoff.csv, pass as well, with 16 of 16 recorded figures within their
+bounds in each revision::
+
+  SIGNOFF PASS cpc_rx: 30 passed; not applicable: lock, frozen, rebuilt, levels
+  SIGNOFF PASS cpc_rx_narrow: 30 passed; not applicable: lock, rebuilt, levels, faults
+  SIGNOFF PASS cpc_rx_compact: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+flow/signoff.sh then ran the own checks, clock reports, worst paths, power
+breakdowns and congestion maps of the three revisions. The worst paths and
+power breakdowns are kept as runs/worst_paths_031_*.txt and
+runs/power_031_*.csv (written by flow/worst_paths.tcl and
+flow/power_breakdown.py). The compact's clock report fails on its skew::
+
+  clock clk_core: skew 0.720 ns, earliest 1.950 ns at g_engine[3].u_engine/u_window_ram.u_macro/B_CLK
+  clock clk_core: FAIL skew 0.720 ns over 0.700 ns

@@ -567,3 +567,60 @@ clocks before the clock tree. A dash means the stage was not reached.
      - 0 (DRC deck)
      - 1,071,938 (68.7%)
      - 027_release.rst
+   * - 031 (1)
+     - 4c51b50
+     - release 1.5 again, fresh clone: the RTL check's names, est_ready out
+       of the entry gates' enables, the narrow's tree buffers beside their
+       loads; base and compact to their views with 0.788 and 0.703 ns of
+       skew over every sink, the narrow's tree stage stopped on an inverter
+     - +0.09 (base)
+     - 0
+     - +0.03 (base)
+     - 0
+     - \-
+     - \-
+     - 027_release.rst
+   * - 031 (2)
+     - 6a3e08c
+     - the same clone: the clock floor in the routed repair, the narrow
+       built; sign-off stopped on unrouted clock floor nets (parasitics) and
+       on capacitance in narrow and compact
+     - +0.05 (narrow)
+     - 0
+     - +0.03 (base)
+     - 0
+     - \-
+     - \-
+     - 027_release.rst
+   * - 031 base
+     - de1b718
+     - the same clone: routed repair with the router's incremental mode
+       first and capacitance buffers found by STA name; SIGNOFF PASS
+     - +0.088
+     - 0
+     - +0.032
+     - 0
+     - 0 (DRC deck)
+     - 1,090,075 (57.3%)
+     - 027_release.rst
+   * - 031 narrow
+     - de1b718
+     - the same on the narrow revision; SIGNOFF PASS
+     - +0.047
+     - 0
+     - +0.044
+     - 0
+     - 0 (DRC deck)
+     - 1,084,705 (59.6%)
+     - 027_release.rst
+   * - 031 compact
+     - de1b718
+     - the same on the compact revision; SIGNOFF PASS, with 0.720 ns of
+       skew over every sink in the own clock report
+     - +0.136
+     - 0
+     - +0.043
+     - 0
+     - 0 (DRC deck)
+     - 1,075,910 (68.8%)
+     - 027_release.rst

@@ -6,7 +6,7 @@ half-chip samples into a 512-chip window, despreads up to 16 bursting users
 (128 virtual fingers) on four time-shared engines against their long
 scrambling codes, tracks their path delays across DTX gaps, and sends channel
 estimates and combined DPCCH symbols east on a 96-bit bus and one TPC command
-per user and slot south. The block is flat: about 34,300 logic cells and
+per user and slot south. The block is flat: about 34,400 logic cells and
 eleven SRAMs. It comes in three routed revisions of the same frozen netlist:
 the base outline, a narrow one that gives a strip of the east side to the
 E-DCH demodulator, and a compact one for a chip that carries the three
@@ -25,41 +25,31 @@ runs/cpc_rx_narrow_routed.png show the base and narrow revisions of release
 runs/cpc_rx_grid.png the supply straps, Metal5 in blue and TopMetal1 in red,
 and runs/cpc_rx_eco_tpc_hold.png release 1.2's change in metal.*
 
-**This is release 1.5: commit 22313ed, run 030. It is not signed off.**
-Release 1.5 mends four faults of release 1.4's RTL that showed at the ports
-on legal input: per-group sums that kept the previous slot's or symbol's
-values, a user scheduled in two groups, and status words that overfilled the
-estimate queue (doc/design_review.rst, V1 to V9). Each fault has a bench case
-that fails on release 1.4's RTL and passes on this one (runs/027_release.rst).
-Run 030 is `RECORD=1 RELEASE=1 make signoff` in a clone of d06cdbf brought
-to 22313ed, whose stages ran again only where their inputs' content had
-changed since that clone's first run (027). It built the three revisions from
-synthesis and ended with **SIGNOFF FAIL** for all three:
-
-- base and compact fail one check, `rtl`: nine of the scheduler's
-  registers do not pair up between the RTL's names and the names that
-  synthesis gives them (eight bits of the new pending users, shadow_user,
-  and the membership flag eval_member). Every other check passes (28
-  of 29 that apply), the final netlists equal the synthesized one, and the
-  bench passes on both netlists.
-- the narrow revision fails `rtl` too, and also setup (-0.228 ns on four
-  gate enables behind est_ready) and the port-register skew (0.545 ns against
-  0.5 on three est_data registers), and the own clock report reads 0.780 ns
-  of skew against 0.7.
-
-These stand in signoff/pending with their figures and causes (What is
-open). flow/signoff.sh starts no release run once a record run fails, so run
-030 has none. Release 1.4 (af44cb0, run 026) stays the last signed-off
-release, of the RTL before the mends.
+**This is release 1.5: commit de1b718, run 031.** Release 1.5 mends four
+faults of release 1.4's RTL that showed at the ports on legal input:
+per-group sums that kept the previous slot's or symbol's values, a user
+scheduled in two groups, and status words that overfilled the estimate
+queue (doc/design_review.rst, V1 to V9). Each fault has a bench case that
+fails on release 1.4's RTL and passes on this one (runs/027_release.rst).
+Run 031 is `RECORD=1 RELEASE=1 make signoff` in a clone of 4c51b50 brought
+to de1b718 in three starts, whose stages ran again only where their inputs'
+content had changed. It built the three revisions from synthesis and ended
+with **SIGNOFF PASS** for all three revisions in the record runs and in the
+release runs held to that record (`--release`, 30 checks each and 16 of 16
+recorded figures within bounds). One target of the specification
+is not met: the compact's skew over every clock sink with the SRAM clock
+pins reads 0.720 ns against 0.7 in the own clock report (What is open).
+Release 1.4 (af44cb0, run 026) is the release before, of the RTL before the
+mends.
 
 | revision | die (um) | die area (um2) | setup | hold | insertion / skew | power | sign-off |
 |---|---|---|---|---|---|---|---|
-| base | 2580.48 x 1621.62 | 4,184,558 | +0.160 ns | +0.004 ns | 2.583 ns / 0.616 ns | 42.83 mW | FAIL: rtl |
-| narrow | 2476.80 x 1621.62 | 4,016,428 | -0.228 ns | +0.021 ns | 2.816 ns / 0.780 ns | 43.24 mW | FAIL: rtl, slack, clocks |
-| compact | 2353.44 x 1474.20 | 3,469,441 | +0.103 ns | +0.028 ns | 2.648 ns / 0.590 ns | 38.75 mW | FAIL: rtl |
+| base | 2580.48 x 1621.62 | 4,184,558 | +0.088 ns | +0.032 ns | 2.832 ns / 0.696 ns | 42.84 mW | PASS |
+| narrow | 2476.80 x 1621.62 | 4,016,428 | +0.047 ns | +0.044 ns | 2.756 ns / 0.659 ns | 43.54 mW | PASS |
+| compact | 2353.44 x 1474.20 | 3,469,441 | +0.136 ns | +0.043 ns | 2.670 ns / 0.720 ns | 38.85 mW | PASS |
 
 Setup is at the slow corner and hold at the fast one, from sign-off in run
-030. Insertion and skew are over every clk_core sink with the SRAM clock pins
+031. Insertion and skew are over every clk_core sink with the SRAM clock pins
 (`make clock-report`), and power is sign-off's on the workload at the typical
 corner.
 
@@ -68,6 +58,7 @@ Earlier releases stay buildable from their commits, each with its own
 
 | release | commit | run | record | what it is |
 |---|---|---|---|---|
+| 1.5 | de1b718 | 031 | runs/027_release.rst | four functional faults mended, all three revisions |
 | 1.4 | af44cb0 | 026 | runs/023_compact.rst | the compact revision, base and narrow as release 1.3 |
 | 1.3 | b346af9 | 022 | runs/021_power.rst | clock gates, a quarter of the power out, base and narrow |
 | 1.2 | 7daeda6 | 020 | runs/020_release.rst | tpc_hold in metal and via masks on release 1.1, both revisions |
@@ -76,60 +67,60 @@ Earlier releases stay buildable from their commits, each with its own
 
 ## Targets
 
-Figures are from run 030 (runs/027_release.rst) and its record in
+Figures are from run 031 (runs/027_release.rst) and its record in
 `runs/signoff.csv`. Slow is 1.08 V and 125 C with 5% OCV, fast 1.32 V and
 -40 C.
 
-### Release 1.5, function (run 030)
+### Release 1.5, function (run 031)
 
 | target | measured | verdict |
 |---|---|---|
 | the four faults mended, each with a bench case that fails before and passes after | swap, codewrite (three cases, and a fourth for review row V5) and holdoff fail on release 1.4's RTL and pass (runs/027_release.rst) | met |
 | the nine locked case folders and the locked testbench as they are | sign-off's lock check passes; the generator writes the nine again byte for byte | met |
 | the bench on the RTL and on the final netlists | bench and gatesim pass in every revision (12 runs; 32 fingers per engine, 16 users, TPC latency 12 cycles) | met |
-| equivalence of each final netlist to the RTL | 8,855 of 8,864 registers; shadow_user[1][0] to [1][7] have no partner under synthesis's flat names (signoff/pending) | open |
-| coverage and mutants | 99.7% of lines, 98.4% of branches; 28 of 30 and 19 of 20 mutants caught | met |
-| own checks: scan shift through the eight chains, four-state runs on both netlists (running clocks, stopped clocks, bypassed synchronizers), size report, spare check, each with its planted fault | 20 of 20 in each revision (`make own-checks`, run by hand after run 030's make signoff stopped) | met |
+| equivalence of each final netlist to the RTL | sign-off's RTL check passes in every revision: 116 of 116 outputs, 8,859 of 8,864 registers' next states and every register's clock and reset proved; the other five, bits of u_chan_est.z_sum, matched in 64 random runs of 20,000 cycles and are not proved | met |
+| coverage and mutants | 99.7% of lines, 98.4% of branches; 28 of 30 and 19 of 20 mutants caught, survivors argued in doc/verification.rst | met |
+| own checks: scan shift through the eight chains, four-state runs on both netlists (running clocks, stopped clocks, bypassed synchronizers), size report, spare check, each with its planted fault | run 031's own checks were still running when these records were written: scan shift and the four-state run on the synthesized netlist had passed in each revision, the rest not yet judged | open |
 
-### Base revision (run 030)
+### Base revision (run 031)
 
 | target (specification) | measured | verdict |
 |---|---|---|
-| core clock 122.88 MHz (8.138 ns), setup at slow with 0.25 ns uncertainty | +0.160 ns (func, slow); typical +1.73, fast +2.63; shift +4.09 | met |
-| hold at every corner, 0.05 ns uncertainty | +0.004 ns (fast), +0.032 (typical), +0.060 (slow) | met |
-| insertion <= 3.0 ns, skew <= 0.7 ns from the SW corner pin | 2.583 ns and 0.616 ns over every clk_core sink with the SRAM clock pins (`make clock-report`); 0.586 ns over the registers (sign-off) | met |
-| clock-pin slew <= 150 ps at typical | 80.7 ps | met |
-| port budgets | port registers within 0.26 ns of the mean | met |
-| static IR drop 3% per rail | 0.20% (2.36 mV) | met |
+| core clock 122.88 MHz (8.138 ns), setup at slow with 0.25 ns uncertainty | +0.088 ns (func, slow, ctl_valid into u_word_gate_1's enable); typical +1.72, fast +2.64; shift +3.09 | met |
+| hold at every corner, 0.05 ns uncertainty | +0.032 ns (fast), +0.064 (typical), +0.132 (slow) | met |
+| insertion <= 3.0 ns, skew <= 0.7 ns from the SW corner pin | 2.832 ns and 0.696 ns over every clk_core sink with the SRAM clock pins (`make clock-report`); 0.657 ns over the registers (sign-off) | met |
+| clock-pin slew <= 150 ps at typical | 142.8 ps | met |
+| port budgets | port registers within 0.484 ns of the mean, against 0.5 | met |
+| static IR drop 3% per rail | 0.22% (2.62 mV) | met |
 | DRC, LVS, antennas, electrical limits | all pass | met |
-| logic cells under the locked ceiling of 64,000 | 34,317 logic cells, 8,782 flops, 55,870 placed cells | met |
-| power on the workload, at most 49.9 mW at typical | 42.83 mW (clock 18.33, sequential 13.73, combinational 3.44, macros 7.32) | met |
-| scan: eight chains, every chain flushing | 55 + 1,247 x 5 + 1,246 x 2 flops, every chain flushes | met |
+| logic cells under the locked ceiling of 64,000 | 34,391 logic cells, 8,782 flops, 56,313 placed cells | met |
+| power on the workload, at most 49.9 mW at typical | 42.84 mW (clock 18.16, sequential 13.77, combinational 3.59, macros 7.32) | met |
+| scan: eight chains, every chain flushing | 55 + 1,247 x 5 + 1,246 x 2 flops, 8,782 of 8,782 on the chains, every chain flushes (own scan-shift check in each revision) | met |
 
-### Narrow revision (run 030)
+### Narrow revision (run 031)
 
 | target | measured | verdict |
 |---|---|---|
 | die area at most 24/25 of the base, pins as the base's | 2476.80 x 1621.62 um, 4,016,428 um2; `make REV=narrow compare-pins` passes | met |
-| setup at slow, 0.25 ns uncertainty | -0.228 ns (func) on four gate enables behind est_ready; typical +1.78, fast +2.67; shift +3.62 | not met |
-| hold at every corner | +0.021 ns (fast), +0.065 (typical), +0.132 (slow) | met |
-| insertion <= 3.0 ns, skew <= 0.7 ns | 2.816 ns, skew 0.780 ns over every sink (`make REV=narrow clock-report`), 0.743 ns over the registers (sign-off) | not met |
-| port budgets | three est_data registers 0.545 ns from the mean, against 0.5 | not met |
-| clock-pin slew, IR drop, DRC, LVS, antennas, electrical | 85.2 ps; 0.13% (1.54 mV); all pass | met |
-| power on the workload | 43.24 mW | met |
+| setup at slow, 0.25 ns uncertainty | +0.047 ns (func, u_window_writer.phase[1] into a gate enable of u_sir_tpc); typical +1.77, fast +2.68; shift +3.84 | met |
+| hold at every corner | +0.044 ns (fast), +0.115 (typical), +0.173 (slow) | met |
+| insertion <= 3.0 ns, skew <= 0.7 ns | 2.756 ns and 0.659 ns over every sink (`make REV=narrow clock-report`), 0.624 ns over the registers (sign-off) | met |
+| port budgets | port registers within 0.432 ns of the mean, against 0.5 | met |
+| clock-pin slew, IR drop, DRC, LVS, antennas, electrical | 86.7 ps; 0.13% (1.56 mV); all pass | met |
+| power on the workload | 43.54 mW | met |
 
-### Compact revision (run 030)
+### Compact revision (run 031)
 
 | target | measured | verdict |
 |---|---|---|
 | die area at most 3,470,000 um2, between 1.5:1 and 1.7:1 | 2353.44 x 1474.20 um, 3,469,441 um2, 1.60:1 | met |
-| setup at slow in func and shift, aim +0.05 ns | +0.103 ns (func, engine 1's window read into capture[25] after the repair's useful skew); typical +1.87, fast +2.74; shift +4.53 | met |
-| hold at every corner | +0.028 ns (fast), +0.056 (typical), +0.079 (slow) | met |
-| insertion <= 3.0 ns, skew <= 0.7 ns | 2.648 ns and 0.590 ns (`make REV=compact clock-report`); 0.562 ns over the registers (sign-off) | met |
-| clock-pin slew <= 150 ps at typical, port budgets | 107.4 ps; port registers within 0.24 ns of the mean | met |
-| static IR drop, DRC, LVS, antennas, electrical, frozen logic and pin order | 0.10% (1.25 mV); all pass | met |
-| power_mw at most 49.9; aim at or below the base's | 38.75 mW against the base's 42.83 mW (clock 14.08 against 18.33) | met |
-| routed utilization, wire and vias | 68.7% routed (base 57.2%); 3,611,490 um and 371,814 vias (base 3,452,536 um and 365,983) | given |
+| setup at slow in func and shift, aim +0.05 ns | +0.136 ns (func, into u_chan_est's entry gate of buffer 6); typical +1.85, fast +2.66; shift +4.24 | met |
+| hold at every corner | +0.043 ns (fast), +0.072 (typical), +0.090 (slow) | met |
+| insertion <= 3.0 ns, skew <= 0.7 ns | 2.670 ns and 0.720 ns over every sink with the SRAM clock pins (`make REV=compact clock-report`), the earliest sink engine 3's window RAM B_CLK at 1.950 ns; 0.646 ns over the registers (sign-off) | not met |
+| clock-pin slew <= 150 ps at typical, port budgets | 108.2 ps; port registers within 0.410 ns of the mean | met |
+| static IR drop, DRC, LVS, antennas, electrical, frozen logic and pin order | 0.11% (1.29 mV); all pass | met |
+| power_mw at most 49.9; aim at or below the base's | 38.85 mW against the base's 42.84 mW (clock 14.03 against 18.16) | met |
+| routed utilization, wire and vias | 68.8% routed (base 57.3%); 3,699,795 um and 376,042 vias (base 3,562,896 um and 369,863) | given |
 
 ## RTL freeze and outlines
 
@@ -156,30 +147,20 @@ again in its own outline.
 
 ## What is open
 
-Four items stand in signoff/pending, each with its figure and cause:
+signoff/pending is empty: the three sign-off runs of run 031 pass every
+check. One target of the specification is not met:
 
-- `cpc_rx*:rtl:registers`, every revision: synthesis writes the scheduler's
-  sixteen 8-bit pending users as one flat register (shadow_user[0][0] to
-  [0][127]) where the RTL has shadow_user[g][k], and the RTL check finds
-  group 1's eight bits differing and eight netlist bits without a partner.
-  The ninth register, the membership flag eval_member, has no partner in
-  the netlist either.
-  The final netlists equal the synthesized one and the bench passes on both,
-  the codewrite case with a pending user among them. Declaring the pending
-  users per group, so that synthesis keeps their names, and building again
-  is the next step. CI does not run the RTL check, so the fault first
-  showed in run 030.
-- `cpc_rx_narrow:slack:setup/func/slow_1p08V_125C`: -0.228 ns on four
-  enables of chan_est's queue entry gates behind est_ready. The routed
-  repair closed the same paths on base and compact.
-- `cpc_rx_narrow:clocks:port_skew/func/slow_1p08V_125C/clk_core` and
-  `narrow_clock_skew`: est_data and slot0_data registers at the east edge
-  arrive up to 2.816 ns, because their leaf buffers stand east of the
-  table-RAM column and their inputs are routed across it, so the narrow
-  reads 0.545 ns of port-register skew against 0.5 and 0.780 ns of skew
-  over every sink against 0.7. The tree builder's obstruction-aware mode
-  gave the same tree on this placement. The tree stage needs leaves east of
-  the column fed from a trunk that runs around it.
+- The compact's skew over every clk_core sink with the SRAM clock pins is
+  0.720 ns against 0.7 (`make REV=compact clock-report`). The earliest sink
+  is engine 3's window RAM B_CLK at 1.950 ns and the latest register
+  u_chan_est.row_1[28] at 2.670 ns; over the registers alone sign-off reads
+  0.646 ns. The routed repair's clock floor delays early register sinks
+  but leaves SRAM clock pins alone, because its first version put the
+  buffer at the macro's origin and the base's u_history_1 inputs then
+  missed hold by 0.03 ns once routed. The second start of run 031 read 0.690
+  ns on the same tree, before the capacitance buffers and the reroute that
+  followed them. Placing the buffer at the SRAM's clock pin and letting the
+  floor delay SRAM pins too, with hold repair after it, is the next step.
 
 These are the known weaknesses besides:
 
@@ -220,13 +201,28 @@ These are the known weaknesses besides:
   cells, above the usual 1 to 2%, because the reach of 150 um with the
   keep-outs, not the cell count, sets the number of islands (doc/plan.rst,
   Spare cells and Compact revision).
-- Three mutants survive (11, 25 and 101 of the draw on the RTL of release
+- Three mutants survive (11, 26 and 100 of the draw on the RTL of release
   1.5) and are argued unobservable in doc/verification.rst.
+- The clock skew over every sink is held inside 0.7 ns by the routed
+  repair's clock floor, which delays the earliest register sinks toward the
+  latest (flow/clock_floor.tcl). It leaves SRAM clock pins alone, so where
+  an SRAM pin is the earliest sink the skew rests on the tree. The base reads
+  0.696 ns, within 4 ps of the limit.
+- The narrow's tree stage moves tree buffers that stand across a RAM from
+  all their loads (flow/tree_place.tcl); base and compact keep the tree
+  builder's places. A buffer with loads in more than one gap of the east RAM
+  column stays, and on run 031's narrow the latest sinks are such a
+  buffer's leaves and u_ctl_decode.u_word_gate_1's tree.
+- The routed repair's capacitance buffers run before and after the timing
+  repair, and the second pass can buffer again a net that the first pass
+  buffered, on the repair's estimate of the changed wires (run 031's narrow:
+  three nets, each with two buffers in series).
 - The twelve bench runs take about 50 s together, over the 40 s above which
   sign-off notes that gate simulation and mutants get slow.
-- The base's hold slack is +0.004 ns at the fast corner, on a window RAM's
-  write data; the routed repair aims at +0.04 ns, and the reroute of its
-  changed nets takes part of that back.
+- Hold ends at +0.032 ns (base), +0.044 ns (narrow) and +0.043 ns
+  (compact) at the fast corner; the routed repair aims at +0.04 ns, and the
+  reroute of its changed nets takes part of that back. The base's port
+  registers come within 0.484 ns of their mean against 0.5.
 - A status request holds ctl_ready low until its word has left the
   estimate queue. doc/interface.rst bounds that at 106 cycles within the
   hold-off allowance, from the specification's eight cycles to queue the
