@@ -14,16 +14,17 @@ sectors' blocks in less area.
 
 ![routed compact cpc_rx](runs/cpc_rx_compact_routed.png)
 
-*The routed and filled GDS of release 1.5's compact revision in run 030
-(`make REV=compact picture`): window RAMs in rows on the south and north
-edges, the engines and the window writer between them, table RAMs in the
-east column with their units in the channels. runs/cpc_rx_compact_placed.png
-shows release 1.4's placed cells by unit and runs/cpc_rx_compact_congestion.png
-its congestion map at global route. runs/cpc_rx_routed.png and
-runs/cpc_rx_narrow_routed.png show the base and narrow revisions of release
-1.3, runs/cpc_rx_spares.png release 1.1's spare-cell islands,
-runs/cpc_rx_grid.png the supply straps, Metal5 in blue and TopMetal1 in red,
-and runs/cpc_rx_eco_tpc_hold.png release 1.2's change in metal.*
+*The routed and filled GDS of release 1.5's compact revision in run 031
+(flow/gds_png.py on build/cpc_rx_compact/6_final.gds, as `make REV=compact
+picture` runs it): window RAMs in rows on the south and north edges, the
+engines and the window writer between them, table RAMs in the east column
+with their units in the channels. runs/cpc_rx_routed.png and
+runs/cpc_rx_narrow_routed.png show the base and narrow revisions of run 031,
+runs/cpc_rx_compact_placed.png release 1.4's placed cells by unit and
+runs/cpc_rx_compact_congestion.png its congestion map at global route,
+runs/cpc_rx_spares.png release 1.1's spare-cell islands, runs/cpc_rx_grid.png
+the supply straps, Metal5 in blue and TopMetal1 in red, and
+runs/cpc_rx_eco_tpc_hold.png release 1.2's change in metal.*
 
 **This is release 1.5: commit de1b718, run 031.** Release 1.5 mends four
 faults of release 1.4's RTL that showed at the ports on legal input:
