@@ -360,3 +360,10 @@ flow/power_breakdown.py). The compact's clock report fails on its skew::
 
   clock clk_core: skew 0.720 ns, earliest 1.950 ns at g_engine[3].u_engine/u_window_ram.u_macro/B_CLK
   clock clk_core: FAIL skew 0.720 ns over 0.700 ns
+
+The own checks were still running when this record was written. In each
+revision six of 20 had passed: scan shift through the eight chains (55 +
+1,247 x 5 + 1,246 x 2 flops), the four-state runs on the synthesized and
+final netlists with running and with stopped clocks, and the run with
+bypassed synchronizers on the final netlist. The remaining fourteen were
+not judged in this record.

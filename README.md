@@ -81,7 +81,7 @@ Figures are from run 031 (runs/027_release.rst) and its record in
 | the bench on the RTL and on the final netlists | bench and gatesim pass in every revision (12 runs; 32 fingers per engine, 16 users, TPC latency 12 cycles) | met |
 | equivalence of each final netlist to the RTL | sign-off's RTL check passes in every revision: 116 of 116 outputs, 8,859 of 8,864 registers' next states and every register's clock and reset proved; the other five, bits of u_chan_est.z_sum, matched in 64 random runs of 20,000 cycles and are not proved | met |
 | coverage and mutants | 99.7% of lines, 98.4% of branches; 28 of 30 and 19 of 20 mutants caught, survivors argued in doc/verification.rst | met |
-| own checks: scan shift through the eight chains, four-state runs on both netlists (running clocks, stopped clocks, bypassed synchronizers), size report, spare check, each with its planted fault | run 031's own checks were still running when these records were written: scan shift and the four-state run on the synthesized netlist had passed in each revision, the rest not yet judged | open |
+| own checks: scan shift through the eight chains, four-state runs on both netlists (running clocks, stopped clocks, bypassed synchronizers), size report, spare check, each with its planted fault | run 031's own checks were still running when these records were written. Six of 20 had passed in each revision (scan shift through the eight chains, the four-state runs on both netlists with running and with stopped clocks, and with bypassed synchronizers on the final netlist); the rest, the bypassed run on the synthesized netlist, the size report, the spare check and the planted faults, were not judged | open |
 
 ### Base revision (run 031)
 
