@@ -213,6 +213,7 @@ class GroupState:
         self.shadow = None
         self.rows = {}
         self.invalidated_in = None
+        self.moved = False
         self.restart_slot()
         self.restart_symbol()
 
@@ -460,6 +461,9 @@ class Model:
             self.check_ready_edge(cycle, "realignment")
             self.dump_before_jump(cycle)
             self.segment["end"] = cycle
+            r, q, _ = self.counter_at(cycle - 1)
+            if not (r == FRAME_BLOCKS - 1 and q == PERIOD - 1):
+                self.move_counter(cycle)
         seg = {"id": len(self.segments), "A": cycle, "arm_sample": w["odd"], "chips": 0,
                "chip_even": [], "chip_write": [], "chip_odd": [], "end": None}
         self.segments.append(seg)
@@ -472,6 +476,17 @@ class Model:
         self.notes.append("arm at %d (sample %d)" % (cycle, w["odd"]))
         self.write_chip(w)
         self.push(cycle, 4, "period", (seg["id"], 0))
+
+    def move_counter(self, cycle):
+        """A realignment that moves the counter restarts every group's slot
+        sums at the group's first fetch after it, and takes back every
+        detection, because the slots of the new count are not those of the old."""
+        self.notes.append("counter moved at %d" % cycle)
+        for grp in self.groups:
+            grp.moved = True
+        for t in self.tpc:
+            if cycle - 8 <= t["dump"] <= cycle:
+                self.flag("realignment at %d next to the end of pilot of user %d" % (cycle, t["user"]))
 
     def dump_before_jump(self, cycle):
         """A finger dumped on the capture edge of a realignment ends a phase of
@@ -523,6 +538,8 @@ class Model:
             return
         eg = 4 * e + g
         grp = self.groups[eg]
+        moved = grp.moved
+        grp.moved = False
         if grp.shadow is not None and self.user_block(block, grp.shadow.tn) % SLOT_BLOCKS == 0:
             grp.active = grp.shadow
             grp.shadow = None
@@ -543,7 +560,7 @@ class Model:
 
             # The sums restart at their block whether or not it gives results.
             # Every result of the group's previous block is in by its fetch.
-            if k % SLOT_BLOCKS == 0:
+            if k % SLOT_BLOCKS == 0 or moved:
                 grp.restart_slot()
             if k % 4 == 0:
                 grp.restart_symbol()

@@ -29,6 +29,7 @@ package cpc_pkg;
   typedef struct packed {
     logic        running;
     logic        ready;
+    logic        moved;
     logic [10:0] phase;
     logic [9:0]  block;
   } period_t;

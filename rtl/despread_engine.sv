@@ -314,11 +314,16 @@ module despread_engine
   // group's next finger-0 dump, which carries them to the sums and clears
   // them. The group and block travel with the request, because a realignment
   // can start the next fetch before the answer of the last one is back.
+  // A realignment that moves the counter also restarts the slot sums of
+  // every group, at the group's first answer after the move. The window
+  // refill keeps that answer's block from giving results, and the group's
+  // dumps from before the move are all out by then.
   logic [1:0][1:0] request_group;
   logic [1:0]      request_symbol;
   logic            first_dump;
   logic [3:0]      slot_restart;
   logic [3:0]      symbol_restart;
+  logic [3:0]      moved_pending;
 
   always_ff @(posedge clk) begin
     request_group <= {request_group[0], fetch_group};
@@ -329,14 +334,21 @@ module despread_engine
     if (!rst_n) begin
       slot_restart <= '0;
       symbol_restart <= '0;
+      moved_pending <= '0;
     end else begin
       for (int g = 0; g < GROUPS_PER_ENGINE; g++) begin
         if (first_dump && meta_group == 2'(g)) begin
           slot_restart[g] <= 1'b0;
           symbol_restart[g] <= 1'b0;
         end
+        if (row_take && request_group[1] == 2'(g)) begin
+          moved_pending[g] <= 1'b0;
+        end
+        if (period.moved) begin
+          moved_pending[g] <= 1'b1;
+        end
         if (row_take && table_active && request_group[1] == 2'(g)) begin
-          if (table_swapped) begin
+          if (table_swapped || moved_pending[g]) begin
             slot_restart[g] <= 1'b1;
           end
           if (request_symbol[1]) begin

@@ -519,12 +519,13 @@ module finger_sched
     capture1 <= read_data1;
   end
 
-  // Detected flags, cleared when the user's decision is taken
+  // Detected flags, cleared when the user's decision is taken, and all of
+  // them when a realignment moves the counter into other slots
   logic       flag_write;
   logic [7:0] flag_user;
   logic       flag_clk;
 
-  assign flag_write = user_detect.valid || (eval_done && decided);
+  assign flag_write = user_detect.valid || (eval_done && decided) || period.moved;
   assign flag_user = user_detect.valid ? user_detect.user : eval_user;
 
   // A gate in front of reset flops also opens during reset, so that a
@@ -538,6 +539,8 @@ module finger_sched
 
   always_ff @(posedge flag_clk or negedge rst_n) begin
     if (!rst_n) begin
+      detected <= '0;
+    end else if (period.moved) begin
       detected <= '0;
     end else begin
       detected[flag_user] <= user_detect.valid && user_detect.detected;

@@ -141,8 +141,19 @@ module window_writer
   logic [9:0]  block;
   logic [2:0]  periods_aligned;
   logic        period_end;
+  logic        moved;
 
   assign period_end = phase == 11'(PERIOD_CYCLES - 1);
+
+  // A realignment moves the running counter unless it stood at the end of
+  // the frame, and the units then drop the sums of the slot they were in
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      moved <= 1'b0;
+    end else begin
+      moved <= realign && running && !(period_end && block == LAST_BLOCK);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -167,6 +178,7 @@ module window_writer
 
   assign period.running = running;
   assign period.ready = ready;
+  assign period.moved = moved;
   assign period.phase = phase;
   assign period.block = block;
 
