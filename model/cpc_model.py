@@ -482,6 +482,8 @@ class Model:
         sums at the group's first fetch after it, and takes back every
         detection, because the slots of the new count are not those of the old."""
         self.notes.append("counter moved at %d" % cycle)
+        self.moves.append((cycle, [(grp.active.user, grp.energy_s, grp.detected)
+                                   for grp in self.groups if grp.active is not None]))
         for grp in self.groups:
             grp.moved = True
         for t in self.tpc:
@@ -1153,5 +1155,6 @@ def run_model(scenario):
     m.slip_events = []
     m.decisions = []
     m.track_moves = []
+    m.moves = []
     m.run()
     return m

@@ -923,9 +923,29 @@ def gen_realign():
     numbers = [3, 9, 40, 77, 101, 150, 160, 191]
     tns = [1 + 10 * i for i in range(8)]
     group = Users(run, a, even, numbers, tns, seed=25, cycle_len=4, burst=1, position=3)
-    group.report_paths(600)
+    c = group.report_paths(600)
     group.configure(43)
     group.transmit((0, 84))
+
+    # Two users that the realignment moves out of a slot in progress. User 5
+    # (tn 5) bursts in every slot and is at block 22 of its slot at blocks 60
+    # to 99 when the counter moves, and the new counter puts it at block 14
+    # of another slot. Its state is written again for block 17, so blocks
+    # 20 to 31 give results of noise alone. User 12 (tn 2) bursts in every
+    # other slot, is detected at block 31 of its slot at blocks 48 to 87 and
+    # is at block 34 when the counter moves. The new counter puts it at
+    # block 26, its block 36 comes in the first ready period, and the pattern
+    # says no burst there. The detection threshold is low from period 83 of
+    # the first alignment to period 20 of the second.
+    carried = Users(run, a, even, [5, 12], [5, 2], seed=26, cycle_len=1, burst=1, position=0,
+                    amplitude=1.6, path_count=2)
+    restarted, decided = carried.list
+    decided.update(cycle=2, position=1)
+    carried.report_paths(c)
+    carried.configure(44)
+    for us in carried.list:
+        run.transmit(even, us["tn"], us["code"], (64 * us["first_p"], 64 * 84), us["paths"], us["amplitude"])
+    run.param(period_cycle(a, 83, 600), 2, MOVED_DETECT)
 
     # words early by 100 cycles over six periods, a slip, and a frame marker
     # that realigns near phase 1000 of period 88
@@ -936,20 +956,34 @@ def gen_realign():
     run.status_request(period_cycle(a1, 2, 900))
     run.status_clear(period_cycle(a1, 3, 600))
 
+    # Both moved users get states that the new counter meets, user 5 for
+    # block 17 of its slot and user 12 for block 0 of its next slot
+    moved_p = cm.FRAME_BLOCKS - cm.WINDOW_LAG
+    run.user_config(a1 + 100, restarted["user"], 1, restarted["tn"], 1, 1, 0, restarted["code"],
+                    state_for(restarted["code"], user_block(moved_p + 3, restarted["tn"])))
+    run.user_config(period_cycle(a1, 2, 200), decided["user"], 1, decided["tn"], 2, 1, 0, decided["code"],
+                    state_for(decided["code"], user_block(8, decided["tn"])))
+    run.param(period_cycle(a1, 20, 600), 2, MAX_DETECT)
+
     # The same users in the new alignment. Decisions at blocks 0 and 40 fall
     # in the gap, the one at block 80 starts a slot at block 84.
     for us in group.list:
         run.transmit(even1, us["tn"], us["code"], (64 * 84, 64 * (end_p + 8)), us["paths"])
     run.status_request(period_cycle(a1, end_p + 5, 600))
-    run.realign_at = (a1, [us["user"] for us in group.list])
+    run.realign_at = (a1, [us["user"] for us in group.list], restarted["user"], decided["user"])
     run.check = check_realign
     return run
 
 
+MOVED_DETECT = 6000
+
+
 def check_realign(run):
-    """Every user's results come back within one frame and the refill."""
+    """Every user's results come back within one frame and the refill. The
+    slot that the move lands user 5 in is judged on its own blocks, and user
+    12's decision after the move finds no detection."""
     m = run.model
-    a1, users = run.realign_at
+    a1, users, restarted, decided = run.realign_at
     limit = a1 + cm.PERIOD * (cm.FRAME_BLOCKS + cm.WINDOW_LAG + 1)
     for us in users:
         times = [t for (w, tag, t) in zip(m.est, m.est_tags, m.est_times) if tag[0] == us and t > a1]
@@ -958,6 +992,32 @@ def check_realign(run):
         if times[0] > limit:
             raise SystemExit("%s: user %d resumes %d cycles after the realignment" % (run.name, us, times[0] - a1))
         print("  user %3d resumes %d periods after the realignment" % (us, (times[0] - a1) // cm.PERIOD))
+
+    cut = run.check_end()
+    move = [sums for cycle, sums in m.moves if cycle == a1]
+    if len(move) != 1:
+        raise SystemExit("%s: the counter did not move at %d" % (run.name, a1))
+    carried = {user: (energy, detected) for user, energy, detected in move[0]}
+    slots = [t for t in m.tpc if t["user"] == restarted and t["dump"] <= cut]
+    if not slots or slots[0]["A"] != a1 or slots[0]["rabs"] >= 20:
+        raise SystemExit("%s: user %d has no end of pilot early in the new count" % (run.name, restarted))
+    after = slots[0]
+    if not (carried[restarted][0] >= MOVED_DETECT and after["S"] < MOVED_DETECT and not after["word"] & 2):
+        raise SystemExit("%s: user %d carries S %d into a slot with S %d"
+                         % (run.name, restarted, carried[restarted][0], after["S"]))
+    print("  user %3d moved with S %d, its next end of pilot has S %d, word %04x"
+          % (restarted, carried[restarted][0], after["S"], after["word"]))
+
+    if carried[decided][1] != 1:
+        raise SystemExit("%s: user %d was not detected before the move" % (run.name, decided))
+    slot_start = period_cycle(a1, cm.WINDOW_LAG + 8, 0)
+    slot_end = period_cycle(a1, cm.WINDOW_LAG + 48, 0)
+    found = [t for (w, tag, t) in zip(m.est, m.est_tags, m.est_times)
+             if tag[0] == decided and slot_start <= t < slot_end]
+    if found:
+        raise SystemExit("%s: user %d has %d results in the slot after its decision"
+                         % (run.name, decided, len(found)))
+    print("  user %3d detected before the move, no results in the slot after its next decision" % decided)
 
 
 class ResetPlan:
