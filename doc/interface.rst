@@ -268,6 +268,8 @@ pattern when ``cp' < B``.
 Pass 1 runs over groups in order of eg. For a group whose active user a has
 ``b = 36``, user a continues when it is enabled, has at least one valid path,
 and either the pattern says so or a burst was detected in its current slot.
+A realignment that moves the period counter clears every detection, since the
+slots of the new count are not those of the old.
 A continuing user's shadow entry is written with ``first = 0`` and the paths
 held in the path table.
 
@@ -321,9 +323,15 @@ block 0 gives a result (the window may not be ready, the user's code state
 may not be current, or the path may be invalid). The restart belongs to the
 finger-table fetch at which the slot starts, where the shadow entry swaps in
 with ``b = 0``, and fetches happen every period, ready or not. So the sums
-hold the results of the slot's own blocks alone. A realignment that moves the
-period counter past a group's block 0 fetch starts no slot there: the active
-entry and its sums run on into the blocks that follow.
+hold the results of the slot's own blocks alone. A realignment moves the
+period counter unless it comes in the last cycle of the frame, where the
+counter would wrap to the same place. After a move, S and every D_p of every
+group restart at the group's first fetch, and the active entry runs on by the
+new count. The window refill keeps the blocks of those fetches from giving
+results, so the sums at block 31 hold the results of the slot's own blocks
+from the first one that gives a result in the new count. The combined-symbol
+sums need no restart of their own there, because they restart at the fetches
+with ``b mod 4 = 0`` that fall within the six periods of the refill.
 
 After finger 7 of block 31, the burst is detected when ``S >= detection
 threshold``. The detection is passed to the scheduler (for a continuation)

@@ -191,7 +191,12 @@ realign     eight users of one slot phase burst one slot in four; a drift    R16
             88 moves the counter back by 88 periods; the stored code states
             wait until the new counter reaches their blocks, and every user
             is bit-exact again in its next burst, 90 periods later (the
-            generator stops if any user needs more than 606 periods)
+            generator stops if any user needs more than 606 periods); user
+            5 carries a strong S of 20,040 out of block 22 of its slot into
+            block 14 of another, gives noise results in blocks 20 to 31
+            there and must not be detected; user 12, detected at block 31
+            and moved from block 34 to block 26, must not be continued at
+            block 36 in the new count, where its pattern says no burst
 =========== ================================================================ ==========
 
 Every run also ends with a status request, so the counters and the block
@@ -285,6 +290,8 @@ sweep advances every state that is not current, whatever its block  realign,
                                                                     frame, slip,
                                                                     codewrite,
                                                                     resets
+no slot restart of the engines' groups at a move of the counter     realign
+detections kept across a move of the counter                        realign
 user rows of the finger table cleared only at rows 0 to 127         resets
 path table cleared only at rows 0 to 127                            resets
 estimate history not written during the clear                       resets
