@@ -846,9 +846,9 @@ V5 to V9 the review's findings.
      - A realignment that moves the period counter past a group's block 0
        fetch starts no slot, so "the sums hold the slot's own blocks alone"
        was false there.
-     - minor
-     - doc/interface.rst says that the entry and its sums run on.
-     - \-
+     - serious
+     - Mended in release 1.6, row W1.
+     - realign run
    * - V7
      - The SIR example's "code state for block 20" reads as kb = 20, which
        never matches in slot 1.
@@ -868,3 +868,46 @@ V5 to V9 the review's findings.
      - minor
      - The text says the tn in the entry, which the RTL uses.
      - \-
+
+Release 1.6 faults
+------------------
+
+One case of V1's cause was left in release 1.5, and the rebuild put the
+compact revision's clock skew over its limit. W2 was found by working the
+mend of W1 through the decision that follows a move.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - A realignment that moves the period counter past a group's block 0
+       fetch left the group's S, D_p and N from the slot before. User 5,
+       moved by a radio reset from block 38 of slot 1 to block 2 of slot 14,
+       gave 0x05E2 (down, detected) on noise alone, against 0x05EC, and its
+       paths moved on the carried sums.
+     - serious
+     - window_writer marks a move of the running counter (period.moved),
+       and each engine restarts the slot sums of every group at the group's
+       first fetch after it, which the window refill keeps from giving
+       results. Stated in doc/interface.rst, Path table and tracking.
+     - realign run (user 5 carries S 20,040 out of block 22 and must not be
+       detected on blocks 20 to 31 of its new slot; an RTL without the
+       engine half gives TPC word 05ef for 05ed)
+   * - W2
+     - The scheduler's detected flag of a user is cleared at the user's
+       decision. A move between block 31 and block 36 kept it, and a
+       decision at block 36 in the new count, before any block 31 there,
+       continued the user on a detection of another slot.
+     - serious
+     - A move clears every detected flag. Stated in doc/interface.rst,
+       Scheduling.
+     - realign run (user 12, detected and moved from block 34 to block 26,
+       must not be continued; an RTL without the clear gives results in the
+       slot after)
+
