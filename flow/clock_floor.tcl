@@ -1,13 +1,12 @@
 # Early clock sinks delayed toward the latest, sourced by flow/eco.tcl after
 # the gate balance. The ungated tree alone can spread wider than the skew
-# limit once routed (run 031: the base's ungated registers from 2.031 to
-# 2.819 ns), and the few earliest sinks set its low end. Every driver whose
-# loads are all sinks, and whose earliest sink comes more than
-# eco_clock_floor_skew before the latest sink, gets buffers in series in
-# front of it, up to eco_clock_delays, while its own latest sink stays
-# before the latest. SRAM clock pins count for the latest sink but are not
-# delayed: their inputs rest on hold repair, and a buffer at the macro's
-# origin put 0.03 ns of hold miss on u_history_1's inputs once routed.
+# limit once routed, and the few earliest sinks set its low end. Every
+# driver whose loads are all registers, else the early register or SRAM
+# clock pin itself, gets buffers in series in front of it where its earliest
+# sink comes more than eco_clock_floor_skew before the latest sink, up to
+# eco_clock_delays, while its own latest sink stays before the latest. The
+# hold repair that follows covers the SRAM inputs that a later clock makes
+# critical.
 
 source flow/clock_procs.tcl
 set block [ord::get_db_block]
@@ -36,9 +35,8 @@ set floor [expr {$latest - $eco_clock_floor_skew}]
 puts [format "clock floor: latest sink %.3f ns, floor %.3f ns" $latest $floor]
 
 # Early sinks by the pin that takes the buffers
-set fronts [dict create]
+set fronts {}
 foreach iterm $sinks {
-  if {[[[$iterm getInst] getMaster] isBlock]} continue
   set arrival [late_arrival $iterm]
   if {$arrival eq "" || $arrival >= $floor} continue
   set driver [net_driver [$iterm getNet]]
@@ -54,7 +52,7 @@ foreach iterm $sinks {
       if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "CLOCK"} { set front $input }
     }
   }
-  dict set fronts [$front getInst] $front
+  if {[lsearch -exact $fronts $front] < 0} { lappend fronts $front }
 }
 
 proc front_sinks {front sinks} {
@@ -68,13 +66,22 @@ proc front_sinks {front sinks} {
 
 set delayed 0
 set added 0
-dict for {inst front} $fronts {
+foreach front $fronts {
   set pins [front_sinks $front $sinks]
   set first [tcl::mathfunc::min {*}[lmap pin $pins { late_arrival $pin }]]
+
+  # An SRAM's buffers go on its clock pin, since the macro's origin can lie
+  # hundreds of microns away. The detailed placement then moves them out of
+  # the macro to the nearest free site.
+  set inst [$front getInst]
+  if {[[$inst getMaster] isBlock]} {
+    lassign [location $front] x y
+  } else {
+    lassign [$inst getLocation] x y
+  }
   set count 0
   while {$first < $floor && $count < $eco_clock_delays} {
     set net [$front getNet]
-    lassign [$inst getLocation] x y
     lassign [buffer_clock_loads $block $floor_master clkfloor_$added $net [list $front] $x $y -loads_last 1] buffer buffer_net
     set arrivals [lmap pin $pins { late_arrival $pin }]
     if {[tcl::mathfunc::max {*}$arrivals] > $latest} {
@@ -86,6 +93,6 @@ dict for {inst front} $fronts {
     set first [tcl::mathfunc::min {*}$arrivals]
   }
   if {$count} { incr delayed }
-  puts [format "clock floor: %s, %d sinks from %.3f ns, %d buffers" [$inst getName] [llength $pins] $first $count]
+  puts [format "clock floor: %s/%s, %d sinks from %.3f ns, %d buffers" [$inst getName] [[$front getMTerm] getName] [llength $pins] $first $count]
 }
-puts "clock floor: $delayed drivers and registers delayed, $added buffers"
+puts "clock floor: $delayed pins delayed, $added buffers"

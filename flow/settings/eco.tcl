@@ -24,8 +24,8 @@ set eco_clock_delays 2
 set eco_clock_delay_buffer sg13g2_buf_4
 
 # Sinks earlier than this (ns) before the latest sink get the same buffers
-# in front of their driver, 0.04 ns inside the limit of 0.7 for the wires
-# that the router lays again
+# in front of their driver or their own clock pin, 0.04 ns inside the limit
+# of 0.7 for the wires that the router lays again
 set eco_clock_floor_skew 0.66
 
 # Buffer in front of a register's clock pin where an SRAM read into it
