@@ -300,11 +300,13 @@ builder's places, with which they met their limits.
 Routing still spreads the tree: in run 031 the base's ungated registers
 alone came from 2.031 to 2.819 ns. The routed repair therefore delays the
 earliest sinks toward the latest (flow/clock_floor.tcl). A driver whose
-loads are all sinks, or else the register's own clock pin, gets up to two
-sg13g2_buf_4 in series in front of it where its earliest sink comes more
-than 0.66 ns before the latest sink, as long as its latest sink stays before
-that one. SRAM clock pins are left as they are, because their inputs rest on
-hold repair.
+loads are all registers, or else the register's or SRAM's own clock pin,
+gets up to two sg13g2_buf_4 in series in front of it where its earliest sink
+comes more than 0.66 ns before the latest sink, as long as its latest sink
+stays before that one. An SRAM's buffer is placed on its clock pin and
+legalized beside the macro, since a buffer at the macro's origin left a long
+wire between, and the hold repair after the clock steps covers the SRAM
+inputs that the later clock makes critical.
 Registers on port paths get their own arrival budget of 0.5 ns around the
 clock's mean. Insertion and skew are measured over every sink, SRAM clock pins
 included, by a script of the project, because the sign-off figures count only
