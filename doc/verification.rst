@@ -356,6 +356,13 @@ the window write register, stuck at 0                               workload
 (``window_write_gate_stuck_0``)
 =================================================================== ==========
 
+The realign run was also tried with ENGINES = 3 and 5, in copies outside the
+repository with the constant changed in the package, the model and the
+testbench and the cases written again. It fails on release 1.5's RTL and
+passes on this one in both. With 5 engines the other eleven runs pass too.
+With 3 the holdoff generator stops, because its refused counts assume 16
+groups, so holdoff was not judged there, and the other ten runs pass.
+
 The window write register stuck open loads the same held word again, which
 no run can see, and neither can the estimator's and the TPC pipeline's step
 registers, which are read only in the step after they load. Those gates have
