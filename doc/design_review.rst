@@ -873,8 +873,8 @@ Release 1.6 faults
 ------------------
 
 One case of V1's cause was left in release 1.5, and the rebuild put the
-compact revision's clock skew over its limit. W2 was found by working the
-mend of W1 through the decision that follows a move.
+compact revision's clock skew over its limit (W3). W2 was found by working
+the mend of W1 through the decision that follows a move.
 
 .. list-table::
    :header-rows: 1
@@ -910,4 +910,16 @@ mend of W1 through the decision that follows a move.
      - realign run (user 12, detected and moved from block 34 to block 26,
        must not be continued; an RTL without the clear gives results in the
        slot after)
-
+   * - W3
+     - The compact's skew over every clk_core sink, SRAM clock pins
+       included, read 0.720 ns in run 031. Its earliest sink, engine 3's
+       window RAM B_CLK at 1.950 ns, hung on a register leaf net without a
+       buffer of its own, and the routed repair's clock floor passed over
+       SRAM clock pins.
+     - serious
+     - The clock floor delays an early SRAM clock pin as it does a
+       register, with the buffer on the pin (d27c6e8). On run 031's
+       databases the compact went to 0.678 ns and the base from 0.696 to
+       0.642 ns.
+     - own clock report of every revision (run 032: 0.679, 0.539 and 0.565
+       ns)

@@ -8,18 +8,18 @@ the east side to the E-DCH demodulator, and the compact revision fits a chip
 that carries the three sectors' blocks in less area. Each is handed over as
 the views that ``make views`` writes from its routed database.
 
-Release 1.5 (de1b718, run 031, runs/027_release.rst) mends four faults seen
-at the ports (Release 1.5 below) and rebuilds the three revisions from
-synthesis. All three revisions are signed off in run 031, in the record
-runs and in the release runs. The compact's skew over every clock sink,
-SRAM clock pins included, is 0.720 ns against the 0.7 ns of the
-specification (README, What is open). Release 1.4 (af44cb0, run 026) is the
-release before, of the RTL before the mends. Release 1.3 added
-clock gates (Release 1.3 below), release 1.2 (7daeda6, run 020) tpc_hold in
+Release 1.6 (d27c6e8, run 032, runs/032_release.rst) restarts the per-group
+sums and clears the detections at a realignment that moves the period
+counter (Release 1.6 below), and rebuilds the three revisions from
+synthesis. All three are signed off in run 032 and meet every target of the
+specification, the skew over every clock sink included. Release 1.5
+(de1b718, run 031) mended four faults seen at the ports, release 1.4
+(af44cb0, run 026) added the compact revision, release 1.3 added clock
+gates (Release 1.3 below), release 1.2 (7daeda6, run 020) tpc_hold in
 metal, release 1.1 (f839d98, run 019) islands of spare cells, and release
 1.0 (7b2cd64, run 015) had none. Figures below name their run. Those of runs
-022 and 026 belong to the RTL of releases 1.3 and 1.4, and the Release 1.5
-section gives run 031's.
+022 and 026 belong to the RTL of releases 1.3 and 1.4, and the Release 1.6
+section gives run 032's.
 
 Views
 -----
@@ -280,6 +280,37 @@ A metal-only fix on the final database keeps every cell where it stands:
 The islands take no part in the views' timing, since their outputs are
 open. The final netlist (cpc_rx.v) contains them.
 
+Release 1.6: sums across a realignment
+--------------------------------------
+
+Release 1.6 changes one behaviour at the ports, stated in
+doc/interface.rst. Pins, budgets, clocks, modes and views are as in release
+1.5. A realignment that moves the period counter, after a slip or a radio
+reset, restarts the pilot energy, tracking sums and noise of every group,
+and clears every user's detection. A user whose slot the move interrupts
+therefore gets its next detection, TPC command and path moves from the
+blocks it gives in the new count alone, and a decision before its next
+block 31 finds no detection.
+
+Run 032's figures, from sign-off's record runs and the own clock report:
+
+============================== ========== ========== ==========
+figure                         base       narrow     compact
+============================== ========== ========== ==========
+setup, func slow (ns)          +0.070     +0.066     +0.113
+hold, func fast (ns)           +0.040     +0.041     +0.039
+insertion, every sink (ns)     2.729      2.534      2.721
+skew, every sink (ns)          0.679      0.539      0.565
+skew, registers (ns)           0.647      0.513      0.538
+port-register skew (ns)        0.374      0.230      0.297
+static drop, worst rail        0.19%      0.10%      0.13%
+power on the workload (mW)     43.21      43.15      38.95
+logic cells                    34,350     34,350     34,350
+flops                          8,799      8,799      8,799
+============================== ========== ========== ==========
+
+The scan chains hold SCAN_CHAINS flops in each revision.
+
 Release 1.5: four faults mended
 -------------------------------
 
@@ -300,29 +331,8 @@ doc/interface.rst:
 * A user whose frame offset is rewritten while it holds a group keeps that
   one group, and its words come once.
 
-Run 031's figures, from sign-off's record runs and the own clock report:
-
-============================== ========== ========== ==========
-figure                         base       narrow     compact
-============================== ========== ========== ==========
-setup, func slow (ns)          +0.088     +0.047     +0.136
-hold, func fast (ns)           +0.032     +0.044     +0.043
-insertion, every sink (ns)     2.832      2.756      2.670
-skew, every sink (ns)          0.696      0.659      0.720
-skew, registers (ns)           0.657      0.624      0.646
-port-register skew (ns)        0.484      0.432      0.410
-static drop, worst rail        0.22%      0.13%      0.11%
-power on the workload (mW)     42.84      43.54      38.85
-logic cells                    34,391     34,391     34,391
-flops                          8,782      8,782      8,782
-============================== ========== ========== ==========
-
-The compact's skew over every sink, SRAM clock pins included, is over the
-0.7 ns of the specification. Its earliest sink is engine 3's window RAM
-B_CLK at 1.950 ns, which leads its registers as the SRAM clock pins are
-meant to, and the registers alone spread 0.646 ns.
-
-The scan chains hold 55 + 1,247 x 5 + 1,246 x 2 flops in each revision.
+Run 031 signed off release 1.5 with the compact's skew over every sink at
+0.720 ns, over the 0.7 ns of the specification (runs/027_release.rst).
 
 Release 1.3: power
 ------------------

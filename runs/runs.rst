@@ -624,3 +624,36 @@ clocks before the clock tree. A dash means the stage was not reached.
      - 0 (DRC deck)
      - 1,075,910 (68.8%)
      - 027_release.rst
+   * - 032 base
+     - d27c6e8
+     - release 1.6 in the project's checkout: sums and detections restarted
+       at a move of the counter, SRAM clock pins in the clock floor; built
+       from synthesis, SIGNOFF PASS
+     - +0.070
+     - 0
+     - +0.040
+     - 0
+     - 0 (DRC deck)
+     - 1,089,865 (57.3%)
+     - 032_release.rst
+   * - 032 narrow
+     - d27c6e8
+     - the same on the narrow revision; SIGNOFF PASS
+     - +0.066
+     - 0
+     - +0.041
+     - 0
+     - 0 (DRC deck)
+     - 1,086,274 (59.6%)
+     - 032_release.rst
+   * - 032 compact
+     - d27c6e8
+     - the same on the compact revision; SIGNOFF PASS, 0.565 ns of skew
+       over every sink in the own clock report
+     - +0.113
+     - 0
+     - +0.039
+     - 0
+     - 0 (DRC deck)
+     - 1,079,053 (68.9%)
+     - 032_release.rst

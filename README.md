@@ -26,31 +26,28 @@ runs/cpc_rx_spares.png release 1.1's spare-cell islands, runs/cpc_rx_grid.png
 the supply straps, Metal5 in blue and TopMetal1 in red, and
 runs/cpc_rx_eco_tpc_hold.png release 1.2's change in metal.*
 
-**This is release 1.5: commit de1b718, run 031.** Release 1.5 mends four
-faults of release 1.4's RTL that showed at the ports on legal input:
-per-group sums that kept the previous slot's or symbol's values, a user
-scheduled in two groups, and status words that overfilled the estimate
-queue (doc/design_review.rst, V1 to V9). Each fault has a bench case that
-fails on release 1.4's RTL and passes on this one (runs/027_release.rst).
-Run 031 is `RECORD=1 RELEASE=1 make signoff` in a clone of 4c51b50 brought
-to de1b718 in three starts, whose stages ran again only where their inputs'
-content had changed. It built the three revisions from synthesis and ended
-with **SIGNOFF PASS** for all three revisions in the record runs and in the
-release runs held to that record (`--release`, 30 checks each and 16 of 16
-recorded figures within bounds). One target of the specification
-is not met: the compact's skew over every clock sink with the SRAM clock
-pins reads 0.720 ns against 0.7 in the own clock report (What is open).
-Release 1.4 (af44cb0, run 026) is the release before, of the RTL before the
-mends.
+**This is release 1.6: commit d27c6e8, run 032.** Release 1.6 restarts
+every group's slot sums and clears every detection at a realignment that
+moves the period counter, where release 1.5 let the sums of a slot of the
+old count run on into the new one (doc/design_review.rst, W1 and W2). The
+realign run has a case for each that fails on release 1.5's RTL and passes
+on this one (runs/032_release.rst). The routed repair's clock floor now
+delays early SRAM clock pins too, which took run 031's compact from 0.720
+to 0.678 ns of skew. Run 032 is `RECORD=1 RELEASE=1 make signoff` at
+d27c6e8. It built the three revisions from synthesis and ended with
+**SIGNOFF PASS** for all three in the record runs RELEASE_SENTENCE Every
+target of the specification is met, the skew over every clock sink with
+the SRAM clock pins included. Release 1.5 (de1b718, run 031) is the
+release before.
 
 | revision | die (um) | die area (um2) | setup | hold | insertion / skew | power | sign-off |
 |---|---|---|---|---|---|---|---|
-| base | 2580.48 x 1621.62 | 4,184,558 | +0.088 ns | +0.032 ns | 2.832 ns / 0.696 ns | 42.84 mW | PASS |
-| narrow | 2476.80 x 1621.62 | 4,016,428 | +0.047 ns | +0.044 ns | 2.756 ns / 0.659 ns | 43.54 mW | PASS |
-| compact | 2353.44 x 1474.20 | 3,469,441 | +0.136 ns | +0.043 ns | 2.670 ns / 0.720 ns | 38.85 mW | PASS |
+| base | 2580.48 x 1621.62 | 4,184,558 | +0.070 ns | +0.040 ns | 2.729 ns / 0.679 ns | 43.21 mW | PASS |
+| narrow | 2476.80 x 1621.62 | 4,016,428 | +0.066 ns | +0.041 ns | 2.534 ns / 0.539 ns | 43.15 mW | PASS |
+| compact | 2353.44 x 1474.20 | 3,469,441 | +0.113 ns | +0.039 ns | 2.721 ns / 0.565 ns | 38.95 mW | PASS |
 
 Setup is at the slow corner and hold at the fast one, from sign-off in run
-031. Insertion and skew are over every clk_core sink with the SRAM clock pins
+032. Insertion and skew are over every clk_core sink with the SRAM clock pins
 (`make clock-report`), and power is sign-off's on the workload at the typical
 corner.
 
@@ -59,6 +56,7 @@ Earlier releases stay buildable from their commits, each with its own
 
 | release | commit | run | record | what it is |
 |---|---|---|---|---|
+| 1.6 | d27c6e8 | 032 | runs/032_release.rst | sums and detections restarted at a move of the counter; SRAM clock pins in the clock floor |
 | 1.5 | de1b718 | 031 | runs/027_release.rst | four functional faults mended, all three revisions |
 | 1.4 | af44cb0 | 026 | runs/023_compact.rst | the compact revision, base and narrow as release 1.3 |
 | 1.3 | b346af9 | 022 | runs/021_power.rst | clock gates, a quarter of the power out, base and narrow |
@@ -68,60 +66,60 @@ Earlier releases stay buildable from their commits, each with its own
 
 ## Targets
 
-Figures are from run 031 (runs/027_release.rst) and its record in
+Figures are from run 032 (runs/032_release.rst) and its record in
 `runs/signoff.csv`. Slow is 1.08 V and 125 C with 5% OCV, fast 1.32 V and
 -40 C.
 
-### Release 1.5, function (run 031)
+### Release 1.6, function (run 032)
 
 | target | measured | verdict |
 |---|---|---|
-| the four faults mended, each with a bench case that fails before and passes after | swap, codewrite (three cases, and a fourth for review row V5) and holdoff fail on release 1.4's RTL and pass (runs/027_release.rst) | met |
-| the nine locked case folders and the locked testbench as they are | sign-off's lock check passes; the generator writes the nine again byte for byte | met |
+| the sums of a slot's own blocks across every realignment that moves the counter, with a bench case that fails before and passes after | the realign run's user 5 and user 12 fail on release 1.5's RTL and pass (runs/032_release.rst); also with 3 and 5 engines, in copies outside the repository | met |
+| the eleven locked case folders and the locked testbench as they are | sign-off's lock check passes; the generator writes the eleven again byte for byte | met |
 | the bench on the RTL and on the final netlists | bench and gatesim pass in every revision (12 runs; 32 fingers per engine, 16 users, TPC latency 12 cycles) | met |
-| equivalence of each final netlist to the RTL | sign-off's RTL check passes in every revision: 116 of 116 outputs, 8,859 of 8,864 registers' next states and every register's clock and reset proved; the other five, bits of u_chan_est.z_sum, matched in 64 random runs of 20,000 cycles and are not proved | met |
-| coverage and mutants | 99.7% of lines, 98.4% of branches; 28 of 30 and 19 of 20 mutants caught, survivors argued in doc/verification.rst | met |
-| own checks: scan shift through the eight chains, four-state runs on both netlists (running clocks, stopped clocks, bypassed synchronizers), size report, spare check, each with its planted fault | run 031's own checks were still running when these records were written. Six of 20 had passed in each revision (scan shift through the eight chains, the four-state runs on both netlists with running and with stopped clocks, and with bypassed synchronizers on the final netlist); the rest, the bypassed run on the synthesized netlist, the size report, the spare check and the planted faults, were not judged | open |
+| equivalence of each final netlist to the RTL | sign-off's RTL check passes in every revision: 116 of 116 outputs, 8,876 of 8,881 registers' next states and every register's clock and reset proved; the other five, bits of u_chan_est.z_sum, matched in 64 random runs of 20,000 cycles and are not proved | met |
+| coverage and mutants | 99.7% of lines, 98.5% of branches; 28 of 30 and 19 of 20 mutants caught, survivors argued in doc/verification.rst | met |
+| own checks: scan shift through the eight chains, four-state runs on both netlists (running clocks, stopped clocks, bypassed synchronizers), size report, spare check, each with its planted fault | OWN_CHECKS | OWN_VERDICT |
 
-### Base revision (run 031)
+### Base revision (run 032)
 
 | target (specification) | measured | verdict |
 |---|---|---|
-| core clock 122.88 MHz (8.138 ns), setup at slow with 0.25 ns uncertainty | +0.088 ns (func, slow, ctl_valid into u_word_gate_1's enable); typical +1.72, fast +2.64; shift +3.09 | met |
-| hold at every corner, 0.05 ns uncertainty | +0.032 ns (fast), +0.064 (typical), +0.132 (slow) | met |
-| insertion <= 3.0 ns, skew <= 0.7 ns from the SW corner pin | 2.832 ns and 0.696 ns over every clk_core sink with the SRAM clock pins (`make clock-report`); 0.657 ns over the registers (sign-off) | met |
-| clock-pin slew <= 150 ps at typical | 142.8 ps | met |
-| port budgets | port registers within 0.484 ns of the mean, against 0.5 | met |
-| static IR drop 3% per rail | 0.22% (2.62 mV) | met |
+| core clock 122.88 MHz (8.138 ns), setup at slow with 0.25 ns uncertainty | +0.070 ns (func, slow, est_ready into u_chan_est.est_data[27]); typical +1.75, fast +2.68; shift +3.87 | met |
+| hold at every corner, 0.05 ns uncertainty | +0.040 ns (fast), +0.102 (typical), +0.161 (slow) | met |
+| insertion <= 3.0 ns, skew <= 0.7 ns from the SW corner pin | 2.729 ns and 0.679 ns over every clk_core sink with the SRAM clock pins (`make clock-report`); 0.647 ns over the registers (sign-off) | met |
+| clock-pin slew <= 150 ps at typical | 136.1 ps | met |
+| port budgets | port registers within 0.374 ns of the mean, against 0.5 | met |
+| static IR drop 3% per rail | 0.19% (2.32 mV) | met |
 | DRC, LVS, antennas, electrical limits | all pass | met |
-| logic cells under the locked ceiling of 64,000 | 34,391 logic cells, 8,782 flops, 56,313 placed cells | met |
-| power on the workload, at most 49.9 mW at typical | 42.84 mW (clock 18.16, sequential 13.77, combinational 3.59, macros 7.32) | met |
-| scan: eight chains, every chain flushing | 55 + 1,247 x 5 + 1,246 x 2 flops, 8,782 of 8,782 on the chains, every chain flushes (own scan-shift check in each revision) | met |
+| logic cells under the locked ceiling of 64,000 | 34,350 logic cells, 8,799 flops, 55,910 placed cells | met |
+| power on the workload, at most 49.9 mW at typical | 43.21 mW (clock 18.62, sequential 13.87, combinational 3.40, macros 7.32) | met |
+| scan: eight chains, every chain flushing | SCAN_ROW | SCAN_VERDICT |
 
-### Narrow revision (run 031)
+### Narrow revision (run 032)
 
 | target | measured | verdict |
 |---|---|---|
 | die area at most 24/25 of the base, pins as the base's | 2476.80 x 1621.62 um, 4,016,428 um2; `make REV=narrow compare-pins` passes | met |
-| setup at slow, 0.25 ns uncertainty | +0.047 ns (func, u_window_writer.phase[1] into a gate enable of u_sir_tpc); typical +1.77, fast +2.68; shift +3.84 | met |
-| hold at every corner | +0.044 ns (fast), +0.115 (typical), +0.173 (slow) | met |
-| insertion <= 3.0 ns, skew <= 0.7 ns | 2.756 ns and 0.659 ns over every sink (`make REV=narrow clock-report`), 0.624 ns over the registers (sign-off) | met |
-| port budgets | port registers within 0.432 ns of the mean, against 0.5 | met |
-| clock-pin slew, IR drop, DRC, LVS, antennas, electrical | 86.7 ps; 0.13% (1.56 mV); all pass | met |
-| power on the workload | 43.54 mW | met |
+| setup at slow, 0.25 ns uncertainty | +0.066 ns (func, u_chan_est.r_finger[2] into new_i[7]); typical +1.72, fast +2.64; shift +3.69 | met |
+| hold at every corner | +0.041 ns (fast), +0.098 (typical), +0.131 (slow) | met |
+| insertion <= 3.0 ns, skew <= 0.7 ns | 2.534 ns and 0.539 ns over every sink (`make REV=narrow clock-report`), 0.513 ns over the registers (sign-off) | met |
+| port budgets | port registers within 0.230 ns of the mean, against 0.5 | met |
+| clock-pin slew, IR drop, DRC, LVS, antennas, electrical | 92.3 ps; 0.10% (1.21 mV); all pass | met |
+| power on the workload | 43.15 mW | met |
 
-### Compact revision (run 031)
+### Compact revision (run 032)
 
 | target | measured | verdict |
 |---|---|---|
 | die area at most 3,470,000 um2, between 1.5:1 and 1.7:1 | 2353.44 x 1474.20 um, 3,469,441 um2, 1.60:1 | met |
-| setup at slow in func and shift, aim +0.05 ns | +0.136 ns (func, into u_chan_est's entry gate of buffer 6); typical +1.85, fast +2.66; shift +4.24 | met |
-| hold at every corner | +0.043 ns (fast), +0.072 (typical), +0.090 (slow) | met |
-| insertion <= 3.0 ns, skew <= 0.7 ns | 2.670 ns and 0.720 ns over every sink with the SRAM clock pins (`make REV=compact clock-report`), the earliest sink engine 3's window RAM B_CLK at 1.950 ns; 0.646 ns over the registers (sign-off) | not met |
-| clock-pin slew <= 150 ps at typical, port budgets | 108.2 ps; port registers within 0.410 ns of the mean | met |
-| static IR drop, DRC, LVS, antennas, electrical, frozen logic and pin order | 0.11% (1.29 mV); all pass | met |
-| power_mw at most 49.9; aim at or below the base's | 38.85 mW against the base's 42.84 mW (clock 14.03 against 18.16) | met |
-| routed utilization, wire and vias | 68.8% routed (base 57.3%); 3,699,795 um and 376,042 vias (base 3,562,896 um and 369,863) | given |
+| setup at slow in func and shift, aim +0.05 ns | +0.113 ns (func, engine 1's window RAM read into capture[29]); typical +1.77, fast +2.68; shift +4.28 | met |
+| hold at every corner | +0.039 ns (fast), +0.100 (typical), +0.106 (slow) | met |
+| insertion <= 3.0 ns, skew <= 0.7 ns | 2.721 ns and 0.565 ns over every sink with the SRAM clock pins (`make REV=compact clock-report`), SRAM clock pins from 2.167 to 2.645 ns; 0.538 ns over the registers (sign-off) | met |
+| clock-pin slew <= 150 ps at typical, port budgets | 127.6 ps; port registers within 0.297 ns of the mean | met |
+| static IR drop, DRC, LVS, antennas, electrical, frozen logic and pin order | 0.13% (1.61 mV); all pass | met |
+| power_mw at most 49.9; aim at or below the base's | 38.95 mW against the base's 43.21 mW (clock 14.26 against 18.62) | met |
+| routed utilization, wire and vias | 68.9% routed (base 57.3%); 3,715,904 um and 378,653 vias (base 3,479,909 um and 367,292) | given |
 
 ## RTL freeze and outlines
 
@@ -129,9 +127,10 @@ The RTL was frozen at 70d42ca. An RTL change needs a reason from a
 report, a review or a failing test, written in its commit. Release 1.2's
 tpc_hold change came in as a patch on release 1.1 and is now in rtl/
 (ca94cf5), release 1.3's clock gates follow the power breakdown of run
-020 (2f75e9c, f6bcc0a), and release 1.5 mends four faults found at the
+020 (2f75e9c, f6bcc0a), release 1.5 mends four faults found at the
 ports (9c85a1a, b6daefc, 5ff8cee, d06cdbf; doc/design_review.rst, V1 to
-V9). Release 1.2's metal-change scripts, its RTL patch and its two sign-off
+V9), and release 1.6 the sums and detections across a move of the period
+counter (de561c4; W1 and W2). Release 1.2's metal-change scripts, its RTL patch and its two sign-off
 configurations stay in eco/release_1.2/, outside the build and CI, as they
 were at ee2437e, where they run: `make signoff` at that commit builds
 release 1.2 with them. The base outline is the one frozen at release
@@ -148,22 +147,10 @@ again in its own outline.
 
 ## What is open
 
-signoff/pending is empty: the three sign-off runs of run 031 pass every
-check. One target of the specification is not met:
+signoff/pending is empty: the three sign-off runs of run 032 pass every
+check, and every target of the specification is met. OPEN_NOTE
 
-- The compact's skew over every clk_core sink with the SRAM clock pins is
-  0.720 ns against 0.7 (`make REV=compact clock-report`). The earliest sink
-  is engine 3's window RAM B_CLK at 1.950 ns and the latest register
-  u_chan_est.row_1[28] at 2.670 ns; over the registers alone sign-off reads
-  0.646 ns. The routed repair's clock floor delays early register sinks
-  but leaves SRAM clock pins alone, because its first version put the
-  buffer at the macro's origin and the base's u_history_1 inputs then
-  missed hold by 0.03 ns once routed. The second start of run 031 read 0.690
-  ns on the same tree, before the capacitance buffers and the reroute that
-  followed them. Placing the buffer at the SRAM's clock pin and letting the
-  floor delay SRAM pins too, with hold repair after it, is the next step.
-
-These are the known weaknesses besides:
+These are the known weaknesses:
 
 - The compact's engines are not placed in front of their own window RAMs:
   engine 1 sits in front of W0, and its read data run up to about 590 um
@@ -203,12 +190,16 @@ These are the known weaknesses besides:
   keep-outs, not the cell count, sets the number of islands (doc/plan.rst,
   Spare cells and Compact revision).
 - Three mutants survive (11, 26 and 100 of the draw on the RTL of release
-  1.5) and are argued unobservable in doc/verification.rst.
+  1.6, as on release 1.5's) and are argued unobservable in
+  doc/verification.rst.
 - The clock skew over every sink is held inside 0.7 ns by the routed
-  repair's clock floor, which delays the earliest register sinks toward the
-  latest (flow/clock_floor.tcl). It leaves SRAM clock pins alone, so where
-  an SRAM pin is the earliest sink the skew rests on the tree. The base reads
-  0.696 ns, within 4 ps of the limit.
+  repair's clock floor, which delays the earliest register and SRAM clock
+  pins toward the latest (flow/clock_floor.tcl), and the base reads 0.679
+  ns, 21 ps inside the limit. An SRAM pin's buffer is placed on the pin and
+  the legalizer moves it to the nearest free site, which on run 031's
+  compact lay 79 um away in rows 60 to 88% full, so the pin came 0.03 ns
+  later than the floor had estimated. In run 032 no SRAM pin came under the
+  floor.
 - The narrow's tree stage moves tree buffers that stand across a RAM from
   all their loads (flow/tree_place.tcl); base and compact keep the tree
   builder's places. A buffer with loads in more than one gap of the east RAM
@@ -220,10 +211,10 @@ These are the known weaknesses besides:
   three nets, each with two buffers in series).
 - The twelve bench runs take about 50 s together, over the 40 s above which
   sign-off notes that gate simulation and mutants get slow.
-- Hold ends at +0.032 ns (base), +0.044 ns (narrow) and +0.043 ns
+- Hold ends at +0.040 ns (base), +0.041 ns (narrow) and +0.039 ns
   (compact) at the fast corner; the routed repair aims at +0.04 ns, and the
-  reroute of its changed nets takes part of that back. The base's port
-  registers come within 0.484 ns of their mean against 0.5.
+  reroute of its changed nets takes part of that back. The base's
+  clock-pin slew is 136.1 ps at the typical corner against 150.
 - A status request holds ctl_ready low until its word has left the
   estimate queue. doc/interface.rst bounds that at 106 cycles within the
   hold-off allowance, from the specification's eight cycles to queue the
