@@ -246,10 +246,11 @@ tpc_hold through a core reset.
 Results
 -------
 
-The bench on the RTL of release 1.5, as sign-off's bench check ran it
-(Verilator 5.046, ``--binary --timing``, with the kit's behavioural SRAM
-models and a small model of ``sg13g2_slgcp_1``). The twelve runs took 48 s
-together on a loaded machine, so sign-off notes them as slow (over 40 s).
+The bench on the RTL of release 1.6, as sign-off's bench check ran it in
+run 032's base record run (Verilator 5.046, ``--binary --timing``, with the
+kit's behavioural SRAM models and a small model of ``sg13g2_slgcp_1``). The
+twelve runs took 44 s together on a loaded machine, so sign-off notes them
+as slow (over 40 s).
 
 =========== ======= ====== ===== ============================================
 run         cycles  words  TPC   figures
@@ -261,12 +262,12 @@ phase_late  188,968  4,884    16 tpc_latency_cycles 12
 slip        244,264  1,380     4 tpc_latency_cycles 12
 swap        252,456  8,551    20 tpc_latency_cycles 12
 frame       211,496  1,585     4 tpc_latency_cycles 12
-holdoff     156,200  2,491     0
+holdoff     207,235  5,678    16 tpc_latency_cycles 12
 track       277,032  2,377     7 tpc_latency_cycles 12
 codewrite   226,680  1,175     4 tpc_latency_cycles 12
 overload    197,160  5,930    16 tpc_latency_cycles 12
 resets      630,084  3,003     8 tpc_latency_cycles 12
-realign     438,824  4,808    16 tpc_latency_cycles 12
+realign     438,824  5,728    21 tpc_latency_cycles 12
 =========== ======= ====== ===== ============================================
 
 Every estimate, status and TPC word matches the model, and no deviation from
@@ -374,9 +375,9 @@ The realign generator stops with an error when a user has no results after
 the realignment, as it did with a model whose sweep steps every state on by
 one block whatever its block number.
 
-Coverage over all runs is 99.7% of lines (1,252 of 1,256) and 98.4% of
-branches (496 of 504) on release 1.3's RTL (sign-off's coverage check, the
-same points left out as in release 1.2). Left out are the counters' saturation, the period
+Coverage over all runs is 99.7% of lines (1,292 of 1,296) and 98.5% of
+branches (515 of 523) on release 1.6's RTL (sign-off's coverage check in run
+032). Left out are the counters' saturation, the period
 counter's wrap from 599 to 0 (see below), ``test_mode`` in the reset
 synchronizer, a scheduler write to the second table half that meets an engine
 fetch, and a TPC prefetch held back by the sweep's reads. The last cannot
