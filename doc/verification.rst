@@ -390,9 +390,9 @@ Mutants
 The sign-off mutant run left eight survivors over the releases. Four are
 caught by a stronger run, and four could not be seen at any port. The draw
 follows the text of the RTL, so a number can move when lines move. On the
-RTL of release 1.5 it catches 28 of 30 mutants over all modules (one more is
-proved equivalent) and 19 of 20 in control logic, and its survivors are 11,
-26 and 100, the table's 11, 25 and 103. Mutant 19 is caught by phase_early
+RTL of release 1.6, as on release 1.5's, it catches 28 of 30 mutants over
+all modules (one more is proved equivalent) and 19 of 20 in control logic,
+and its survivors are 11, 26 and 100, the table's 11, 25 and 103. Mutant 19 is caught by phase_early
 there, because the engine's group number also selects the group's restart
 flags.
 
