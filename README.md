@@ -14,12 +14,12 @@ sectors' blocks in less area.
 
 ![routed compact cpc_rx](runs/cpc_rx_compact_routed.png)
 
-*The routed and filled GDS of release 1.5's compact revision in run 031
+*The routed and filled GDS of release 1.6's compact revision in run 032
 (flow/gds_png.py on build/cpc_rx_compact/6_final.gds, as `make REV=compact
 picture` runs it): window RAMs in rows on the south and north edges, the
 engines and the window writer between them, table RAMs in the east column
 with their units in the channels. runs/cpc_rx_routed.png and
-runs/cpc_rx_narrow_routed.png show the base and narrow revisions of run 031,
+runs/cpc_rx_narrow_routed.png show the base and narrow revisions of run 032,
 runs/cpc_rx_compact_placed.png release 1.4's placed cells by unit and
 runs/cpc_rx_compact_congestion.png its congestion map at global route,
 runs/cpc_rx_spares.png release 1.1's spare-cell islands, runs/cpc_rx_grid.png
