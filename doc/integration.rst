@@ -309,7 +309,7 @@ logic cells                    34,350     34,350     34,350
 flops                          8,799      8,799      8,799
 ============================== ========== ========== ==========
 
-The scan chains hold SCAN_CHAINS flops in each revision.
+The scan chains hold 55 + 1,250 + 1,249 x 6 flops in each revision.
 
 Release 1.5: four faults mended
 -------------------------------

@@ -167,4 +167,31 @@ The worst setup paths are est_ready into u_chan_est.est_data[27] (base),
 u_chan_est.r_finger[2] into new_i[7] (narrow) and engine 1's window RAM read
 into capture[29] (compact).
 
-RELEASE_HERE
+The release runs, held to the record that the record runs wrote into
+runs/signoff.csv, pass as well, with 16 of 16 recorded figures within their
+bounds in each revision::
+
+  SIGNOFF PASS cpc_rx: 31 passed; not applicable: frozen, rebuilt, levels
+  SIGNOFF PASS cpc_rx_narrow: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS cpc_rx_compact: 31 passed; not applicable: rebuilt, levels, faults
+
+flow/signoff.sh then ran the own checks, clock reports, worst paths, power
+breakdowns and congestion maps of the three revisions, and its 30 steps
+passed. The worst paths and power breakdowns are kept as
+runs/worst_paths_032_*.txt and runs/power_032_*.csv (written by
+flow/worst_paths.tcl and flow/power_breakdown.py). The own checks pass 20 of
+20 in each revision: scan shift through the eight chains (55 + 1,250 +
+1,249 x 6 flops), the four-state runs on the synthesized and final netlists
+with running clocks, with stopped clocks and with bypassed synchronizers,
+the size report and the spare check, and each planted fault fails its
+check. The own clock reports::
+
+  clock clk_core: skew 0.679 ns, earliest 2.050 ns at g_engine[2].u_engine/write_data[5]$_DFF_P_/CLK
+  clock clk_core: skew 0.539 ns, earliest 1.995 ns at g_engine[3].u_engine/slot[2]$_DFFE_PP_/CLK
+  clock clk_core: skew 0.565 ns, earliest 2.156 ns at u_finger_sched.swap_block[0]$_DFF_P_/CLK
+
+CI (.ci/run under ``env -i`` in a fresh clone of d27c6e8) passed its six
+steps in 1,645 s on the machine loaded with the release runs.
+
+Not run: gate-level runs at 3 and 5 engines, and the realign case at other
+engine counts in sign-off, which builds only ENGINES = 4.

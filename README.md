@@ -35,7 +35,9 @@ on this one (runs/032_release.rst). The routed repair's clock floor now
 delays early SRAM clock pins too, which took run 031's compact from 0.720
 to 0.678 ns of skew. Run 032 is `RECORD=1 RELEASE=1 make signoff` at
 d27c6e8. It built the three revisions from synthesis and ended with
-**SIGNOFF PASS** for all three in the record runs RELEASE_SENTENCE Every
+**SIGNOFF PASS** for all three in the record runs and in the release runs
+held to that record (`--release`, 31 checks each and 16 of 16 recorded
+figures within bounds). Every
 target of the specification is met, the skew over every clock sink with
 the SRAM clock pins included. Release 1.5 (de1b718, run 031) is the
 release before.
@@ -79,7 +81,7 @@ Figures are from run 032 (runs/032_release.rst) and its record in
 | the bench on the RTL and on the final netlists | bench and gatesim pass in every revision (12 runs; 32 fingers per engine, 16 users, TPC latency 12 cycles) | met |
 | equivalence of each final netlist to the RTL | sign-off's RTL check passes in every revision: 116 of 116 outputs, 8,876 of 8,881 registers' next states and every register's clock and reset proved; the other five, bits of u_chan_est.z_sum, matched in 64 random runs of 20,000 cycles and are not proved | met |
 | coverage and mutants | 99.7% of lines, 98.5% of branches; 28 of 30 and 19 of 20 mutants caught, survivors argued in doc/verification.rst | met |
-| own checks: scan shift through the eight chains, four-state runs on both netlists (running clocks, stopped clocks, bypassed synchronizers), size report, spare check, each with its planted fault | OWN_CHECKS | OWN_VERDICT |
+| own checks: scan shift through the eight chains, four-state runs on both netlists (running clocks, stopped clocks, bypassed synchronizers), size report, spare check, each with its planted fault | 20 of 20 in each revision in run 032 (`make own-checks`, run by `make signoff`): scan shift, the six four-state runs, the size report (34,350 logic cells against the plan's 36,000) and the spare check pass, and each of their planted faults fails | met |
 
 ### Base revision (run 032)
 
@@ -94,7 +96,7 @@ Figures are from run 032 (runs/032_release.rst) and its record in
 | DRC, LVS, antennas, electrical limits | all pass | met |
 | logic cells under the locked ceiling of 64,000 | 34,350 logic cells, 8,799 flops, 55,910 placed cells | met |
 | power on the workload, at most 49.9 mW at typical | 43.21 mW (clock 18.62, sequential 13.87, combinational 3.40, macros 7.32) | met |
-| scan: eight chains, every chain flushing | SCAN_ROW | SCAN_VERDICT |
+| scan: eight chains, every chain flushing | 55 + 1,250 + 1,249 x 6 flops, 8,799 of 8,799 on the chains, every chain flushes (own scan-shift check in each revision) | met |
 
 ### Narrow revision (run 032)
 
@@ -148,7 +150,8 @@ again in its own outline.
 ## What is open
 
 signoff/pending is empty: the three sign-off runs of run 032 pass every
-check, and every target of the specification is met. OPEN_NOTE
+check, every target of the specification is met, and the own checks pass
+20 of 20 in each revision. No item is open.
 
 These are the known weaknesses:
 
