@@ -33,13 +33,14 @@ old count run on into the new one (doc/design_review.rst, W1 and W2). The
 realign run has a case for each that fails on release 1.5's RTL and passes
 on this one (runs/032_release.rst). The routed repair's clock floor now
 delays early SRAM clock pins too, which took run 031's compact from 0.720
-to 0.678 ns of skew. Run 032 is `RECORD=1 RELEASE=1 make signoff` at
-d27c6e8. It built the three revisions from synthesis and ended with
-**SIGNOFF PASS** for all three in the record runs and in the release runs
-held to that record (`--release`, 31 checks each and 16 of 16 recorded
-figures within bounds). Every
-target of the specification is met, the skew over every clock sink with
-the SRAM clock pins included. Release 1.5 (de1b718, run 031) is the
+to 0.678 ns of skew. Run 032 built the three revisions from synthesis in
+the project's checkout, to detailed routing at de561c4, where those stages'
+inputs are the same as at d27c6e8, and from the routed repair on with
+`RECORD=1 RELEASE=1 make signoff` at d27c6e8. It ended with **SIGNOFF
+PASS** for all three in the record runs and in the release runs held to
+that record (`--release`, 31 checks each and 16 of 16 recorded figures
+within bounds). Every target of the specification is met, the skew over
+every clock sink with the SRAM clock pins included. Release 1.5 (de1b718, run 031) is the
 release before.
 
 | revision | die (um) | die area (um2) | setup | hold | insertion / skew | power | sign-off |
