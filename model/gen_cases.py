@@ -910,6 +910,9 @@ def gen_overload():
     return run
 
 
+MOVED_DETECT = 6000
+
+
 @register
 def gen_realign():
     # Eight users of one slot phase burst one slot in four. Their first slot
@@ -943,8 +946,7 @@ def gen_realign():
     decided.update(cycle=2, position=1)
     carried.report_paths(c)
     carried.configure(44)
-    for us in carried.list:
-        run.transmit(even, us["tn"], us["code"], (64 * us["first_p"], 64 * 84), us["paths"], us["amplitude"])
+    carried.transmit((0, 84))
     run.param(period_cycle(a, 83, 600), 2, MOVED_DETECT)
 
     # words early by 100 cycles over six periods, a slip, and a frame marker
@@ -973,9 +975,6 @@ def gen_realign():
     run.realign_at = (a1, [us["user"] for us in group.list], restarted["user"], decided["user"])
     run.check = check_realign
     return run
-
-
-MOVED_DETECT = 6000
 
 
 def check_realign(run):
