@@ -18,6 +18,8 @@ WINDOW_LAG = 6
 USERS = 192
 QUEUE_DEPTH = 16
 SWEEP_START = 1120
+DECIDE = 1100
+WALK_START = 1104
 MASK25 = (1 << 25) - 1
 COUNTER_MAX = 65535
 
@@ -463,7 +465,7 @@ class Model:
             self.segment["end"] = cycle
             r, q, _ = self.counter_at(cycle - 1)
             if not (r == FRAME_BLOCKS - 1 and q == PERIOD - 1):
-                self.move_counter(cycle)
+                self.move_counter(cycle, q)
         seg = {"id": len(self.segments), "A": cycle, "arm_sample": w["odd"], "chips": 0,
                "chip_even": [], "chip_write": [], "chip_odd": [], "end": None}
         self.segments.append(seg)
@@ -477,18 +479,27 @@ class Model:
         self.write_chip(w)
         self.push(cycle, 4, "period", (seg["id"], 0))
 
-    def move_counter(self, cycle):
+    def move_counter(self, cycle, q):
         """A realignment that moves the counter restarts every group's slot
         sums at the group's first fetch after it, and takes back every
-        detection, because the slots of the new count are not those of the old."""
+        detection of the old count, because the slots of the new count are not
+        those of the old. That includes a detection whose finger 7 was dumped
+        up to the capture edge: its end of pilot is taken at the dump, before
+        the move. `q` is the old count's phase in the cycle before the move.
+
+        The model takes a period's decisions at once at phase DECIDE and its
+        sweep at once at SWEEP_START. The design walks the decisions from
+        phase 1104 and sweeps user u at 1120 + 2u, so a move inside those
+        spans is raised rather than modelled."""
         self.notes.append("counter moved at %d" % cycle)
         self.moves.append((cycle, [(grp.active.user, grp.energy_s, grp.detected)
                                    for grp in self.groups if grp.active is not None]))
         for grp in self.groups:
             grp.moved = True
-        for t in self.tpc:
-            if cycle - 8 <= t["dump"] <= cycle:
-                self.flag("realignment at %d next to the end of pilot of user %d" % (cycle, t["user"]))
+        if DECIDE - 1 <= q <= WALK_START + 1:
+            self.flag("realignment at %d between the decision point and the walk's start" % cycle)
+        if SWEEP_START - 1 <= q <= SWEEP_START + 2 * USERS + 2:
+            self.flag("realignment at %d inside the code-state sweep" % cycle)
 
     def dump_before_jump(self, cycle):
         """A finger dumped on the capture edge of a realignment ends a phase of
@@ -528,7 +539,7 @@ class Model:
                 self.push(base + qe, 5, "fetch", (seg_id, e, g, block, babs))
             self.push(base, 8, "block", (seg_id, e, p, rabs))
         self.push(cycle + SWEEP_START, 6, "sweep", (seg_id, p, rabs))
-        self.push(cycle + 1100, 7, "decide", (seg_id, p, rabs))
+        self.push(cycle + DECIDE, 7, "decide", (seg_id, p, rabs))
         self.push(cycle + PERIOD, 4, "period", (seg_id, rabs + 1))
 
     def user_block(self, p, tn):

@@ -912,16 +912,58 @@ def gen_overload():
 
 MOVED_DETECT = 6000
 
+# The second move of the realign run: user 45's detection, the cycles from
+# the dump of its finger 7 of block 31 to the capture edge that moves the
+# counter, and the periods that the run goes on after the move
+LATE_USER = 45
+LATE_DETECT = 3000
+LATE_CAPTURE = 3
+LATE_PERIODS = 14
+
 
 @register
 def gen_realign():
+    # The run is built once without its second move, to find the dump that
+    # the move is placed after, and then again with it
+    probe = realign_run(None)
+    probe.simulate()
+    dumps = [t["dump"] for t in probe.model.tpc if t["user"] == LATE_USER]
+    if len(dumps) != 1:
+        raise SystemExit("realign: user %d has %d ends of pilot before the second move"
+                         % (LATE_USER, len(dumps)))
+    return realign_run(dumps[0] + LATE_CAPTURE)
+
+
+def realign_after_dump(run, target, drift_from, windows):
+    """Words drift early from `drift_from` until they slip, and a frame marker
+    follows whose capture edge is `target`. As in realign_after, the drift is
+    lengthened a cycle at a time until a sample completes there, clear of the
+    core edges."""
+    first = run.radio_edge_at(drift_from)
+    for cycles in range(96, 128):
+        run.set_drift(windows + [(first, 16 * cycles, 4)])
+        n = run.sample_at_cycle(target - 48)
+        for even in range(n, n + 4):
+            t = int(run.timing.edge_ps[run.sample_edge(even + 1)])
+            try:
+                capture = run.timing.first_core_edge_after(t) + 3
+            except cm.Ambiguous:
+                continue
+            if capture == target:
+                run.sync[even] = True
+                return even, capture
+    raise ValueError("no realignment point at %d" % target)
+
+
+def realign_run(late_capture):
     # Eight users of one slot phase burst one slot in four. Their first slot
     # runs at blocks 44 to 83 of the first alignment. A slip then realigns the
     # counter at period 88, which puts it 88 periods back, so the stored code
     # states are ahead of the sweep until the new counter reaches them again.
     end_p = 118
     realign_r = 88
-    run = Run("realign", 2600 + cm.PERIOD * (realign_r + end_p + cm.WINDOW_LAG + 1), phase64=3, seed=25)
+    late_r = 121
+    run = Run("realign", 2600 + cm.PERIOD * (realign_r + late_r + LATE_PERIODS + 2), phase64=3, seed=25)
     even, a = start(run, detect=MAX_DETECT)
     numbers = [3, 9, 40, 77, 101, 150, 160, 191]
     tns = [1 + 10 * i for i in range(8)]
@@ -972,7 +1014,37 @@ def gen_realign():
     for us in group.list:
         run.transmit(even1, us["tn"], us["code"], (64 * 84, 64 * (end_p + 8)), us["paths"])
     run.status_request(period_cycle(a1, end_p + 5, 600))
-    run.realign_at = (a1, [us["user"] for us in group.list], restarted["user"], decided["user"])
+
+    # A detection still on its way at a second move. User 45 (tn 1, C 255,
+    # B 1, cp 254) bursts by its pattern at blocks 84 to 123 of the second
+    # alignment with a strong signal, and the detection threshold is low
+    # from period 100, so that slot is detected at block 31 (period 121).
+    # Its next decision finds the pattern saying no, so only the detection
+    # could continue it. Words then drift early until they slip, and a frame
+    # marker moves the counter LATE_CAPTURE cycles after the dump of finger
+    # 7 of that block 31, while the detection is still on its way to the
+    # scheduler. The new count puts user 45 at block 30 of slot 14, and a
+    # config write there gives it a current state for block 36 and cp 0.
+    # Its block 36 falls in the first ready period, where the pattern says
+    # no and the move has taken the detection back, so blocks 36 to 39 give
+    # results and slot 0 of the new count gives none.
+    late = Users(run, a1, even1, [LATE_USER], [1], seed=27, cycle_len=255, burst=1, position=254,
+                 first_block=80, amplitude=1.6, path_count=2)
+    (late_us,) = late.list
+    late.report_paths(period_cycle(a1, 80, 300))
+    late.configure(84)
+    late.transmit((84, 124))
+    run.param(period_cycle(a1, 100, 600), 2, LATE_DETECT)
+    if late_capture is None:
+        run.end_cycle = period_cycle(a1, late_r + 3, 0)
+        return run
+    windows = [(first, 3200, 2)]
+    _, a2 = realign_after_dump(run, late_capture, period_cycle(a1, late_r - 4, 0), windows)
+    state = state_for(late_us["code"], user_block(0, 1))
+    run.user_config(period_cycle(a2, 2, 200), LATE_USER, 1, 1, 255, 1, 0, late_us["code"], state)
+    run.status_request(period_cycle(a2, LATE_PERIODS - 2, 600))
+    run.end_cycle = period_cycle(a2, LATE_PERIODS, 0)
+    run.realign_at = (a1, [us["user"] for us in group.list], restarted["user"], decided["user"], a2)
     run.check = check_realign
     return run
 
@@ -982,7 +1054,7 @@ def check_realign(run):
     slot that the move lands user 5 in is judged on its own blocks, and user
     12's decision after the move finds no detection."""
     m = run.model
-    a1, users, restarted, decided = run.realign_at
+    a1, users, restarted, decided, a2 = run.realign_at
     limit = a1 + cm.PERIOD * (cm.FRAME_BLOCKS + cm.WINDOW_LAG + 1)
     for us in users:
         times = [t for (w, tag, t) in zip(m.est, m.est_tags, m.est_times) if tag[0] == us and t > a1]
@@ -1017,6 +1089,29 @@ def check_realign(run):
         raise SystemExit("%s: user %d has %d results in the slot after its decision"
                          % (run.name, decided, len(found)))
     print("  user %3d detected before the move, no results in the slot after its next decision" % decided)
+
+    # The second move comes LATE_CAPTURE cycles after the dump of user 45's
+    # finger 7 of block 31, in a slot that is detected. Blocks 36 to 39 of
+    # the slot that the move puts it in give results, and slot 0 none.
+    move = [sums for cycle, sums in m.moves if cycle == a2]
+    if len(move) != 1:
+        raise SystemExit("%s: the counter did not move at %d" % (run.name, a2))
+    carried = {user: (energy, detected) for user, energy, detected in move[0]}
+    ends = [t for t in m.tpc if t["user"] == LATE_USER and t["dump"] < a2]
+    if not ends or a2 - ends[-1]["dump"] != LATE_CAPTURE:
+        raise SystemExit("%s: user %d's end of pilot is not %d cycles before the move"
+                         % (run.name, LATE_USER, LATE_CAPTURE))
+    if carried.get(LATE_USER, (0, 0))[1] != 1 or not ends[-1]["word"] & 2:
+        raise SystemExit("%s: user %d was not detected before the second move" % (run.name, LATE_USER))
+    blocks = [tag[1] for (w, tag, t) in zip(m.est, m.est_tags, m.est_times)
+              if tag[0] == LATE_USER and tag[2] > a2]
+    kept = [b for b in blocks if b < 4]
+    continued = [b for b in blocks if b >= 4]
+    if not kept or continued or cut < period_cycle(a2, cm.WINDOW_LAG + 6, 0):
+        raise SystemExit("%s: user %d gives %d results in slot 14 and %d in slot 0 after the second move"
+                         % (run.name, LATE_USER, len(kept), len(continued)))
+    print("  user %3d detected %d cycles before the second move, %d results at blocks 36 to 39, none in slot 0"
+          % (LATE_USER, LATE_CAPTURE, len(kept)))
 
 
 class ResetPlan:

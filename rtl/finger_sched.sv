@@ -520,12 +520,34 @@ module finger_sched
   end
 
   // Detected flags, cleared when the user's decision is taken, and all of
-  // them when a realignment moves the counter into other slots
+  // them after a realignment that moves the counter into other slots. The
+  // move clears every detection of the old count: those of blocks dumped
+  // just before it, which are still on their way through the result bus and
+  // burst_track, and those that a walk started before it still decides on.
+  // So the clear comes at the end of the first period of the new count, once
+  // no walk is busy. Until the window is ready again, six periods after the
+  // move, no result of the new count reaches burst_track and no walk starts,
+  // so no detection of the new count is written before the clear and nothing
+  // reads a flag in between but a walk of the old count.
   logic       flag_write;
   logic [7:0] flag_user;
   logic       flag_clk;
+  logic       clear_pending;
+  logic       clear_all;
 
-  assign flag_write = user_detect.valid || (eval_done && decided) || period.moved;
+  assign clear_all = clear_pending && !walk_busy && (period.phase == 11'(PERIOD_CYCLES - 1));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_pending <= 1'b0;
+    end else if (period.moved) begin
+      clear_pending <= 1'b1;
+    end else if (clear_all) begin
+      clear_pending <= 1'b0;
+    end
+  end
+
+  assign flag_write = user_detect.valid || (eval_done && decided) || clear_all;
   assign flag_user = user_detect.valid ? user_detect.user : eval_user;
 
   // A gate in front of reset flops also opens during reset, so that a
@@ -540,7 +562,7 @@ module finger_sched
   always_ff @(posedge flag_clk or negedge rst_n) begin
     if (!rst_n) begin
       detected <= '0;
-    end else if (period.moved) begin
+    end else if (clear_all) begin
       detected <= '0;
     end else begin
       detected[flag_user] <= user_detect.valid && user_detect.detected;
