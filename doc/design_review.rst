@@ -923,3 +923,35 @@ the mend of W1 through the decision that follows a move.
        0.642 ns.
      - own clock report of every revision (run 032: 0.679, 0.539 and 0.565
        ns)
+
+Release 1.7 fault
+-----------------
+
+W2's mend cleared the detected flags in the cycle of the move. One case of
+its cause was left: a detection still on its way to the scheduler at the
+move.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - X1
+     - A block 31 whose finger 7 is dumped shortly before the edge that
+       moves the counter has its detection written through the result bus
+       and burst_track after the clear. The user's decision in the new count
+       then continues it on a detection of the old count, and slot 0 of the
+       new count gives results. With four engines, release 1.6 failed with
+       the edge 1 to 4 cycles after the model's dump and passed at 5 to 8.
+     - serious
+     - The move marks a clear pending, and finger_sched clears every
+       detected flag at the end of the first period of the new count, with
+       no walk busy. No detection of the new count is written and no walk
+       starts before the window is ready again. Stated in doc/interface.rst,
+       Scheduling.
+     - realign run (user 45, detected 3 cycles before the second move, must
+       not be continued; release 1.6's RTL gives a finger word of slot 0)

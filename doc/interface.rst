@@ -269,7 +269,11 @@ Pass 1 runs over groups in order of eg. For a group whose active user a has
 ``b = 36``, user a continues when it is enabled, has at least one valid path,
 and either the pattern says so or a burst was detected in its current slot.
 A realignment that moves the period counter clears every detection, since the
-slots of the new count are not those of the old.
+slots of the new count are not those of the old. That includes a detection
+whose finger 7 of block 31 was dumped up to the edge that moves the counter
+and is still on its way to the scheduler then. A period's decisions begin at
+phase 1104. A move after that lets them all be taken, on the detections of
+the old count; a move before it leaves that period without decisions.
 A continuing user's shadow entry is written with ``first = 0`` and the paths
 held in the path table.
 

@@ -54,6 +54,16 @@ that meets it. The checked cases are listed below.
   than 240 cycles for ``ctl_ready``, and a status word whose contents differ
   between entering the queue one or eight cycles after its header.
 
+Two more cases are raised because the model takes them at once where the
+design spreads them over a span of the period, not because the specification
+leaves them open: a realignment between the model's decision point (phase
+1100) and the first decision of the design (phase 1104), and a realignment
+inside the code-state sweep (phases 1120 to 1504), which the model takes for
+every user at phase 1120 while the design sweeps user u at 1120 + 2u. No run
+moves the counter in those spans, and none while a walk of decisions is
+busy, so a walk that a move cuts short (doc/interface.rst, Scheduling) is not
+exercised.
+
 Testbench
 ---------
 
@@ -196,7 +206,11 @@ realign     eight users of one slot phase burst one slot in four; a drift    R16
             block 14 of another, gives noise results in blocks 20 to 31
             there and must not be detected; user 12, detected at block 31
             and moved from block 34 to block 26, must not be continued at
-            block 36 in the new count, where its pattern says no burst
+            block 36 in the new count, where its pattern says no burst; a
+            second slip and frame marker move the counter 3 cycles after
+            the dump of user 45's finger 7 of a detected block 31, and user
+            45 must not be continued at its block 36 in the new count,
+            where its pattern says no burst
 =========== ================================================================ ==========
 
 Every run also ends with a status request, so the counters and the block
@@ -293,6 +307,7 @@ sweep advances every state that is not current, whatever its block  realign,
                                                                     resets
 no slot restart of the engines' groups at a move of the counter     realign
 detections kept across a move of the counter                        realign
+detected flags cleared in the move's cycle (release 1.6)            realign
 user rows of the finger table cleared only at rows 0 to 127         resets
 path table cleared only at rows 0 to 127                            resets
 estimate history not written during the clear                       resets
@@ -359,10 +374,11 @@ the window write register, stuck at 0                               workload
 
 The realign run was also tried with ENGINES = 3 and 5, in copies outside the
 repository with the constant changed in the package, the model and the
-testbench and the cases written again. It fails on release 1.5's RTL and
-passes on this one in both. With 5 engines the other eleven runs pass too.
-With 3 the holdoff generator stops, because its refused counts assume 16
-groups, so holdoff was not judged there, and the other ten runs pass.
+testbench and the cases written again (on b3772eb). It fails on release
+1.6's RTL, at user 45's slot 0, and passes on this one in both. With 5
+engines the other eleven runs pass too. With 3 the holdoff generator stops,
+because its refused counts assume 16 groups, so holdoff was not judged
+there, and the other ten runs pass.
 
 The window write register stuck open loads the same held word again, which
 no run can see, and neither can the estimator's and the TPC pipeline's step
