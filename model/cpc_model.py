@@ -20,6 +20,8 @@ QUEUE_DEPTH = 16
 SWEEP_START = 1120
 DECIDE = 1100
 WALK_START = 1104
+QUIET_START = SWEEP_START - 4
+QUIET_END = SWEEP_START + 2 * USERS + 1
 MASK25 = (1 << 25) - 1
 COUNTER_MAX = 65535
 
@@ -489,8 +491,9 @@ class Model:
 
         The model takes a period's decisions at once at phase DECIDE and its
         sweep at once at SWEEP_START. The design walks the decisions from
-        phase 1104 and sweeps user u at 1120 + 2u, so a move inside those
-        spans is raised rather than modelled."""
+        phase 1104, sweeps user u at 1120 + 2u and holds controller writes
+        back from QUIET_START to QUIET_END, so a move inside those spans is
+        raised rather than modelled."""
         self.notes.append("counter moved at %d" % cycle)
         self.moves.append((cycle, [(grp.active.user, grp.energy_s, grp.detected)
                                    for grp in self.groups if grp.active is not None]))
@@ -498,7 +501,7 @@ class Model:
             grp.moved = True
         if DECIDE - 1 <= q <= WALK_START + 1:
             self.flag("realignment at %d between the decision point and the walk's start" % cycle)
-        if SWEEP_START - 1 <= q <= SWEEP_START + 2 * USERS + 2:
+        if QUIET_START - 1 <= q <= QUIET_END + 1:
             self.flag("realignment at %d inside the code-state sweep" % cycle)
 
     def dump_before_jump(self, cycle):

@@ -914,11 +914,14 @@ MOVED_DETECT = 6000
 
 # The second move of the realign run: user 45's detection, the cycles from
 # the dump of its finger 7 of block 31 to the capture edge that moves the
-# counter, and the periods that the run goes on after the move
+# counter, the user written just before the move, and the periods that the
+# run goes on after the move
 LATE_USER = 45
 LATE_DETECT = 3000
 LATE_CAPTURE = 3
-LATE_PERIODS = 14
+FRESH_USER = 46
+FRESH_TN = 13
+LATE_PERIODS = 22
 
 
 @register
@@ -928,10 +931,10 @@ def gen_realign():
     probe = realign_run(None)
     probe.simulate()
     dumps = [t["dump"] for t in probe.model.tpc if t["user"] == LATE_USER]
-    if len(dumps) != 1:
+    if len(dumps) != 2:
         raise SystemExit("realign: user %d has %d ends of pilot before the second move"
                          % (LATE_USER, len(dumps)))
-    return realign_run(dumps[0] + LATE_CAPTURE)
+    return realign_run(dumps[-1] + LATE_CAPTURE)
 
 
 def realign_after_dump(run, target, drift_from, windows):
@@ -1016,25 +1019,38 @@ def realign_run(late_capture):
     run.status_request(period_cycle(a1, end_p + 5, 600))
 
     # A detection still on its way at a second move. User 45 (tn 1, C 255,
-    # B 1, cp 254) bursts by its pattern at blocks 84 to 123 of the second
+    # B 1, cp 254) bursts by its pattern at blocks 44 to 83 of the second
     # alignment with a strong signal, and the detection threshold is low
-    # from period 100, so that slot is detected at block 31 (period 121).
-    # Its next decision finds the pattern saying no, so only the detection
-    # could continue it. Words then drift early until they slip, and a frame
-    # marker moves the counter LATE_CAPTURE cycles after the dump of finger
-    # 7 of that block 31, while the detection is still on its way to the
-    # scheduler. The new count puts user 45 at block 30 of slot 14, and a
-    # config write there gives it a current state for block 36 and cp 0.
-    # Its block 36 falls in the first ready period, where the pattern says
-    # no and the move has taken the detection back, so blocks 36 to 39 give
-    # results and slot 0 of the new count gives none.
+    # from period 32. That slot is detected, and its next decision, where
+    # the pattern says no, continues it into blocks 84 to 123 on the
+    # detection. That slot is detected at block 31 (period 121) too. Words
+    # then drift early until they slip, and a frame marker moves the counter
+    # LATE_CAPTURE cycles after the dump of finger 7 of that block 31, while
+    # the detection is still on its way to the scheduler. The new count puts
+    # user 45 at block 30 of slot 14, and a config write there gives it a
+    # current state for block 36 and cp 0. Its block 36 falls in the first
+    # ready period, where the pattern says no and the move has taken the
+    # detection back, so blocks 36 to 39 give results and slot 0 of the new
+    # count gives none.
     late = Users(run, a1, even1, [LATE_USER], [1], seed=27, cycle_len=255, burst=1, position=254,
-                 first_block=80, amplitude=1.6, path_count=2)
+                 first_block=40, amplitude=1.6, path_count=2)
     (late_us,) = late.list
-    late.report_paths(period_cycle(a1, 80, 300))
-    late.configure(84)
-    late.transmit((84, 124))
-    run.param(period_cycle(a1, 100, 600), 2, LATE_DETECT)
+    late.report_paths(period_cycle(a1, 28, 300))
+    late.configure(30)
+    late.transmit((44, 124))
+    run.param(period_cycle(a1, 32, 600), 2, LATE_DETECT)
+
+    # A user written in the period that the second move cuts short, before
+    # that period's sweep, with a state for the block before the target of
+    # the new count's first sweep. That sweep must advance it, and the user
+    # (tn 13, C 1, B 1) then gives results from its first slot in the new
+    # count.
+    fresh_code = 0x5A5A5
+    fresh_block = user_block(cm.FRAME_BLOCKS - cm.WINDOW_LAG, FRESH_TN)
+    for path, delay in enumerate((100, 260)):
+        run.report(period_cycle(a1, 110, 300) + 40 * path, FRESH_USER, path, delay)
+    run.user_config(period_cycle(a1, late_r, 100), FRESH_USER, 1, FRESH_TN, 1, 1, 0, fresh_code,
+                    state_for(fresh_code, fresh_block))
     if late_capture is None:
         run.end_cycle = period_cycle(a1, late_r + 3, 0)
         return run
@@ -1045,6 +1061,7 @@ def realign_run(late_capture):
     run.status_request(period_cycle(a2, LATE_PERIODS - 2, 600))
     run.end_cycle = period_cycle(a2, LATE_PERIODS, 0)
     run.realign_at = (a1, [us["user"] for us in group.list], restarted["user"], decided["user"], a2)
+    run.fresh_block = fresh_block
     run.check = check_realign
     return run
 
@@ -1052,7 +1069,9 @@ def realign_run(late_capture):
 def check_realign(run):
     """Every user's results come back within one frame and the refill. The
     slot that the move lands user 5 in is judged on its own blocks, and user
-    12's decision after the move finds no detection."""
+    12's decision after the move finds no detection. User 45's detection
+    just before the second move continues it in no slot of the new count,
+    and user 46's state written before that move is swept on after it."""
     m = run.model
     a1, users, restarted, decided, a2 = run.realign_at
     limit = a1 + cm.PERIOD * (cm.FRAME_BLOCKS + cm.WINDOW_LAG + 1)
@@ -1097,7 +1116,7 @@ def check_realign(run):
     if len(move) != 1:
         raise SystemExit("%s: the counter did not move at %d" % (run.name, a2))
     carried = {user: (energy, detected) for user, energy, detected in move[0]}
-    ends = [t for t in m.tpc if t["user"] == LATE_USER and t["dump"] < a2]
+    ends = [t for t in m.tpc if t["user"] == LATE_USER and t["dump"] <= a2]
     if not ends or a2 - ends[-1]["dump"] != LATE_CAPTURE:
         raise SystemExit("%s: user %d's end of pilot is not %d cycles before the move"
                          % (run.name, LATE_USER, LATE_CAPTURE))
@@ -1112,6 +1131,20 @@ def check_realign(run):
                          % (run.name, LATE_USER, len(kept), len(continued)))
     print("  user %3d detected %d cycles before the second move, %d results at blocks 36 to 39, none in slot 0"
           % (LATE_USER, LATE_CAPTURE, len(kept)))
+    continued = [t for t in m.tpc if t["user"] == LATE_USER and t["A"] < a2 and not t["word"] & 1]
+    if len(continued) != 1 or not continued[0]["word"] & 2:
+        raise SystemExit("%s: user %d is not continued on its detection before the second move"
+                         % (run.name, LATE_USER))
+
+    # User 46's state, written before the move for the block before the
+    # new count's first sweep target, is advanced by that sweep, and the
+    # user gives results.
+    fresh = [t for (w, tag, t) in zip(m.est, m.est_tags, m.est_times) if tag[0] == FRESH_USER and t > a2]
+    if not fresh:
+        raise SystemExit("%s: user %d, written before the second move for block %d, gives no results"
+                         % (run.name, FRESH_USER, run.fresh_block))
+    print("  user %3d written before the second move for block %d, %d results after it"
+          % (FRESH_USER, run.fresh_block, len(fresh)))
 
 
 class ResetPlan:

@@ -30,6 +30,7 @@ module sir_tpc
 
   localparam int GROUP_BITS = $clog2(GROUPS);
   localparam int FRESH_BIT = 60;
+  localparam int COUNT_BIT = 61;
 
   // Sweep windows in period phases. Controller writes stay out of the whole
   // span from the first address load to the last write-back.
@@ -217,8 +218,22 @@ module sir_tpc
   logic        advance;
   logic        restart;
 
+  // A controller write marks its row fresh, so that the sweep of its own
+  // period keeps it. The row also takes the count it was written in: when a
+  // move of the counter cuts that period before the sweep reaches the user,
+  // the first sweep of the new count must advance the state as usual.
+  logic count_parity;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_parity <= 1'b0;
+    end else if (period.moved) begin
+      count_parity <= !count_parity;
+    end
+  end
+
   assign stored = state_row[59:0];
-  assign stored_fresh = state_row[FRESH_BIT];
+  assign stored_fresh = state_row[FRESH_BIT] && (state_row[COUNT_BIT] == count_parity);
 
   for (genvar i = 0; i < 25; i++) begin : g_jump
     assign jumped.x[i] = ^(stored.x & X_JUMP[i]);
@@ -381,7 +396,7 @@ module sir_tpc
     end else if (write_state_slot) begin
       state_write_data <= {4'd0, stored_fresh ? stored : swept};
     end else begin
-      state_write_data <= {3'd0, period.running && (period.phase < 11'(QUIET_START)),
+      state_write_data <= {2'd0, count_parity, period.running && (period.phase < 11'(QUIET_START)),
                            code_config.state};
     end
   end
