@@ -924,12 +924,13 @@ the mend of W1 through the decision that follows a move.
      - own clock report of every revision (run 032: 0.679, 0.539 and 0.565
        ns)
 
-Release 1.7 fault
------------------
+Release 1.7 faults
+------------------
 
 W2's mend cleared the detected flags in the cycle of the move. One case of
-its cause was left: a detection still on its way to the scheduler at the
-move.
+its cause was left, a detection still on its way to the scheduler at the
+move (X1). Looking for other state of the old count that a move leaves
+behind found X2 in the code-state store.
 
 .. list-table::
    :header-rows: 1
@@ -946,7 +947,7 @@ move.
        and burst_track after the clear. The user's decision in the new count
        then continues it on a detection of the old count, and slot 0 of the
        new count gives results. With four engines, release 1.6 failed with
-       the edge 1 to 4 cycles after the model's dump and passed at 5 to 8.
+       the edge 0 to 4 cycles after the model's dump and passed at 5 to 10.
      - serious
      - The move marks a clear pending, and finger_sched clears every
        detected flag at the end of the first period of the new count, with
@@ -955,3 +956,16 @@ move.
        Scheduling.
      - realign run (user 45, detected 3 cycles before the second move, must
        not be continued; release 1.6's RTL gives a finger word of slot 0)
+   * - X2
+     - A controller write before its period's sweep marks the code-state row
+       fresh, and that period's sweep keeps it. A move that cut the period
+       before the sweep reached the user left the mark, so the first sweep
+       of the new count kept a state that it should have advanced, and a
+       state written for the block before that sweep's target stayed a
+       block behind for the rest of the frame.
+     - serious
+     - sir_tpc writes the parity of the count, which toggles at every move,
+       into the row with the mark, and the sweep takes the mark only in
+       that count. Stated in doc/interface.rst, Controller link.
+     - realign run (user 46, written for block 542 just before the second
+       move, must give results; b3772eb drops its 17 words)

@@ -569,7 +569,9 @@ not yet written user u in this period, the sweep writes the controller's
 state in place of its own result. If it has, the controller's state is
 written after the sweep. Either way the row holds the controller's state at
 the end of the period, whatever the cycle of the write, and the user's
-filtered noise restarts at zero. A user config write and the scheduler's
+filtered noise restarts at zero. A move of the period counter ends the
+period, so a state written before a move that comes ahead of the sweep is
+swept as any other in the first period of the new count. A user config write and the scheduler's
 update of the same user's cycle position are applied one after the other, so
 the later one wins. A controller writes a user's configuration when the user
 is not at block 36 of a slot to avoid that case.

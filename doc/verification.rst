@@ -58,11 +58,15 @@ Two more cases are raised because the model takes them at once where the
 design spreads them over a span of the period, not because the specification
 leaves them open: a realignment between the model's decision point (phase
 1100) and the first decision of the design (phase 1104), and a realignment
-inside the code-state sweep (phases 1120 to 1504), which the model takes for
-every user at phase 1120 while the design sweeps user u at 1120 + 2u. No run
-moves the counter in those spans, and none while a walk of decisions is
-busy, so a walk that a move cuts short (doc/interface.rst, Scheduling) is not
-exercised.
+inside the code-state sweep and the hold-back of controller writes around it
+(phases 1116 to 1505). The model sweeps every user at phase 1120, while the
+design sweeps user u at 1120 + 2u, and it keys a held write to the period of
+its packet, while the design grants it after the move. No run moves the
+counter in those spans, and none while a walk of decisions is
+busy. A walk that a move cuts short (doc/interface.rst, Scheduling) was run
+once, outside the repository on 525f033, with the second move of the realign
+run at phase 1111 of a walk's period. It passed there, and on release 1.6
+too, so it does not tell the two apart.
 
 Testbench
 ---------
@@ -207,10 +211,14 @@ realign     eight users of one slot phase burst one slot in four; a drift    R16
             there and must not be detected; user 12, detected at block 31
             and moved from block 34 to block 26, must not be continued at
             block 36 in the new count, where its pattern says no burst; a
-            second slip and frame marker move the counter 3 cycles after
-            the dump of user 45's finger 7 of a detected block 31, and user
-            45 must not be continued at its block 36 in the new count,
-            where its pattern says no burst
+            user 45 bursts one slot by its pattern and is continued on its
+            detection into the next; a second slip and frame marker move
+            the counter 3 cycles after the dump of that slot's finger 7 of
+            a detected block 31, and user 45 must not be continued at its
+            block 36 in the new count, where its pattern says no burst;
+            user 46, written just before the second move for block 542, the
+            block before the new count's first sweep target, must be swept
+            on and give results
 =========== ================================================================ ==========
 
 Every run also ends with a status request, so the counters and the block
@@ -308,6 +316,8 @@ sweep advances every state that is not current, whatever its block  realign,
 no slot restart of the engines' groups at a move of the counter     realign
 detections kept across a move of the counter                        realign
 detected flags cleared in the move's cycle (release 1.6)            realign
+controller write's fresh mark kept across a move (b3772eb)          realign
+detected flags cleared at every period end after the first move     realign
 user rows of the finger table cleared only at rows 0 to 127         resets
 path table cleared only at rows 0 to 127                            resets
 estimate history not written during the clear                       resets
@@ -389,7 +399,10 @@ qualifier on both final databases.
 
 The realign generator stops with an error when a user has no results after
 the realignment, as it did with a model whose sweep steps every state on by
-one block whatever its block number.
+one block whatever its block number. It also stopped with a model whose
+first sweep after a move keeps a state written in the period that the move
+cut short (user 46 gives no results), and with a detection threshold above
+user 45's pilot energy (one end of pilot before the second move, for two).
 
 Coverage over all runs is 99.7% of lines (1,292 of 1,296) and 98.5% of
 branches (515 of 523) on release 1.6's RTL (sign-off's coverage check in run
