@@ -384,7 +384,7 @@ the window write register, stuck at 0                               workload
 
 The realign run was also tried with ENGINES = 3 and 5, in copies outside the
 repository with the constant changed in the package, the model and the
-testbench and the cases written again (on b3772eb). It fails on release
+testbench and the cases written again (on 0ee075f). It fails on release
 1.6's RTL, at user 45's slot 0, and passes on this one in both. With 5
 engines the other eleven runs pass too. With 3 the holdoff generator stops,
 because its refused counts assume 16 groups, so holdoff was not judged
