@@ -93,13 +93,16 @@ $(BUILD)/4_1_global_place.odb: $(BUILD)/4_1_global_place.stamp
 	$(call run,4_2_scan_stitch,env IN_DB=$(BUILD)/4_1_unstitched.odb OUT_DB=$@ $(OPENROAD_PYTHON) flow/scan_stitch.py)
 endif
 
-# Spare-cell islands, legalized with the logic in the next stage
+# Spare-cell islands, legalized with the logic in the next stage. A refit
+# revision lays at most as many as the base.
+SPARES_BASE := $(if $(filter $(REFITS),$(REV)),build/$(TOP)/4_2_spares.odb)
 SPARES_INPUTS := $(BUILD)/4_1_global_place.odb $(PLATFORM) flow/spares.py flow/flow_settings.py flow/netlist_query.py \
-  flow/settings/floorplan.tcl flow/settings/place.tcl flow/settings/spares.tcl
-$(BUILD)/4_2_spares.stamp: $(BUILD)/4_1_global_place.odb FORCE
+  flow/settings/floorplan.tcl flow/settings/place.tcl flow/settings/spares.tcl $(SPARES_BASE)
+$(BUILD)/4_2_spares.stamp: $(BUILD)/4_1_global_place.odb $(SPARES_BASE) FORCE
 	$(call stamp,$(SPARES_INPUTS))
 $(BUILD)/4_2_spares.odb: $(BUILD)/4_2_spares.stamp
-	$(call run,4_2_spares,env IN_DB=$(BUILD)/4_1_global_place.odb OUT_DB=$@ $(OPENROAD_PYTHON) flow/spares.py)
+	$(call run,4_2_spares,env IN_DB=$(BUILD)/4_1_global_place.odb OUT_DB=$@ $(if $(SPARES_BASE),BASE_SPARES_DB=$(SPARES_BASE)) \
+	  $(OPENROAD_PYTHON) flow/spares.py)
 	@grep -E "^spares: ([0-9]+ islands|farthest)" $(LOGS)/4_2_spares.log
 
 # Mirroring in a session of its own: $(call mirror,LOG,IN_DB)

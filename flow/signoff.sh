@@ -4,7 +4,7 @@
 # passed or failed. RECORD=1 renews runs/signoff.csv from this run, and
 # RELEASE=1 adds a release run of each once every sign-off run has passed,
 # under which nothing may be open. The revisions run side by side once the
-# base's stitched netlist exists.
+# base's spare islands exist.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/logs
@@ -58,8 +58,9 @@ if [ ! -f runs/signoff.csv ] || [ "${RECORD:-0}" = 1 ]; then
   options+=(--record)
 fi
 
-# The base up to its stitched netlist, then the three flows
-step base_netlist make build/cpc_rx/4_1_global_place.odb
+# The base up to its stitched netlist and spare islands, then the three
+# flows, since a refit lays no more islands than the base
+step base_netlist make build/cpc_rx/4_2_spares.odb
 if [ "$failed" -ne 0 ]; then
   echo "signoff: the flow stopped, nothing judged"
   exit 1

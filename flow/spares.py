@@ -42,6 +42,17 @@ for index in range(0, len(words), 3):
 if any(inst.getName().startswith("spare_") for inst in block.getInsts()):
     sys.exit("spares: the database already holds spare cells")
 
+# A refit revision keeps the base's netlist, so it may leave out spare
+# islands of the base but never add one
+island_limit = None
+if os.environ.get("BASE_SPARES_DB"):
+    base_db = odb.dbDatabase.create()
+    odb.read_db(base_db, os.environ["BASE_SPARES_DB"])
+    island_limit = len({inst.getName()[:9] for inst in base_db.getChip().getBlock().getInsts()
+                        if inst.getName().startswith("spare_")})
+    if island_limit == 0:
+        sys.exit("spares: the base database holds no spare islands")
+
 def um_box(rect):
     return (rect.xMin() / dbu, rect.yMin() / dbu, rect.xMax() / dbu, rect.yMax() / dbu)
 
@@ -261,6 +272,8 @@ def free_bin(x, y, islands, leave_out=None):
 islands = []
 cover(islands)
 covering = len(islands)
+if island_limit is not None and covering > island_limit:
+    sys.exit(f"spares: {covering} islands needed to cover the logic cells, the base has {island_limit}")
 
 
 
@@ -285,13 +298,13 @@ for _ in range(len(cells)):
     owner, distance = nearest(islands)
     served = numpy.bincount(owner, minlength=len(islands))
     heavy = int(numpy.argmax(served))
-    if served[heavy] <= served_limit:
+    if served[heavy] <= served_limit or len(islands) == island_limit:
         break
     mine = numpy.nonzero(owner == heavy)[0]
     far = mine[int(numpy.argmax(distance[mine]))]
     islands.append(free_bin(*cells[far], islands))
 print(f"spares: {covering} islands cover the logic cells, {len(islands)} once each serves "
-      f"{served_limit} cells at most")
+      f"{served_limit} cells at most" + (f" or the base's {island_limit} are laid" if island_limit else ""))
 
 owner, distance = nearest(islands)
 served = numpy.bincount(owner, minlength=len(islands))
