@@ -25,7 +25,8 @@ revision = os.environ.get("REV", "base")
 if revision not in floorplan_settings:
     sys.exit(f"check_floorplan: no revision {revision}")
 settings = Settings(design, "flow/settings/platform.tcl", floorplan_settings[revision],
-                    "flow/settings/scan.tcl", "flow/settings/pdn.tcl", "flow/settings/spares.tcl")
+                    "flow/settings/scan.tcl", "flow/settings/pdn.tcl", "flow/settings/spares.tcl",
+                    "flow/settings/spare_waivers.tcl")
 block = design.getBlock()
 dbu = block.getDbUnitsPerMicron()
 die = block.getDieArea()

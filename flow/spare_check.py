@@ -36,6 +36,8 @@ def check_spares(block, settings, fail, final=False, table=None, taken=()):
     tie_fanout = int(settings.number("spare_tie_fanout"))
     limit = settings.number("spare_reach_limit")
     lane_limit = settings.number("spare_lane_reach_limit")
+    words = settings.words(f"spare_reach_waivers_{os.environ.get('REV', 'base')}")
+    waived = {words[index]: float(words[index + 1]) for index in range(0, len(words), 2)}
     edge = settings.number("spare_edge_clearance") * dbu
     macro_clearance = settings.number("spare_macro_clearance")
     island_rows = int(settings.number("spare_island_rows"))
@@ -158,6 +160,7 @@ def check_spares(block, settings, fail, final=False, table=None, taken=()):
     free_centres = [centre for (island, _), centre in zip(sorted(islands.items()), centres) if island not in used]
     farthest = (0.0, None)
     farthest_free = (0.0, None)
+    waived_over = []
     over = (0.0, None)
     for inst in block.getInsts():
         master = inst.getMaster()
@@ -177,6 +180,9 @@ def check_spares(block, settings, fail, final=False, table=None, taken=()):
             if free_distance > farthest_free[0]:
                 farthest_free = (free_distance, inst.getName())
         allowed = lane_limit if x < lane_west or x > lane_east else limit
+        if inst.getName() in waived and distance > allowed:
+            waived_over.append(f"{inst.getName()} {distance:.1f} um")
+            allowed = waived[inst.getName()]
         if distance - allowed > over[0]:
             over = (distance - allowed, inst.getName(), distance, allowed)
     if over[1] is not None:
@@ -193,6 +199,8 @@ def check_spares(block, settings, fail, final=False, table=None, taken=()):
     listed = ", ".join(f"{count} {master}" for master, count in sorted(types.items()))
     summary = (f"spares: {len(islands)} islands, {cells} cells ({listed}); "
                f"farthest logic cell {farthest[0]:.1f} um from an island ({farthest[1]})")
+    if waived_over:
+        summary += f"; waived beyond the limit: {', '.join(waived_over)}"
     if used:
         summary += (f"; {len(taken)} cells taken from {len(used)} islands ({' '.join(sorted(taken))}); "
                     f"farthest logic cell {farthest_free[0]:.1f} um from an untouched island ({farthest_free[1]})")
@@ -208,7 +216,8 @@ if __name__ == "__main__":
     tech = Tech()
     design = Design(tech)
     design.readDb(os.environ["IN_DB"])
-    settings = Settings(design, "flow/settings/platform.tcl", "flow/settings/spares.tcl")
+    settings = Settings(design, "flow/settings/platform.tcl", "flow/settings/spares.tcl",
+                        "flow/settings/spare_waivers.tcl")
     failures = []
     table = []
     taken = []
