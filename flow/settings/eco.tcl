@@ -37,6 +37,9 @@ set eco_skew_buffer sg13g2_buf_2
 set clock_slew_target 0.19
 set clock_slew_ladder {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
+# Buffer on a register's clock pin past the largest driver of the ladder
+set clock_slew_pin_buffer sg13g2_buf_2
+
 # Cells for hold misses left after the hold repair, up to this many and this
 # deep (ns), where the endpoint keeps this much setup slack (ns)
 set hold_cell sg13g2_buf_2
