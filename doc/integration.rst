@@ -8,18 +8,20 @@ the east side to the E-DCH demodulator, and the compact revision fits a chip
 that carries the three sectors' blocks in less area. Each is handed over as
 the views that ``make views`` writes from its routed database.
 
-Release 1.6 (d27c6e8, run 032, runs/032_release.rst) restarts the per-group
-sums and clears the detections at a realignment that moves the period
-counter (Release 1.6 below), and rebuilds the three revisions from
-synthesis. All three are signed off in run 032 and meet every target of the
-specification, the skew over every clock sink included. Release 1.5
-(de1b718, run 031) mended four faults seen at the ports, release 1.4
+Release 1.7 (671d4b2, run 034, runs/034_release.rst) takes
+back the old count's detections and code-state marks at a realignment that
+moves the period counter (Release 1.7 below), and rebuilds the three
+revisions from synthesis. All three are signed off in run 034 and meet
+every target of the specification, the skew over every clock sink
+included. Release 1.6 (d27c6e8, run 032) restarted the per-group sums and
+cleared the detections at such a move, release 1.5 (de1b718, run 031)
+mended four faults seen at the ports, release 1.4
 (af44cb0, run 026) added the compact revision, release 1.3 added clock
 gates (Release 1.3 below), release 1.2 (7daeda6, run 020) tpc_hold in
 metal, release 1.1 (f839d98, run 019) islands of spare cells, and release
 1.0 (7b2cd64, run 015) had none. Figures below name their run. Those of runs
-022 and 026 belong to the RTL of releases 1.3 and 1.4, and the Release 1.6
-section gives run 032's.
+022 and 026 belong to the RTL of releases 1.3 and 1.4, the Release 1.6
+section gives run 032's and the Release 1.7 section run 034's.
 
 Views
 -----
@@ -279,6 +281,37 @@ A metal-only fix on the final database keeps every cell where it stands:
 
 The islands take no part in the views' timing, since their outputs are
 open. The final netlist (cpc_rx.v) contains them.
+
+Release 1.7: state of the old count at a move
+---------------------------------------------
+
+Release 1.7 changes two behaviours at the ports, stated in
+doc/interface.rst. Pins, budgets, clocks, modes and views are as in release
+1.6. A realignment that moves the period counter now also takes back a
+detection whose block 31 ended a few cycles before the move, so a user
+detected just then is not continued in the new count. A code state that the
+controller writes in a period that a move cuts short before the sweep
+reaches the user is swept on in the new count's first period, as any other
+state, instead of being kept as written.
+
+Run 034's figures, from sign-off's record runs and the own clock report:
+
+============================== ========== ========== ==========
+figure                         base       narrow     compact
+============================== ========== ========== ==========
+setup, func slow (ns)          +0.037     +0.091     +0.144
+hold, func fast (ns)           +0.045     +0.047     +0.037
+insertion, every sink (ns)     2.621      2.606      2.743
+skew, every sink (ns)          0.589      0.587      0.642
+skew, registers (ns)           0.560      0.537      0.612
+port-register skew (ns)        0.366      0.278      0.322
+static drop, worst rail        0.20%      0.14%      0.08%
+power on the workload (mW)     43.07      43.72      38.70
+logic cells                    34,375     34,375     34,375
+flops                          8,803      8,803      8,803
+============================== ========== ========== ==========
+
+The scan chains hold 55 + 1,250 x 5 + 1,249 x 2 flops in each revision.
 
 Release 1.6: sums across a realignment
 --------------------------------------

@@ -402,7 +402,10 @@ channel of 120 um leaves a band of 60 um, a window channel of 250 um one of
 50 um wide, too narrow for an island beside a macro, so the port registers
 of the estimate bus there lie up to 172 um from the nearest island. The
 check allows 160 um in general, for cells that legalization moves and that
-repair adds after the islands are laid, and 175 um in the lanes.
+repair adds after the islands are laid, and 175 um in the lanes. Cells past
+that are waived by name, each held to its own distance, in
+flow/settings/spare_waivers.tcl (run 034's base: three cells at up to
+179.4 um).
 
 flow/spares.py runs after global placement and scan stitching, on the
 cells as placed there and on the pins, where the port buffers will stand.
@@ -434,7 +437,14 @@ narrow      84      1,428 22,557 um2 3.5% of 40,304          157.1 um    2.6% of
 =========== ======= ===== ========== ======================= =========== ==============
 
 The reach alone needs 75 islands on the base (78 on the narrow revision),
-and the served limit adds 12 (6). The count follows the area that the
+and the served limit adds 12 (6).
+
+A narrow or compact revision keeps the base's netlist, so it may leave out
+spare islands of the base but never add one. flow/spares.py therefore stops
+adding islands at the base's count in those revisions, and it stops with an
+error if their reach alone needs more. Release 1.7's narrow revision (run
+034) reached 87 islands, the base's count, with its busiest island serving
+905 cells. The count follows the area that the
 logic covers, not the number of cells, so it barely moved while the cells
 fell by a tenth, and the share rose. What limits it is the reach of 150 um
 with the keep-outs: the lanes and channels beside the macros each need

@@ -268,10 +268,10 @@ tpc_hold through a core reset.
 Results
 -------
 
-The bench on the RTL of release 1.6, as sign-off's bench check ran it in
-run 032's base record run (Verilator 5.046, ``--binary --timing``, with the
+The bench on the RTL of release 1.7, as sign-off's bench check ran it in
+run 034's base record run (Verilator 5.046, ``--binary --timing``, with the
 kit's behavioural SRAM models and a small model of ``sg13g2_slgcp_1``). The
-twelve runs took 44 s together on a loaded machine, so sign-off notes them
+twelve runs took 48 s together on a loaded machine, so sign-off notes them
 as slow (over 40 s).
 
 =========== ======= ====== ===== ============================================
@@ -289,7 +289,7 @@ track       277,032  2,377     7 tpc_latency_cycles 12
 codewrite   226,680  1,175     4 tpc_latency_cycles 12
 overload    197,160  5,930    16 tpc_latency_cycles 12
 resets      630,084  3,003     8 tpc_latency_cycles 12
-realign     438,824  5,728    21 tpc_latency_cycles 12
+realign     477,063  5,945    15 tpc_latency_cycles 12
 =========== ======= ====== ===== ============================================
 
 Every estimate, status and TPC word matches the model, and no deviation from
@@ -404,9 +404,9 @@ first sweep after a move keeps a state written in the period that the move
 cut short (user 46 gives no results), and with a detection threshold above
 user 45's pilot energy (one end of pilot before the second move, for two).
 
-Coverage over all runs is 99.7% of lines (1,292 of 1,296) and 98.5% of
-branches (515 of 523) on release 1.6's RTL (sign-off's coverage check in run
-032). Left out are the counters' saturation, the period
+Coverage over all runs is 99.7% of lines (1,304 of 1,308) and 98.5% of
+branches (522 of 530) on release 1.7's RTL (sign-off's coverage check in run
+034). Left out are the counters' saturation, the period
 counter's wrap from 599 to 0 (see below), ``test_mode`` in the reset
 synchronizer, a scheduler write to the second table half that meets an engine
 fetch, and a TPC prefetch held back by the sweep's reads. The last cannot
@@ -419,9 +419,10 @@ Mutants
 The sign-off mutant run left eight survivors over the releases. Four are
 caught by a stronger run, and four could not be seen at any port. The draw
 follows the text of the RTL, so a number can move when lines move. On the
-RTL of release 1.6, as on release 1.5's, it catches 28 of 30 mutants over
-all modules (one more is proved equivalent) and 19 of 20 in control logic,
-and its survivors are 11, 26 and 100, the table's 11, 25 and 103. Mutant 19 is caught by phase_early
+RTL of release 1.7, as on releases 1.6 and 1.5, it catches 28 of 30
+mutants over all modules (one more is proved equivalent) and 19 of 20 in
+control logic, and its survivors are 11, 26 and 100, the table's 11, 25 and
+103 (run 034). Mutant 19 is caught by phase_early
 there, because the engine's group number also selects the group's restart
 flags.
 

@@ -657,3 +657,73 @@ clocks before the clock tree. A dash means the stage was not reached.
      - 0 (DRC deck)
      - 1,079,053 (68.9%)
      - 032_release.rst
+   * - 033
+     - b3772eb
+     - release 1.7's first RTL mend (detections in flight) in the
+       project's checkout: the three revisions from synthesis to their
+       views, stopped in sign-off when the code-state fault (X2) was found;
+       flow's own report after the routed repair, base
+     - +0.11
+     - 0
+     - +0.03
+     - 0
+     - 0 (router)
+     - \-
+     - 034_release.rst
+   * - 034 base
+     - 0ee075f
+     - release 1.7 in the project's checkout: detections in flight and
+       code-state marks taken back at a move; built from synthesis,
+       SIGNOFF PASS; three port-register cells past the spare lane reach
+     - +0.037
+     - 0
+     - +0.045
+     - 0
+     - 0 (DRC deck)
+     - 1,087,345 (57.2%)
+     - 034_release.rst
+   * - 034 narrow, first
+     - 0ee075f
+     - the same on the narrow revision; 88 spare islands against the
+       base's 87, so sign-off's frozen check failed on spare_087's flops
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - 034_release.rst
+   * - 034 narrow, second
+     - ddb37a6
+     - the narrow revision again from its spare islands, no more than the
+       base's; sign-off's clock check failed on one register's clock-pin
+       slew, 154.15 ps at typical; flow's own report after the routed repair
+     - +0.09
+     - 0
+     - +0.05
+     - 0
+     - 0 (router)
+     - \-
+     - 034_release.rst
+   * - 034 narrow
+     - 671d4b2
+     - the narrow revision again from its routed repair, the register's
+       clock pin on a buffer of its own; SIGNOFF PASS
+     - +0.091
+     - 0
+     - +0.047
+     - 0
+     - 0 (DRC deck)
+     - 1,086,871 (59.6%)
+     - 034_release.rst
+   * - 034 compact
+     - 0ee075f
+     - the same on the compact revision; SIGNOFF PASS, 0.642 ns of skew
+       over every sink in the own clock report
+     - +0.144
+     - 0
+     - +0.037
+     - 0
+     - 0 (DRC deck)
+     - 1,069,215 (68.6%)
+     - 034_release.rst

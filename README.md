@@ -14,43 +14,51 @@ sectors' blocks in less area.
 
 ![routed compact cpc_rx](runs/cpc_rx_compact_routed.png)
 
-*The routed and filled GDS of release 1.6's compact revision in run 032
+*The routed and filled GDS of release 1.7's compact revision in run 034
 (flow/gds_png.py on build/cpc_rx_compact/6_final.gds, as `make REV=compact
 picture` runs it): window RAMs in rows on the south and north edges, the
 engines and the window writer between them, table RAMs in the east column
 with their units in the channels. runs/cpc_rx_routed.png and
-runs/cpc_rx_narrow_routed.png show the base and narrow revisions of run 032,
+runs/cpc_rx_narrow_routed.png show the base and narrow revisions of run 034,
 runs/cpc_rx_compact_placed.png release 1.4's placed cells by unit and
 runs/cpc_rx_compact_congestion.png its congestion map at global route,
 runs/cpc_rx_spares.png release 1.1's spare-cell islands, runs/cpc_rx_grid.png
 the supply straps, Metal5 in blue and TopMetal1 in red, and
 runs/cpc_rx_eco_tpc_hold.png release 1.2's change in metal.*
 
-**This is release 1.6: commit d27c6e8, run 032.** Release 1.6 restarts
-every group's slot sums and clears every detection at a realignment that
-moves the period counter, where release 1.5 let the sums of a slot of the
-old count run on into the new one (doc/design_review.rst, W1 and W2). The
-realign run has a case for each that fails on release 1.5's RTL and passes
-on this one (runs/032_release.rst). The routed repair's clock floor now
-delays early SRAM clock pins too, which took run 031's compact from 0.720
-to 0.678 ns of skew. Run 032 built the three revisions from synthesis in
-the project's checkout, to detailed routing at de561c4, where those stages'
-inputs are the same as at d27c6e8, and from the routed repair on with
-`RECORD=1 RELEASE=1 make signoff` at d27c6e8. It ended with **SIGNOFF
-PASS** for all three in the record runs and in the release runs held to
-that record (`--release`, 31 checks each and 16 of 16 recorded figures
-within bounds). Every target of the specification is met, the skew over
-every clock sink with the SRAM clock pins included. Release 1.5 (de1b718, run 031) is the
+**This is release 1.7: commit 671d4b2, run 034.** Release 1.7 takes back
+every detection of the old count at a realignment that moves the period
+counter, one still on its way to the scheduler included, and sweeps on in
+the new count a code state that the controller wrote in the period that the
+move cut short (doc/design_review.rst, X1 and X2). Release 1.6 kept both.
+The realign run has a case for each that fails on the RTL before the mend
+and passes on this one (runs/034_release.rst). Run 034 built the three
+revisions from synthesis in the project's checkout with `RECORD=1
+RELEASE=1 make signoff` at 0ee075f. Its narrow revision laid one spare
+island more than the base, which sign-off's frozen check failed, and then
+missed the clock-pin slew on one register. The flow now lays no more
+islands in a refit than in the base (ddb37a6) and buffers a register's
+clock pin past the largest clock driver (671d4b2), and the narrow revision
+was laid again from its spare islands. The base's and the compact's spare
+islands and routed repairs come out of the new scripts byte for byte as
+before, so their databases are what 671d4b2 builds. Each revision ended
+with **SIGNOFF PASS** in its record run. Base and compact also passed
+their release runs held to that record (`--release`, 31 checks each and 16
+of 16 recorded figures within bounds); the narrow's release run was not
+finished at this commit (runs/034_release.rst). Every target of the specification is met, the skew over
+every clock sink included. One target of the project's own is missed:
+three port-register cells of the base lie up to 179.4 um from a spare
+island against 175 um (What is open). Release 1.6 (d27c6e8, run 032) is the
 release before.
 
 | revision | die (um) | die area (um2) | setup | hold | insertion / skew | power | sign-off |
 |---|---|---|---|---|---|---|---|
-| base | 2580.48 x 1621.62 | 4,184,558 | +0.070 ns | +0.040 ns | 2.729 ns / 0.679 ns | 43.21 mW | PASS |
-| narrow | 2476.80 x 1621.62 | 4,016,428 | +0.066 ns | +0.041 ns | 2.534 ns / 0.539 ns | 43.15 mW | PASS |
-| compact | 2353.44 x 1474.20 | 3,469,441 | +0.113 ns | +0.039 ns | 2.721 ns / 0.565 ns | 38.95 mW | PASS |
+| base | 2580.48 x 1621.62 | 4,184,558 | +0.037 ns | +0.045 ns | 2.621 ns / 0.589 ns | 43.07 mW | PASS |
+| narrow | 2476.80 x 1621.62 | 4,016,428 | +0.091 ns | +0.047 ns | 2.606 ns / 0.587 ns | 43.72 mW | PASS |
+| compact | 2353.44 x 1474.20 | 3,469,441 | +0.144 ns | +0.037 ns | 2.743 ns / 0.642 ns | 38.70 mW | PASS |
 
 Setup is at the slow corner and hold at the fast one, from sign-off in run
-032. Insertion and skew are over every clk_core sink with the SRAM clock pins
+034. Insertion and skew are over every clk_core sink with the SRAM clock pins
 (`make clock-report`), and power is sign-off's on the workload at the typical
 corner.
 
@@ -59,6 +67,7 @@ Earlier releases stay buildable from their commits, each with its own
 
 | release | commit | run | record | what it is |
 |---|---|---|---|---|
+| 1.7 | 671d4b2 | 034 | runs/034_release.rst | detections in flight and code-state marks taken back at a move of the counter; refits lay no more spare islands than the base |
 | 1.6 | d27c6e8 | 032 | runs/032_release.rst | sums and detections restarted at a move of the counter; SRAM clock pins in the clock floor |
 | 1.5 | de1b718 | 031 | runs/027_release.rst | four functional faults mended, all three revisions |
 | 1.4 | af44cb0 | 026 | runs/023_compact.rst | the compact revision, base and narrow as release 1.3 |
@@ -69,60 +78,60 @@ Earlier releases stay buildable from their commits, each with its own
 
 ## Targets
 
-Figures are from run 032 (runs/032_release.rst) and its record in
+Figures are from run 034 (runs/034_release.rst) and its record in
 `runs/signoff.csv`. Slow is 1.08 V and 125 C with 5% OCV, fast 1.32 V and
 -40 C.
 
-### Release 1.6, function (run 032)
+### Release 1.7, function (run 034)
 
 | target | measured | verdict |
 |---|---|---|
-| the sums of a slot's own blocks across every realignment that moves the counter, with a bench case that fails before and passes after | the realign run's user 5 and user 12 fail on release 1.5's RTL and pass (runs/032_release.rst); also with 3 and 5 engines, in copies outside the repository | met |
+| every detection of the old count taken back at a move of the counter, one still on its way included, and the old count's state found elsewhere mended the same way, with a bench case that fails before and passes after | the realign run's user 45 fails on release 1.6's RTL, user 46 on b3772eb's, and both pass on 0ee075f (runs/034_release.rst); also with 3 and 5 engines, in copies outside the repository | met |
 | the eleven locked case folders and the locked testbench as they are | sign-off's lock check passes; the generator writes the eleven again byte for byte | met |
 | the bench on the RTL and on the final netlists | bench and gatesim pass in every revision (12 runs; 32 fingers per engine, 16 users, TPC latency 12 cycles) | met |
-| equivalence of each final netlist to the RTL | sign-off's RTL check passes in every revision: 116 of 116 outputs, 8,876 of 8,881 registers' next states and every register's clock and reset proved; the other five, bits of u_chan_est.z_sum, matched in 64 random runs of 20,000 cycles and are not proved | met |
+| equivalence of each final netlist to the RTL | sign-off's RTL check passes in every revision; 13 of its 29,862 compare points, bits of u_chan_est.z_sum, rest on 20,000 random cycles and are not proved | met |
 | coverage and mutants | 99.7% of lines, 98.5% of branches; 28 of 30 and 19 of 20 mutants caught, survivors argued in doc/verification.rst | met |
-| own checks: scan shift through the eight chains, four-state runs on both netlists (running clocks, stopped clocks, bypassed synchronizers), size report, spare check, each with its planted fault | 20 of 20 in each revision in run 032 (`make own-checks`, run by `make signoff`): scan shift, the six four-state runs, the size report (34,350 logic cells against the plan's 36,000) and the spare check pass, and each of their planted faults fails | met |
+| own checks: scan shift through the eight chains, four-state runs on both netlists (running clocks, stopped clocks, bypassed synchronizers), size report, spare check, each with its planted fault | 20 of 20 in each revision in run 034 (`make own-checks`): scan shift, the six four-state runs, the size report (34,375 logic cells against the plan's 36,000) and the spare check pass, each of their planted faults fails; the spare check passes on the base with three cells waived (What is open) | met, with the waiver |
 
-### Base revision (run 032)
+### Base revision (run 034)
 
 | target (specification) | measured | verdict |
 |---|---|---|
-| core clock 122.88 MHz (8.138 ns), setup at slow with 0.25 ns uncertainty | +0.070 ns (func, slow, est_ready into u_chan_est.est_data[27]); typical +1.75, fast +2.68; shift +3.87 | met |
-| hold at every corner, 0.05 ns uncertainty | +0.040 ns (fast), +0.102 (typical), +0.161 (slow) | met |
-| insertion <= 3.0 ns, skew <= 0.7 ns from the SW corner pin | 2.729 ns and 0.679 ns over every clk_core sink with the SRAM clock pins (`make clock-report`); 0.647 ns over the registers (sign-off) | met |
-| clock-pin slew <= 150 ps at typical | 136.1 ps | met |
-| port budgets | port registers within 0.374 ns of the mean, against 0.5 | met |
-| static IR drop 3% per rail | 0.19% (2.32 mV) | met |
+| core clock 122.88 MHz (8.138 ns), setup at slow with 0.25 ns uncertainty | +0.037 ns (func, slow, ctl_valid into the enable of u_ctl_decode.u_word_gate_3); typical +1.68, fast +2.63; shift +3.43 | met |
+| hold at every corner, 0.05 ns uncertainty | +0.045 ns (fast), +0.096 (typical), +0.183 (slow) | met |
+| insertion <= 3.0 ns, skew <= 0.7 ns from the SW corner pin | 2.621 ns and 0.589 ns over every clk_core sink with the SRAM clock pins (`make clock-report`); 0.560 ns over the registers (sign-off) | met |
+| clock-pin slew <= 150 ps at typical | 70.0 ps | met |
+| port budgets | port registers within 0.366 ns of the mean, against 0.5 | met |
+| static IR drop 3% per rail | 0.20% (2.37 mV) | met |
 | DRC, LVS, antennas, electrical limits | all pass | met |
-| logic cells under the locked ceiling of 64,000 | 34,350 logic cells, 8,799 flops, 55,910 placed cells | met |
-| power on the workload, at most 49.9 mW at typical | 43.21 mW (clock 18.62, sequential 13.87, combinational 3.40, macros 7.32) | met |
-| scan: eight chains, every chain flushing | 55 + 1,250 + 1,249 x 6 flops, 8,799 of 8,799 on the chains, every chain flushes (own scan-shift check in each revision) | met |
+| logic cells under the locked ceiling of 64,000 | 34,375 logic cells, 8,803 flops, 55,812 placed cells | met |
+| power on the workload, at most 49.9 mW at typical | 43.07 mW (clock 18.50, sequential 13.88, combinational 3.36, macros 7.32) | met |
+| scan: eight chains, every chain flushing | 55 + 1,250 x 5 + 1,249 x 2 flops, 8,803 of 8,803 on the chains, every chain flushes (own scan-shift check in each revision) | met |
 
-### Narrow revision (run 032)
+### Narrow revision (run 034)
 
 | target | measured | verdict |
 |---|---|---|
 | die area at most 24/25 of the base, pins as the base's | 2476.80 x 1621.62 um, 4,016,428 um2; `make REV=narrow compare-pins` passes | met |
-| setup at slow, 0.25 ns uncertainty | +0.066 ns (func, u_chan_est.r_finger[2] into new_i[7]); typical +1.72, fast +2.64; shift +3.69 | met |
-| hold at every corner | +0.041 ns (fast), +0.098 (typical), +0.131 (slow) | met |
-| insertion <= 3.0 ns, skew <= 0.7 ns | 2.534 ns and 0.539 ns over every sink (`make REV=narrow clock-report`), 0.513 ns over the registers (sign-off) | met |
-| port budgets | port registers within 0.230 ns of the mean, against 0.5 | met |
-| clock-pin slew, IR drop, DRC, LVS, antennas, electrical | 92.3 ps; 0.10% (1.21 mV); all pass | met |
-| power on the workload | 43.15 mW | met |
+| setup at slow, 0.25 ns uncertainty | +0.091 ns (func, u_window_writer.phase[7] into the enable of engine 2's result gate); typical +1.74, fast +2.64; shift +4.30 | met |
+| hold at every corner | +0.047 ns (fast), +0.057 (typical), +0.054 (slow) | met |
+| insertion <= 3.0 ns, skew <= 0.7 ns | 2.606 ns and 0.587 ns over every sink (`make REV=narrow clock-report`), 0.537 ns over the registers (sign-off) | met |
+| port budgets | port registers within 0.278 ns of the mean, against 0.5 | met |
+| clock-pin slew, IR drop, DRC, LVS, antennas, electrical | 98.2 ps; 0.14% (1.63 mV); all pass | met |
+| power on the workload | 43.72 mW | met |
 
-### Compact revision (run 032)
+### Compact revision (run 034)
 
 | target | measured | verdict |
 |---|---|---|
 | die area at most 3,470,000 um2, between 1.5:1 and 1.7:1 | 2353.44 x 1474.20 um, 3,469,441 um2, 1.60:1 | met |
-| setup at slow in func and shift, aim +0.05 ns | +0.113 ns (func, engine 1's window RAM read into capture[29]); typical +1.77, fast +2.68; shift +4.28 | met |
-| hold at every corner | +0.039 ns (fast), +0.100 (typical), +0.106 (slow) | met |
-| insertion <= 3.0 ns, skew <= 0.7 ns | 2.721 ns and 0.565 ns over every sink with the SRAM clock pins (`make REV=compact clock-report`), SRAM clock pins from 2.167 to 2.645 ns; 0.538 ns over the registers (sign-off) | met |
-| clock-pin slew <= 150 ps at typical, port budgets | 127.6 ps; port registers within 0.297 ns of the mean | met |
-| static IR drop, DRC, LVS, antennas, electrical, frozen logic and pin order | 0.13% (1.61 mV); all pass | met |
-| power_mw at most 49.9; aim at or below the base's | 38.95 mW against the base's 43.21 mW (clock 14.26 against 18.62) | met |
-| routed utilization, wire and vias | 68.9% routed (base 57.3%); 3,715,904 um and 378,653 vias (base 3,479,909 um and 367,292) | given |
+| setup at slow in func and shift, aim +0.05 ns | +0.144 ns (func, engine 2's window RAM read into capture[31]); typical +1.82, fast +2.70; shift +4.25 | met |
+| hold at every corner | +0.037 ns (fast), +0.083 (typical), +0.126 (slow) | met |
+| insertion <= 3.0 ns, skew <= 0.7 ns | 2.743 ns and 0.642 ns over every sink with the SRAM clock pins (`make REV=compact clock-report`), SRAM clock pins from 2.114 to 2.459 ns; 0.612 ns over the registers (sign-off) | met |
+| clock-pin slew <= 150 ps at typical, port budgets | 111.6 ps; port registers within 0.322 ns of the mean | met |
+| static IR drop, DRC, LVS, antennas, electrical, frozen logic and pin order | 0.08% (0.99 mV); all pass | met |
+| power_mw at most 49.9; aim at or below the base's | 38.70 mW against the base's 43.07 mW (clock 13.97 against 18.50) | met |
+| routed utilization, wire and vias | 68.6% routed (base 57.2%); 3,704,096 um and 378,652 vias (base 3,475,335 um and 367,085) | given |
 
 ## RTL freeze and outlines
 
@@ -132,8 +141,9 @@ tpc_hold change came in as a patch on release 1.1 and is now in rtl/
 (ca94cf5), release 1.3's clock gates follow the power breakdown of run
 020 (2f75e9c, f6bcc0a), release 1.5 mends four faults found at the
 ports (9c85a1a, b6daefc, 5ff8cee, d06cdbf; doc/design_review.rst, V1 to
-V9), and release 1.6 the sums and detections across a move of the period
-counter (de561c4; W1 and W2). Release 1.2's metal-change scripts, its RTL patch and its two sign-off
+V9), release 1.6 the sums and detections across a move of the period
+counter (de561c4; W1 and W2), and release 1.7 the detections in flight and
+the code-state marks at such a move (b3772eb, 0ee075f; X1 and X2). Release 1.2's metal-change scripts, its RTL patch and its two sign-off
 configurations stay in eco/release_1.2/, outside the build and CI, as they
 were at ee2437e, where they run: `make signoff` at that commit builds
 release 1.2 with them. The base outline is the one frozen at release
@@ -150,9 +160,19 @@ again in its own outline.
 
 ## What is open
 
-signoff/pending is empty: the three sign-off runs of run 032 pass every
-check, every target of the specification is met, and the own checks pass
-20 of 20 in each revision. No item is open.
+signoff/pending is empty: the three sign-off runs of run 034 pass every
+check, and every target of the specification is met. One target of the
+project's own is open:
+
+- The base's spare reach. Run 034's base placed three cells of the
+  estimate bus's port registers in the east lane, at the joint of
+  u_history_1 and u_table_0, up to 179.4 um from the nearest spare island
+  against the lane's 175 um (u_chan_est.est_data[91] 179.3 um, _27525_
+  176.5 um and _28408_ 175.5 um on the final database). They are waived by
+  name in flow/settings/spare_waivers.tcl, each held to its own distance,
+  so the CI floorplan check and the own spare check pass and print them.
+  Laying the islands again would take the three revisions through
+  placement and sign-off once more. Narrow and compact have no such cell.
 
 These are the known weaknesses:
 
@@ -194,16 +214,26 @@ These are the known weaknesses:
   keep-outs, not the cell count, sets the number of islands (doc/plan.rst,
   Spare cells and Compact revision).
 - Three mutants survive (11, 26 and 100 of the draw on the RTL of release
-  1.6, as on release 1.5's) and are argued unobservable in
+  1.7, as on releases 1.6 and 1.5) and are argued unobservable in
   doc/verification.rst.
+- No bench run moves the period counter while a walk of decisions is busy
+  or twice within a period. The clear of detections waits for a busy walk,
+  and dropping that wait passes every run, since no walk lasts to the end of
+  a period. A code-state row holds the parity of its count, so two moves
+  between a controller write and its sweep would keep the write's mark.
+- The model takes a period's decisions and sweep at once, so it raises a
+  realignment between its decision point and the design's first decision
+  (phases 1100 to 1104) and one in the sweep's span (1116 to 1505), and no
+  run covers them (doc/verification.rst).
 - The clock skew over every sink is held inside 0.7 ns by the routed
   repair's clock floor, which delays the earliest register and SRAM clock
-  pins toward the latest (flow/clock_floor.tcl), and the base reads 0.679
-  ns, 21 ps inside the limit. An SRAM pin's buffer is placed on the pin and
-  the legalizer moves it to the nearest free site, which on run 031's
-  compact lay 79 um away in rows 60 to 88% full, so the pin came 0.03 ns
-  later than the floor had estimated. In run 032 no SRAM pin came under the
-  floor.
+  pins toward the latest (flow/clock_floor.tcl). In run 034 the trees came
+  out inside the limit without it (0.589, 0.587 and 0.642 ns), and the floor
+  placed no buffer. An SRAM pin's buffer is placed on the pin and the
+  legalizer moves it to the nearest free site, which on run 031's compact
+  lay 79 um away in rows 60 to 88% full, so the pin came 0.03 ns later than
+  the floor had estimated. The SRAM-pin delay has been seen working only on
+  copies of run 031's databases.
 - The narrow's tree stage moves tree buffers that stand across a RAM from
   all their loads (flow/tree_place.tcl); base and compact keep the tree
   builder's places. A buffer with loads in more than one gap of the east RAM
@@ -215,10 +245,11 @@ These are the known weaknesses:
   three nets, each with two buffers in series).
 - The twelve bench runs take about 50 s together, over the 40 s above which
   sign-off notes that gate simulation and mutants get slow.
-- Hold ends at +0.040 ns (base), +0.041 ns (narrow) and +0.039 ns
+- Hold ends at +0.045 ns (base), +0.047 ns (narrow) and +0.037 ns
   (compact) at the fast corner; the routed repair aims at +0.04 ns, and the
-  reroute of its changed nets takes part of that back. The base's
-  clock-pin slew is 136.1 ps at the typical corner against 150.
+  reroute of its changed nets takes part of that back. The base's setup
+  ends at +0.037 ns, on ctl_valid into the enable of a word gate in
+  u_ctl_decode.
 - A status request holds ctl_ready low until its word has left the
   estimate queue. doc/interface.rst bounds that at 106 cycles within the
   hold-off allowance, from the specification's eight cycles to queue the
