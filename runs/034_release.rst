@@ -187,15 +187,13 @@ The worst setup paths are ctl_valid into the enable of
 u_ctl_decode.u_word_gate_3 (base), u_window_writer.phase[7] into the enable of engine 2's result gate (narrow) and engine 2's window RAM
 read into capture[31] (compact).
 
-The release runs of base and compact, held to the record that their record
-runs wrote into runs/signoff.csv, pass as well, with 16 of 16 recorded
-figures within their bounds in each::
+The release runs, held to the record that the record runs wrote into
+runs/signoff.csv, pass as well, with 16 of 16 recorded figures within their
+bounds in each revision::
 
   SIGNOFF PASS cpc_rx: 31 passed; not applicable: frozen, rebuilt, levels
+  SIGNOFF PASS cpc_rx_narrow: 31 passed; not applicable: rebuilt, levels, faults
   SIGNOFF PASS cpc_rx_compact: 31 passed; not applicable: rebuilt, levels, faults
-
-The narrow's release run was started after its record run and was not
-finished at this commit.
 
 The worst paths and power breakdowns are kept as runs/worst_paths_034_*.txt
 and runs/power_034_*.csv (written by flow/worst_paths.tcl and

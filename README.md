@@ -42,10 +42,9 @@ clock pin past the largest clock driver (671d4b2), and the narrow revision
 was laid again from its spare islands. The base's and the compact's spare
 islands and routed repairs come out of the new scripts byte for byte as
 before, so their databases are what 671d4b2 builds. Each revision ended
-with **SIGNOFF PASS** in its record run. Base and compact also passed
-their release runs held to that record (`--release`, 31 checks each and 16
-of 16 recorded figures within bounds); the narrow's release run was not
-finished at this commit (runs/034_release.rst). Every target of the specification is met, the skew over
+with **SIGNOFF PASS** in its record run and in its release run held to
+that record (`--release`, 31 checks each and 16 of 16 recorded figures
+within bounds). Every target of the specification is met, the skew over
 every clock sink included. One target of the project's own is missed:
 three port-register cells of the base lie up to 179.4 um from a spare
 island against 175 um (What is open). Release 1.6 (d27c6e8, run 032) is the
