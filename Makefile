@@ -96,7 +96,7 @@ endif
 # Spare-cell islands, legalized with the logic in the next stage. A refit
 # revision lays at most as many as the base.
 SPARES_BASE := $(if $(filter $(REFITS),$(REV)),build/$(TOP)/4_2_spares.odb)
-SPARES_INPUTS := $(BUILD)/4_1_global_place.odb $(PLATFORM) flow/spares.py flow/flow_settings.py flow/netlist_query.py \
+SPARES_INPUTS := $(BUILD)/4_1_global_place.odb $(PLATFORM) flow/spares.py flow/spare_check.py flow/flow_settings.py flow/netlist_query.py \
   flow/settings/floorplan.tcl flow/settings/place.tcl flow/settings/spares.tcl $(SPARES_BASE)
 $(BUILD)/4_2_spares.stamp: $(BUILD)/4_1_global_place.odb $(SPARES_BASE) FORCE
 	$(call stamp,$(SPARES_INPUTS))

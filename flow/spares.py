@@ -11,6 +11,7 @@ from openroad import Design, Tech
 sys.path.insert(0, os.path.dirname(__file__))
 from flow_settings import Settings
 from netlist_query import clock_source
+from spare_check import spare_name
 
 tech = Tech()
 design = Design(tech)
@@ -48,8 +49,8 @@ island_limit = None
 if os.environ.get("BASE_SPARES_DB"):
     base_db = odb.dbDatabase.create()
     odb.read_db(base_db, os.environ["BASE_SPARES_DB"])
-    island_limit = len({inst.getName()[:9] for inst in base_db.getChip().getBlock().getInsts()
-                        if inst.getName().startswith("spare_")})
+    island_limit = len({inst.getName().split("_")[1] for inst in base_db.getChip().getBlock().getInsts()
+                        if spare_name(inst.getName())})
     if island_limit == 0:
         sys.exit("spares: the base database holds no spare islands")
 
@@ -298,11 +299,14 @@ for _ in range(len(cells)):
     owner, distance = nearest(islands)
     served = numpy.bincount(owner, minlength=len(islands))
     heavy = int(numpy.argmax(served))
-    if served[heavy] <= served_limit or len(islands) == island_limit:
+    if served[heavy] <= served_limit or (island_limit is not None and len(islands) >= island_limit):
         break
     mine = numpy.nonzero(owner == heavy)[0]
     far = mine[int(numpy.argmax(distance[mine]))]
     islands.append(free_bin(*cells[far], islands))
+# The cover after a move can add islands too
+if island_limit is not None and len(islands) > island_limit:
+    sys.exit(f"spares: {len(islands)} islands laid, the base has {island_limit}")
 print(f"spares: {covering} islands cover the logic cells, {len(islands)} once each serves "
       f"{served_limit} cells at most" + (f" or the base's {island_limit} are laid" if island_limit else ""))
 
