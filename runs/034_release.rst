@@ -150,8 +150,14 @@ In run 033's base, with the first mend alone, flow/spares.py reported its
 farthest cell at 167.3 um. Moving them means laying the islands or the placement again, which
 takes the three revisions through sign-off once more, so the three cells
 are waived by name in flow/settings/spare_waivers.tcl, each held to its own
-distance, and the miss is open in the README (2e35270). Narrow and compact
-have no cell past their limits.
+distance, and the miss is open in the README (2e35270) and in
+signoff/pending under base_spare_reach, a row added after the release runs.
+Narrow and compact have no cell past their limits.
+
+After the release, a5e2e37 made flow/spares.py stop at the base's island
+count even when a cover adds islands past it, and read the base's island
+numbers through spare_check's naming. The three revisions' 4_2_spares.odb
+come out of it byte for byte as in run 034.
 
 Sign-off (run 034)
 ------------------

@@ -159,9 +159,10 @@ again in its own outline.
 
 ## What is open
 
-signoff/pending is empty: the three sign-off runs of run 034 pass every
-check, and every target of the specification is met. One target of the
-project's own is open:
+The three sign-off runs of run 034 pass every check, and every target of
+the specification is met. One target of the project's own is open, and it
+stands in signoff/pending under the own key base_spare_reach. The row was
+added after run 034's release runs, which ran with signoff/pending empty.
 
 - The base's spare reach. Run 034's base placed three cells of the
   estimate bus's port registers in the east lane, at the joint of
