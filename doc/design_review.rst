@@ -896,7 +896,7 @@ the mend of W1 through the decision that follows a move.
        and each engine restarts the slot sums of every group at the group's
        first fetch after it, which the window refill keeps from giving
        results. Stated in doc/interface.rst, Path table and tracking.
-     - realign run (user 5 carries S 20,040 out of block 22 and must not be
+     - realign run (user 5 carries S 20,056 out of block 22 and must not be
        detected on blocks 20 to 31 of its new slot; an RTL without the
        engine half gives TPC word 05ef for 05ed)
    * - W2
@@ -968,4 +968,4 @@ behind found X2 in the code-state store.
        into the row with the mark, and the sweep takes the mark only in
        that count. Stated in doc/interface.rst, Controller link.
      - realign run (user 46, written for block 542 just before the second
-       move, must give results; b3772eb drops its 17 words)
+       move, must give results; b3772eb fails at its first word)

@@ -48,7 +48,10 @@ that meets it. The checked cases are listed below.
   it enters, or between a leave and an entry in the same cycle.
 * A core reset close to a dump or a queue entry, a radio reset or a
   realignment close to an engine's block start, and a frame word whose radio
-  edge is within 1/16 of a period of a core edge.
+  edge is within 1/16 of a period of a core edge. A run may instead take the
+  design's TPC latency (``tpc_latency``), and then a TPC command that left
+  before the reset is kept and one still in flight is lost. Only the realign
+  run does so, for its closing core reset 13 cycles after a dump (below).
 * A packet other than a status request, or one planned for an exact edge,
   that a status request holds back, a status request that would wait more
   than 240 cycles for ``ctl_ready``, and a status word whose contents differ
@@ -206,7 +209,7 @@ realign     eight users of one slot phase burst one slot in four; a drift    R16
             wait until the new counter reaches their blocks, and every user
             is bit-exact again in its next burst, 90 periods later (the
             generator stops if any user needs more than 606 periods); user
-            5 carries a strong S of 20,040 out of block 22 of its slot into
+            5 carries a strong S of 20,056 out of block 22 of its slot into
             block 14 of another, gives noise results in blocks 20 to 31
             there and must not be detected; user 12, detected at block 31
             and moved from block 34 to block 26, must not be continued at
@@ -218,7 +221,11 @@ realign     eight users of one slot phase burst one slot in four; a drift    R16
             block 36 in the new count, where its pattern says no burst;
             user 46, written just before the second move for block 542, the
             block before the new count's first sweep target, must be swept
-            on and give results
+            on and give results; last, user 60's first slot is detected and
+            its tracker update rejects two moves past the ends of the span,
+            a core reset falls 13 cycles after the dump of finger 7 of its
+            block 31, and the status word after the memory clear must count
+            no rejected delay
 =========== ================================================================ ==========
 
 Every run also ends with a status request, so the counters and the block
@@ -291,6 +298,12 @@ overload    197,160  5,930    16 tpc_latency_cycles 12
 resets      630,084  3,003     8 tpc_latency_cycles 12
 realign     477,063  5,945    15 tpc_latency_cycles 12
 =========== ======= ====== ===== ============================================
+
+The realign run has since gained its closing core reset (Rejected delays at
+a core reset, below). In sign-off's bench check on the unchanged RTL it runs
+543,337 cycles and checks 6,345 estimate words, 5 status words and 17 TPC
+words, with tpc_latency_cycles 12, and passes; the twelve runs took 44 s
+together there.
 
 Every estimate, status and TPC word matches the model, and no deviation from
 the interface specification has been seen. The checks were each seen to fail
@@ -384,7 +397,8 @@ the window write register, stuck at 0                               workload
 
 The realign run was also tried with ENGINES = 3 and 5, in copies outside the
 repository with the constant changed in the package, the model and the
-testbench and the cases written again (on 0ee075f). It fails on release
+testbench and the cases written again (on 0ee075f, before the run gained its
+closing core reset, below). It fails on release
 1.6's RTL, at user 45's slot 0, and passes on this one in both. With 5
 engines the other eleven runs pass too. With 3 the holdoff generator stops,
 because its refused counts assume 16 groups, so holdoff was not judged
@@ -396,6 +410,52 @@ registers, which are read only in the step after they load. Those gates have
 no stuck-at-1 fault. The window write register's held word comes from the
 radio domain, and sign-off's crossings check judges its gate as the
 qualifier on both final databases.
+
+Rejected delays at a core reset
+-------------------------------
+
+burst_track adds a tracker update's rejected delays to the rejected counter
+from a register of their own (``moves_rejected``), loaded at the edge that
+writes the update back to the path table and added at the next. A core reset
+in that one cycle must clear the register along with the counter, and only
+a status word after the reset can show that it did not. In the design the
+write-back edge is the 13th after the dump of finger 7 of block 31, and the
+TPC command leaves 12 cycles after the dump, within the specification's 16.
+The realign run ends with that case. User 60's first slot is detected, and
+its tracker update rejects the moves of the paths reported at 1 and 510
+(step 2 in a first slot). The core reset falls a quarter cycle after the
+write-back edge. The model takes the design's TPC latency for this reset
+(``tpc_latency`` of the run), so the slot's TPC command is expected, and the
+status word after the memory clear must count no rejected delay. Both
+cycle counts are the design's: the write-back edge was read from a display
+in a copy of the RTL, and the latency is the bench's figure
+``tpc_latency_cycles``. Should the design write back at another edge, the
+reset misses the cycle and the fault below stops failing, which fails
+sign-off's faults check. The generator stops when user 60's slot gives other
+than two rejected delays, as it did with the paths transmitted at 2 and 509.
+
+=================================================================== ==========
+fault                                                               run fails
+=================================================================== ==========
+the rejected delays on their way to the counter keep their value    realign
+through a core reset (``moves_rejected_not_reset``)
+=================================================================== ==========
+
+With the fault in a copy of the RTL the realign run fails at its last status
+word (``ERROR cycle 542539: status word 4: got 800000000000200000000000
+expected 800000000000000000000000``, two rejected delays), and the other
+eleven runs pass. signoff/cpc_rx.toml lists it as a [[fault]] that must fail
+the bench.
+
+The closing case lengthened the realign run from 477,063 to 543,337 cycles.
+The noise of the samples it had before is drawn as before, and user 60's
+TPC bits come from a generator of their own. Its first 29,057 samples and
+5,935 estimate words are byte for byte those of release 1.7's run, and
+every controller word, path report, reset, status word and TPC word of that
+run is still in it. The added ones are user 60's case and one later TPC word
+of user 46. Later estimate words of user 46 change with user 60's signal on
+the same antennas. Release 1.6's RTL still fails the run at user 45's slot 0
+(cycle 452,564) and b3772eb's at user 46's first word (cycle 478,164).
 
 The realign generator stops with an error when a user has no results after
 the realignment, as it did with a model whose sweep steps every state on by

@@ -412,12 +412,24 @@ class Model:
                 self.flag("%s at cycle %d is near an engine block start" % (why, cycle))
 
     def kill_outputs(self, cycle):
-        """A core reset loses every word still queued and every result in flight."""
+        """A core reset loses every word still queued and every result in flight.
+        The specification gives a TPC command up to 16 cycles after its dump,
+        so a reset soon after a dump is left open, unless the run takes the
+        design's latency (scenario attribute tpc_latency): then a command that
+        left before the reset's edge is kept, and one still in flight is lost."""
         self.kill_cycles.append(cycle)
+        latency = getattr(self.sc, "tpc_latency", None)
+        kept = []
         for t in self.tpc:
-            if cycle - 20 <= t["dump"] <= cycle:
+            if t["dump"] < cycle - 20:
+                kept.append(t)
+            elif t["dump"] > cycle:
+                continue
+            elif latency is None or t["dump"] + latency == cycle:
                 self.flag("core reset at %d next to a TPC command" % cycle)
-        self.tpc = [t for t in self.tpc if t["dump"] < cycle - 20]
+            elif t["dump"] + latency < cycle:
+                kept.append(t)
+        self.tpc = kept
 
     # core side: word capture, arming, slip
 

@@ -47,6 +47,9 @@ class Run:
         self.drift = drift or []
         self.m0 = m0
         self.nsamples = (edges - m0) // 4 - 4
+        # The noise of the first noise_samples samples is drawn on its own, so
+        # that a run lengthened at its end keeps the noise it had before
+        self.noise_samples = None
         self.sync = np.zeros(self.nsamples, bool)
         self.signal = np.zeros((2, self.nsamples), complex)
         self.noise_sigma = 0.45
@@ -146,11 +149,12 @@ class Run:
 
     # signal
 
-    def transmit(self, seg_even, tn, code_number, chips, paths, amplitude=1.0, code_state=None):
+    def transmit(self, seg_even, tn, code_number, chips, paths, amplitude=1.0, code_state=None, rng=None):
         """Adds one user's DPCCH over segment chips [c0, c1) at its paths.
 
         paths: list of (delay in half-chips or a function of the chip, gain ant0, gain ant1).
         code_state: optional (block, code number) pairs switching the code from a block on.
+        rng: the generator of the TPC field's bits, the run's own by default.
         """
         c0, c1 = chips
         c = np.arange(c0, c1)
@@ -165,7 +169,7 @@ class Run:
         symbol = (i % 2560) // 256
         bits = np.array([(self.pilot[s] >> min(sym, 7)) & 1 for s, sym in zip(slot, symbol)])
         value = np.where(bits == 1, -1.0, 1.0)
-        tpc_bits = self.rng.choice([-1.0, 1.0], size=len(c))
+        tpc_bits = (self.rng if rng is None else rng).choice([-1.0, 1.0], size=len(c))
         value = np.where(symbol >= 8, tpc_bits, value)
         tx = 1j * value * code * amplitude
         for delay, g0, g1 in paths:
@@ -178,7 +182,12 @@ class Run:
                     np.add.at(self.signal[ant], idx[ok], weight * gain * tx[ok])
 
     def quantize(self):
-        noise = self.rng.normal(0, self.noise_sigma, (2, self.nsamples, 2))
+        if self.noise_samples is None:
+            noise = self.rng.normal(0, self.noise_sigma, (2, self.nsamples, 2))
+        else:
+            head = self.rng.normal(0, self.noise_sigma, (2, self.noise_samples, 2))
+            tail = self.rng.normal(0, self.noise_sigma, (2, self.nsamples - self.noise_samples, 2))
+            noise = np.concatenate((head, tail), axis=1)
         values = np.zeros((2, self.nsamples, 2), np.int64)
         for ant in range(2):
             values[ant, :, 0] = np.clip(np.round(self.signal[ant].real + noise[ant, :, 0]), -8, 7)
@@ -372,7 +381,7 @@ class Users:
                                      us["position"], us["code"], state_for(us["code"], k)) + 1
         return c
 
-    def transmit(self, blocks, only=None):
+    def transmit(self, blocks, only=None, rng=None):
         b0, b1 = blocks
         for us in self.list:
             if only is not None and us["user"] not in only:
@@ -381,7 +390,7 @@ class Users:
             if first >= b1:
                 continue
             self.run.transmit(self.even, us["tn"], us["code"], (64 * first, 64 * b1),
-                              us["paths"], us["amplitude"])
+                              us["paths"], us["amplitude"], rng=rng)
 
 
 # Runs
@@ -922,19 +931,38 @@ LATE_CAPTURE = 3
 FRESH_USER = 46
 FRESH_TN = 13
 LATE_PERIODS = 22
+REJECT_USER = 60
+REJECT_TN = 4
+# The design's TPC latency (the bench's figure tpc_latency_cycles) and the
+# cycle after the dump of finger 7 of block 31 at whose edge the design
+# writes a tracker update back to the path table, holding the update's
+# rejected delays for the counter until the next edge. Both are the
+# design's, measured on the RTL; the specification bounds the first by 16
+# and leaves the second to the design.
+DESIGN_TPC_LATENCY = 12
+DESIGN_TRACKER_WRITEBACK = 13
+REJECT_PERIODS = 56
 
 
 @register
 def gen_realign():
     # The run is built once without its second move, to find the dump that
-    # the move is placed after, and then again with it
+    # the move is placed after, then with it and without the closing core
+    # reset, to find the dump that the reset is placed after, and then whole
     probe = realign_run(None)
     probe.simulate()
     dumps = [t["dump"] for t in probe.model.tpc if t["user"] == LATE_USER]
     if len(dumps) != 2:
         raise SystemExit("realign: user %d has %d ends of pilot before the second move"
                          % (LATE_USER, len(dumps)))
-    return realign_run(dumps[-1] + LATE_CAPTURE)
+    late_capture = dumps[-1] + LATE_CAPTURE
+    probe = realign_run(late_capture)
+    probe.simulate()
+    dumps = [t["dump"] for t in probe.model.tpc if t["user"] == REJECT_USER]
+    if len(dumps) != 1:
+        raise SystemExit("realign: user %d has %d ends of pilot before the core reset"
+                         % (REJECT_USER, len(dumps)))
+    return realign_run(late_capture, dumps[0] + DESIGN_TRACKER_WRITEBACK)
 
 
 def realign_after_dump(run, target, drift_from, windows):
@@ -958,7 +986,7 @@ def realign_after_dump(run, target, drift_from, windows):
     raise ValueError("no realignment point at %d" % target)
 
 
-def realign_run(late_capture):
+def realign_run(late_capture, reject_reset=None):
     # Eight users of one slot phase burst one slot in four. Their first slot
     # runs at blocks 44 to 83 of the first alignment. A slip then realigns the
     # counter at period 88, which puts it 88 periods back, so the stored code
@@ -966,7 +994,10 @@ def realign_run(late_capture):
     end_p = 118
     realign_r = 88
     late_r = 121
-    run = Run("realign", 2600 + cm.PERIOD * (realign_r + late_r + LATE_PERIODS + 2), phase64=3, seed=25)
+    run = Run("realign", 2600 + cm.PERIOD * (realign_r + late_r + REJECT_PERIODS + 2), phase64=3, seed=25)
+    # The run before its closing core reset was LATE_PERIODS long after the
+    # second move, and its samples keep their noise
+    run.noise_samples = Run("", 2600 + cm.PERIOD * (realign_r + late_r + LATE_PERIODS + 2), phase64=3).nsamples
     even, a = start(run, detect=MAX_DETECT)
     numbers = [3, 9, 40, 77, 101, 150, 160, 191]
     tns = [1 + 10 * i for i in range(8)]
@@ -1055,11 +1086,38 @@ def realign_run(late_capture):
         run.end_cycle = period_cycle(a1, late_r + 3, 0)
         return run
     windows = [(first, 3200, 2)]
-    _, a2 = realign_after_dump(run, late_capture, period_cycle(a1, late_r - 4, 0), windows)
+    even2, a2 = realign_after_dump(run, late_capture, period_cycle(a1, late_r - 4, 0), windows)
     state = state_for(late_us["code"], user_block(0, 1))
     run.user_config(period_cycle(a2, 2, 200), LATE_USER, 1, 1, 255, 1, 0, late_us["code"], state)
     run.status_request(period_cycle(a2, LATE_PERIODS - 2, 600))
-    run.end_cycle = period_cycle(a2, LATE_PERIODS, 0)
+
+    # Rejected delays at a core reset. User 60 (tn 4) bursts from blocks 16
+    # to 55 of the second move's count, its paths reported at 126, 258, 1
+    # and 510 and transmitted at 127, 257, 0 and 511, with the tracking
+    # threshold at 12. That first slot is detected, and its tracker update
+    # moves paths 0 and 1 and rejects the moves of paths 2 and 3 past the
+    # ends of the span. The core reset falls in the cycle in which the
+    # design holds those two rejections for the counter, after the slot's
+    # TPC command has left, and the status word after the memory clear
+    # must count none of them.
+    rejecting = Users(run, a2, even2, [REJECT_USER], [REJECT_TN], seed=28, first_block=8,
+                      amplitude=1.6)
+    (reject_us,) = rejecting.list
+    g = [(0.9 * np.exp(1j * ph), 0.9 * np.exp(1j * (ph + 1.0))) for ph in (0.3, 1.5, 2.6, 4.0)]
+    reject_us["paths"] = [(127, *g[0]), (257, *g[1]), (0, *g[2]), (511, *g[3])]
+    for path, delay in enumerate((126, 258, 1, 510)):
+        run.report(period_cycle(a2, 3, 300) + 40 * path, REJECT_USER, path, delay)
+    run.param(period_cycle(a2, 3, 900), 3, 12)
+    rejecting.configure(11)
+    rejecting.transmit((0, reject_us["first_p"] + 36), rng=np.random.default_rng(28))
+    run.tpc_latency = DESIGN_TPC_LATENCY
+    run.reject_reset = reject_reset
+    if reject_reset is None:
+        run.end_cycle = period_cycle(a2, REJECT_PERIODS, 0)
+        return run
+    run.reset("core", reject_reset, 16, 32)
+    run.status_request(reject_reset + 32 + 400)
+    run.end_cycle = reject_reset + 32 + 1200
     run.realign_at = (a1, [us["user"] for us in group.list], restarted["user"], decided["user"], a2)
     run.fresh_block = fresh_block
     run.check = check_realign
@@ -1071,7 +1129,9 @@ def check_realign(run):
     slot that the move lands user 5 in is judged on its own blocks, and user
     12's decision after the move finds no detection. User 45's detection
     just before the second move continues it in no slot of the new count,
-    and user 46's state written before that move is swept on after it."""
+    user 46's state written before that move is swept on after it, and a
+    core reset just after user 60's tracker update leaves no rejected
+    delay counted."""
     m = run.model
     a1, users, restarted, decided, a2 = run.realign_at
     limit = a1 + cm.PERIOD * (cm.FRAME_BLOCKS + cm.WINDOW_LAG + 1)
@@ -1145,6 +1205,26 @@ def check_realign(run):
                          % (run.name, FRESH_USER, run.fresh_block))
     print("  user %3d written before the second move for block %d, %d results after it"
           % (FRESH_USER, run.fresh_block, len(fresh)))
+
+    # User 60's first slot is detected and its tracker update rejects two
+    # moves. The core reset comes DESIGN_TRACKER_WRITEBACK cycles after the
+    # dump, after the slot's TPC command, and the status word after the
+    # memory clear counts no rejected delay.
+    reset = run.reject_reset
+    ends = [t for t in m.tpc if t["user"] == REJECT_USER]
+    if len(ends) != 1 or ends[0]["word"] & 3 != 3 or reset - ends[0]["dump"] != DESIGN_TRACKER_WRITEBACK:
+        raise SystemExit("%s: user %d has no detected first slot %d cycles before the core reset"
+                         % (run.name, REJECT_USER, DESIGN_TRACKER_WRITEBACK))
+    dump = ends[0]["dump"]
+    rejected = [c for c, what in m.counter_events if what == "rejected" and dump <= c <= reset]
+    if len(rejected) != 2 or dump + DESIGN_TPC_LATENCY >= reset or dump > cut:
+        raise SystemExit("%s: user %d's slot gives %d rejected delays before the core reset"
+                         % (run.name, REJECT_USER, len(rejected)))
+    after = [(w, t) for w, t in zip(m.status, m.status_times) if t > reset]
+    if len(after) != 1 or after[0][1] > cut or (after[0][0] >> 44) & 0xFFFF != 0:
+        raise SystemExit("%s: no status word after the core reset with no rejected delay" % run.name)
+    print("  user %3d detected with %d rejected delays, core reset %d cycles after the dump, "
+          "status word %024x after it" % (REJECT_USER, len(rejected), reset - dump, after[0][0]))
 
 
 class ResetPlan:

@@ -87,3 +87,9 @@ fails = "bench"
 [[fault]]
 patch = "faults/window_write_gate_stuck_0.patch"
 fails = "bench"
+
+# The tracker's rejected delays on their way to the counter, reset lost:
+# the realign run's core reset in that cycle leaves them counted
+[[fault]]
+patch = "faults/moves_rejected_not_reset.patch"
+fails = "bench"

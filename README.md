@@ -86,6 +86,7 @@ Figures are from run 034 (runs/034_release.rst) and its record in
 | target | measured | verdict |
 |---|---|---|
 | every detection of the old count taken back at a move of the counter, one still on its way included, and the old count's state found elsewhere mended the same way, with a bench case that fails before and passes after | the realign run's user 45 fails on release 1.6's RTL, user 46 on b3772eb's, and both pass on 0ee075f (runs/034_release.rst); also with 3 and 5 engines, in copies outside the repository | met |
+| a test for each one-line fault filed against c724c24 (burst_track's rejected delays in flight to the counter, reset lost) | the realign run ends with a core reset in the cycle that holds user 60's two rejected delays; with the fault the run fails at its last status word (two rejected delays counted), on the RTL it passes; sign-off's faults check plants the fault in every run, CI's included (doc/verification.rst, Rejected delays at a core reset). RTL only: gatesim has not run the lengthened realign run | met on the RTL |
 | the eleven locked case folders and the locked testbench as they are | sign-off's lock check passes; the generator writes the eleven again byte for byte | met |
 | the bench on the RTL and on the final netlists | bench and gatesim pass in every revision (12 runs; 32 fingers per engine, 16 users, TPC latency 12 cycles) | met |
 | equivalence of each final netlist to the RTL | sign-off's RTL check passes in every revision; 13 of its 29,862 compare points, bits of u_chan_est.z_sum, rest on 20,000 random cycles and are not proved | met |
@@ -221,6 +222,14 @@ These are the known weaknesses:
   and dropping that wait passes every run, since no walk lasts to the end of
   a period. A code-state row holds the parity of its count, so two moves
   between a controller write and its sweep would keep the write's mark.
+- The realign run's closing core reset stands at the edge at which the
+  design writes a tracker update back, 13 cycles after the dump, and the
+  model takes the design's TPC latency of 12 cycles there, where the
+  specification allows up to 16. Both are the design's, read on the RTL.
+  If the design's timing moves, the reset misses the one cycle that shows
+  the fault moves_rejected_not_reset, sign-off's faults check fails on it,
+  and the case must be placed again. The gate-level runs (gatesim) have not
+  run the lengthened realign run.
 - The model takes a period's decisions and sweep at once, so it raises a
   realignment between its decision point and the design's first decision
   (phases 1100 to 1104) and one in the sweep's span (1116 to 1505), and no
@@ -278,7 +287,7 @@ SG13G2 kit in `$PDK_ROOT` with the OpenROAD flow platform files in
 
 | command | does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage, mutants and the 20 planted faults (tpc_hold and the clock gates); the flow through global placement and the spare islands with its checks, for the base and the compact revision; the floorplan check on a mirrored window RAM and on a removed spare island, each of which must fail, on both; `signoff --early` on the base's placed database |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage, mutants and the 21 planted faults (tpc_hold, the clock gates and the tracker's rejected delays at a core reset); the flow through global placement and the spare islands with its checks, for the base and the compact revision; the floorplan check on a mirrored window RAM and on a removed spare island, each of which must fail, on both; `signoff --early` on the base's placed database |
 | `make signoff` | the three revisions from synthesis to GDS and views, the whole `signoff run` of the three configurations in both modes at the slow, typical and fast corners, the clock script, worst paths, power breakdown, congestion map and the own checks of each (`flow/signoff.sh`; `RECORD=1` renews runs/signoff.csv, `RELEASE=1` applies the release bars) |
 | `make place cts grt route eco final` | the base flow stage by stage; each stage runs again only when its inputs' content changed; `REV=narrow` builds the narrow revision in build/cpc_rx_narrow and `REV=compact` the compact one in build/cpc_rx_compact, `THREADS=N` sets the thread count |
 | `make congestion-map` | the congestion map at global route: guide demand over the tracks that the layer adjustments and the macros leave (`6_grt_congestion.png`) |
@@ -301,7 +310,7 @@ SG13G2 kit in `$PDK_ROOT` with the OpenROAD flow platform files in
 A release run (`RECORD=1 RELEASE=1 make signoff`) needs about 40 GB free
 on the disk that holds /var/tmp besides its own build folder of about
 15 GB, because sign-off's faults check copies the project with the files
-it reads once for each of the 20 faults, eight at a time. Check that room
+it reads once for each of the 21 faults, eight at a time. Check that room
 with `df -h /var/tmp` before the run. Run 021's base lost 16 of its faults
 to a full disk. On the machine of record the release run takes about three
 hours at the default eight threads a flow.
