@@ -46,7 +46,7 @@ class Run:
         self.phase64 = phase64
         self.drift = drift or []
         self.m0 = m0
-        self.nsamples = (edges - m0) // 4 - 4
+        self.nsamples = Run.sample_count(cycles, m0)
         # The noise of the first noise_samples samples is drawn on its own, so
         # that a run lengthened at its end keeps the noise it had before
         self.noise_samples = None
@@ -64,6 +64,11 @@ class Run:
         self.ctl_busy = []
         self.next_srch = 0
         self.strict = []
+
+    @staticmethod
+    def sample_count(cycles, m0=8):
+        """Samples of a run of `cycles` core cycles whose first sample is radio edge m0."""
+        return (cycles // 4 + 64 - m0) // 4 - 4
 
     # timing helpers
 
@@ -644,6 +649,11 @@ def check_holdoff(run):
     print("  user %3d block 0 once, from group 5, none refused after block %d" % (user, decision))
 
 
+# Antenna gains of the four paths of a user that the tracker moves, and
+# pushes past the ends of the span, in the track and realign runs
+EDGE_GAINS = [(0.9 * np.exp(1j * ph), 0.9 * np.exp(1j * (ph + 1.0))) for ph in (0.3, 1.5, 2.6, 4.0)]
+
+
 @register
 def gen_track():
     end_p = 127
@@ -655,7 +665,7 @@ def gen_track():
     group.list[1]["burst"] = 1
     group.list[1]["position"] = 1
     us = group.list[0]
-    g = [(0.9 * np.exp(1j * ph), 0.9 * np.exp(1j * (ph + 1.0))) for ph in (0.3, 1.5, 2.6, 4.0)]
+    g = EDGE_GAINS
     us["paths"] = [(126, g[0][0], g[0][1]), (258, g[1][0], g[1][1]), (1, g[2][0], g[2][1]),
                    (510, g[3][0], g[3][1])]
     # path 0 steps from 126 to 128 and back to 127, path 1 from 258 to 256,
@@ -949,20 +959,18 @@ def gen_realign():
     # The run is built once without its second move, to find the dump that
     # the move is placed after, then with it and without the closing core
     # reset, to find the dump that the reset is placed after, and then whole
-    probe = realign_run(None)
+    late_capture = pilot_ends(realign_run(None), LATE_USER, 2, "the second move")[-1] + LATE_CAPTURE
+    reject_dump = pilot_ends(realign_run(late_capture), REJECT_USER, 1, "the core reset")[0]
+    return realign_run(late_capture, reject_dump + DESIGN_TRACKER_WRITEBACK)
+
+
+def pilot_ends(probe, user, count, what):
+    """The dumps of `user`'s ends of pilot in a probe run, which must number `count`."""
     probe.simulate()
-    dumps = [t["dump"] for t in probe.model.tpc if t["user"] == LATE_USER]
-    if len(dumps) != 2:
-        raise SystemExit("realign: user %d has %d ends of pilot before the second move"
-                         % (LATE_USER, len(dumps)))
-    late_capture = dumps[-1] + LATE_CAPTURE
-    probe = realign_run(late_capture)
-    probe.simulate()
-    dumps = [t["dump"] for t in probe.model.tpc if t["user"] == REJECT_USER]
-    if len(dumps) != 1:
-        raise SystemExit("realign: user %d has %d ends of pilot before the core reset"
-                         % (REJECT_USER, len(dumps)))
-    return realign_run(late_capture, dumps[0] + DESIGN_TRACKER_WRITEBACK)
+    dumps = [t["dump"] for t in probe.model.tpc if t["user"] == user]
+    if len(dumps) != count:
+        raise SystemExit("realign: user %d has %d ends of pilot before %s" % (user, len(dumps), what))
+    return dumps
 
 
 def realign_after_dump(run, target, drift_from, windows):
@@ -997,7 +1005,7 @@ def realign_run(late_capture, reject_reset=None):
     run = Run("realign", 2600 + cm.PERIOD * (realign_r + late_r + REJECT_PERIODS + 2), phase64=3, seed=25)
     # The run before its closing core reset was LATE_PERIODS long after the
     # second move, and its samples keep their noise
-    run.noise_samples = Run("", 2600 + cm.PERIOD * (realign_r + late_r + LATE_PERIODS + 2), phase64=3).nsamples
+    run.noise_samples = Run.sample_count(2600 + cm.PERIOD * (realign_r + late_r + LATE_PERIODS + 2))
     even, a = start(run, detect=MAX_DETECT)
     numbers = [3, 9, 40, 77, 101, 150, 160, 191]
     tns = [1 + 10 * i for i in range(8)]
@@ -1103,7 +1111,7 @@ def realign_run(late_capture, reject_reset=None):
     rejecting = Users(run, a2, even2, [REJECT_USER], [REJECT_TN], seed=28, first_block=8,
                       amplitude=1.6)
     (reject_us,) = rejecting.list
-    g = [(0.9 * np.exp(1j * ph), 0.9 * np.exp(1j * (ph + 1.0))) for ph in (0.3, 1.5, 2.6, 4.0)]
+    g = EDGE_GAINS
     reject_us["paths"] = [(127, *g[0]), (257, *g[1]), (0, *g[2]), (511, *g[3])]
     for path, delay in enumerate((126, 258, 1, 510)):
         run.report(period_cycle(a2, 3, 300) + 40 * path, REJECT_USER, path, delay)

@@ -86,7 +86,7 @@ Figures are from run 034 (runs/034_release.rst) and its record in
 | target | measured | verdict |
 |---|---|---|
 | every detection of the old count taken back at a move of the counter, one still on its way included, and the old count's state found elsewhere mended the same way, with a bench case that fails before and passes after | the realign run's user 45 fails on release 1.6's RTL, user 46 on b3772eb's, and both pass on 0ee075f (runs/034_release.rst); also with 3 and 5 engines, in copies outside the repository | met |
-| a test for each one-line fault filed against c724c24 (burst_track's rejected delays in flight to the counter, reset lost) | the realign run ends with a core reset in the cycle that holds user 60's two rejected delays; with the fault the run fails at its last status word (two rejected delays counted), on the RTL it passes; sign-off's faults check plants the fault in every run, CI's included (doc/verification.rst, Rejected delays at a core reset). RTL only: gatesim has not run the lengthened realign run | met on the RTL |
+| a test for each one-line fault filed against c724c24 (burst_track's rejected delays in flight to the counter, reset lost) | the realign run ends with a core reset in the cycle that holds user 60's two rejected delays; with the fault the run fails at its last status word (two rejected delays counted), on the RTL it passes; sign-off's faults check plants the fault in every run, CI's included (doc/verification.rst, Rejected delays at a core reset). Not from run 034: 45affe2, in sign-off's lock, design, bench, coverage, mutants and faults check on the RTL (21 of 21 faults caught) and in CI on a fresh clone (6 of 6). RTL only: gatesim has not run the lengthened realign run | met on the RTL |
 | the eleven locked case folders and the locked testbench as they are | sign-off's lock check passes; the generator writes the eleven again byte for byte | met |
 | the bench on the RTL and on the final netlists | bench and gatesim pass in every revision (12 runs; 32 fingers per engine, 16 users, TPC latency 12 cycles) | met |
 | equivalence of each final netlist to the RTL | sign-off's RTL check passes in every revision; 13 of its 29,862 compare points, bits of u_chan_est.z_sum, rest on 20,000 random cycles and are not proved | met |
